@@ -1,0 +1,539 @@
+Curassow-PDM specification
+==========================
+
+Curassow-PDM is the polarization demultiplexer of one 4.5 GBd digital
+subcarrier. It takes four dual-polarization samples per cycle of
+``core_clk`` (1.125 GHz), estimates the polarization rotation in Stokes
+space once per 64-cycle sub-block, and applies the inverse 2x2 Jones matrix
+to the same samples after a fixed delay. The die holds 16 copies, one per
+subcarrier. The block is a flat ASAP7 hard macro with six SRAM macros.
+
+The method is the pilot-aided normal recovery of "Side Effect of Normal
+Vector Recovery based Polarization Demultiplexing in Stokes Space and the
+Countermeasure" (sections "Principle of proposed method" and "Experimental
+results and discussion"). A blind plane fit gives the normal of the Stokes
+plane of the signal. The DP-QPSK pilots then fix the sign of the normal and
+the residual retarder, which downstream carrier recovery cannot absorb. The
+pilot categories sit at [0, 1, 0], [0, 0, 1], [0, -1, 0] and [0, 0, -1] at
+the transmitter, with the normal at [1, 0, 0], as in "Polarization Change
+Monitor Based on Geometrical Analysis in Stokes Space" (section "Principle
+of proposed monitor").
+
+The reference model in ``model/`` is the executable form of this
+specification. The RTL matches it bit for bit, solver included.
+
+Normal operation
+----------------
+
+Every cycle the block captures four samples (lanes 0 to 3) and, with
+``in_valid``, one optional pilot strobe. The estimator lanes (lanes 0 to
+``ESTIMATOR_LANES`` - 1, planned 2) feed the second-moment matrix of their
+Stokes vectors. The pilot lane feeds per-category pilot sums. Both are
+summed per sub-block and over a sliding window of 4 to 64 sub-blocks
+(default 16).
+
+When sub-block *k* closes, the solver finds the normal of the Stokes plane
+of the window ending with *k*, fixes its sign and the residual retarder
+from the pilot sums, and builds the Jones matrix M_k. M_k is applied to
+every sample of sub-block *k* - 7, which starts at the centre of a
+16-sub-block window. The samples wait in a delay buffer of four SRAM
+macros until their matrix is ready.
+
+Sub-block *k* holds the samples of port cycles 64k to 64k+63, counted from
+the release of the core reset (port cycle 0 is defined in the interface
+specification). Sub-blocks follow the cycle count, whether samples are
+valid or not.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``core_clk``
+     - 889 ps (1.125 GHz)
+     - 27 ps, 8 ps
+     - sample path, estimator, solver, register file
+   * - ``cfg_clk``
+     - 5 ns (200 MHz), asynchronous to ``core_clk``
+     - 150 ps, 8 ps
+     - register port handshake
+
+Setup is signed off at SS, 0.63 V, 100 C; hold also at FF. The modes are
+``func`` and ``shift`` (scan shift, both clocks at 10 ns).
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the
+pins. Each feeds only a two-flop synchronizer (``pdm_reset_sync``), whose
+output is a synchronous reset, since no ASAP7 scan flip-flop has an
+asynchronous reset. With ``scan_mode`` high the pin reaches the domain
+directly.
+
+- ``core_rst_n`` alone resets every ``core_clk`` flop that has a reset,
+  including the register file. Samples presented during the reset are
+  dropped. A register request waits and is acknowledged only after the
+  core has left reset.
+- ``cfg_rst_n`` alone returns the ``cfg_clk`` side of the handshake to idle.
+  The sample path runs on. The port accepts no new request until the core
+  side of the old handshake has returned to idle.
+- ``core_rst_n`` must stay low for at least 8 cycles of ``cfg_clk``
+  (40 ns, which also covers the 8 ``core_clk`` cycles that the gated flops
+  need). Shorter, a read that the core acknowledged just before the reset
+  can be served a second time while its data is being copied to
+  ``cfg_clk``.
+- ``cfg_rst_n`` must stay low for at least 8 cycles of ``cfg_clk``.
+
+Data flow and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``pdm_ingress``
+     - capture flops at the west pins, pilot strobe acceptance, write-data
+       pipeline to the buffer, taps to the Stokes units
+   * - ``pdm_delay_buffer``
+     - four ``pdm_sram_256x128``, bank interleave, read capture at the macro
+       pins, bank-read mux, valid delay line
+   * - ``pdm_stokes``
+     - exact Stokes vector of one lane; one per estimator lane and one for
+       the pilot lane behind a 4:1 lane-select mux
+   * - ``pdm_moments``
+     - products of the truncated vectors, six sub-block sums, sliding window
+       in one ``pdm_sram_64x256``
+   * - ``pdm_pilot_sums``
+     - per-category sub-block sums of exact pilot vectors, sliding window in
+       the second ``pdm_sram_64x256``
+   * - ``pdm_window_ctrl``
+     - sub-block counter, window length, fill count, slot addresses,
+       restart, solve start
+   * - ``pdm_solver``
+     - scaling, power iteration, sign, turn, retarder angle, Jones matrix,
+       sign continuity
+   * - ``pdm_coeff``
+     - matrix in use (solver, override, or held by freeze), switch at the
+       output sub-block boundary
+   * - ``pdm_derotator``
+     - four lanes of 2x2 complex multiply, round half up, saturate
+   * - ``pdm_reg_port``, ``pdm_regs``
+     - ``cfg_clk`` handshake, ``core_clk`` register file and readback
+       snapshot
+   * - wrappers
+     - ``pdm_sync``, ``pdm_reset_sync``, ``pdm_clock_gate``,
+       ``pdm_sram_256x128`` (fakeram_256x128), ``pdm_sram_64x256``
+       (fakeram7_64x256)
+
+Number formats
+--------------
+
+Samples
+  Lane *l* of ``in_data`` is ``in_data[32l+31:32l]`` = {y_q, y_i, x_q, x_i},
+  each 8-bit two's complement. x = x_i + j x_q, y = y_i + j y_q.
+
+Exact Stokes vector (18-bit signed each)
+  s1 = x_i^2 + x_q^2 - y_i^2 - y_q^2,
+  s2 = 2 (x_i y_i + x_q y_q),
+  s3 = 2 (x_i y_q - x_q y_i).
+  This is the Pauli convention s_k = v^H sigma_k v with v = [x, y],
+  sigma_1 = diag(1, -1), sigma_2 = [[0, 1], [1, 0]],
+  sigma_3 = [[0, -j], [j, 0]]. The ranges are [-32768, 32768] for s1 and
+  [-65024, 65536] for s2 and s3.
+
+Truncated Stokes vector (10-bit signed each)
+  t_k = s_k >>> 8, an arithmetic shift (floor). Range [-254, 256].
+
+Moment products and sums
+  The six terms t1 t1, t2 t2, t3 t3, t1 t2, t1 t3, t2 t3 of every valid
+  sample of every estimator lane. A sub-block partial is 27-bit signed per
+  term (162 of the 256 bits of a moments word, term order as listed, term 0
+  in the low bits). A window sum is 33-bit signed per term.
+
+Pilot sums
+  One accepted pilot adds its exact Stokes vector to the partial of its
+  category. A partial component is 21-bit signed (8 pilots at most); the
+  twelve (category 0 to 3, each s1, s2, s3) fill 252 bits of a pilots word,
+  category 0 s1 in the low bits. A window sum component is 27-bit signed.
+
+Normal vector
+  Three 16-bit signed components, kept so that the largest magnitude lies
+  in [2^13, 2^14]. After reset the normal is [8192, 0, 0].
+
+Angles
+  16-bit binary angles: the full circle is 2^16, so pi is 32768 and pi/2
+  is 16384. Sums and differences wrap modulo 2^16 and read as signed.
+
+Jones coefficients
+  a and b are complex, 10-bit signed per part with 8 fraction bits, so 1.0
+  is 256. After reset a = 256, b = 0 (the identity).
+
+Estimator
+---------
+
+Pilot acceptance
+  A strobe is ``in_pilot`` high in a cycle with ``in_valid`` high. It is
+  accepted when at least 8 cycles have passed since the last accepted
+  strobe (the first strobe after reset is accepted). Otherwise it is
+  ignored and counted in STATUS. Acceptance runs whether or not the
+  estimator is frozen. The lane ``in_pilot_lane`` selects the sample, and
+  ``in_pilot_cat`` the category.
+
+Sub-block partials
+  Only samples with ``in_valid`` high contribute. The partial of sub-block
+  *k* closes with port cycle 64k+63.
+
+Window
+  The window length W (4 to 64 sub-blocks) comes from CONTROL. The partial
+  of sub-block *k* is written to slot k mod 64 of each window macro. The
+  fill count F is the number of sub-blocks in the window. When sub-block
+  *k* closes, the window sums add its partial, and subtract the partial of
+  sub-block *k* - W (read ahead from slot (k - W) mod 64) when F = W
+  before the update. F then becomes min(F + 1, W).
+
+Restart
+  A new window length, and the release of freeze, restart the window at
+  the next sub-block boundary: sums cleared and F = 0, so the window holds
+  only sub-blocks from the restart on. While frozen the window is held
+  empty.
+
+Solve start
+  When sub-block *k* closes with F >= 4 and the block is not frozen, solve
+  *k* starts on the window sums of that window. With F < 4 no solve
+  starts.
+
+Solver
+------
+
+The solver works on the six window moment sums c11, c22, c33, c12, c13,
+c23 and the twelve window pilot sums P_c = [P_c1, P_c2, P_c3] for
+categories c = 0 to 3. Every step below is exact integer arithmetic.
+``>>>`` is an arithmetic right shift (floor), ``<<`` a left shift.
+
+1. Scaling. T = c11 + c22 + c33. If T = 0 the solve is degenerate. Else
+   e = max(0, bitlength(T) - 15), and the shifted matrix B = T I - C is
+   formed at full width and shifted:
+   B11 = (c22 + c33) >>> e, B22 = (c11 + c33) >>> e,
+   B33 = (c11 + c22) >>> e, B12 = (-c12) >>> e, B13 = (-c13) >>> e,
+   B23 = (-c23) >>> e. Every entry fits 16-bit signed. The smallest
+   eigenvalue of C is the largest of B, so the power iteration converges
+   to the normal.
+
+2. Normalization, used in several steps. For a vector w, let L be the
+   position of the highest set bit of |w1| OR |w2| OR |w3|. With s = L - 13,
+   norm(w)_i = w_i >>> s for s >= 0 and w_i << -s for s < 0. A zero vector
+   stays zero. The result is 16-bit signed with its largest magnitude in
+   [2^13, 2^14].
+
+3. Iterations. Starting from the warm-start normal v, eight times
+   v = norm(B v), where (B v)_i = sum_j B_ij v_j. If any iterate is zero
+   the solve is degenerate.
+
+4. Sign. u = norm(P_0 - P_2) and w = norm(P_1 - P_3). g = v . (u x w). If
+   g < 0 the normal is negated, n = -v; otherwise n = v. With a category
+   pair missing g is 0 and the sign is kept, since the warm start carried
+   it. n becomes the warm-start normal of the next solve (see the timing
+   schedule).
+
+5. Turn. The turn flag is f = (n1 < 0). With f set, the signal is first
+   turned by 180 degrees about S2 with the Jones matrix [[0, j], [j, 0]]
+   (a = 0, b = j), which maps a Stokes vector [s1, s2, s3] to
+   [-s1, s2, -s3]. So n' = [-n1, n2, -n3] and u' = [-u1, u2, -u3]. With f
+   clear, n' = n and u' = u. Now n'1 >= 0, and the half-angle construction
+   below never meets n' = [-1, 0, 0], where it would divide by zero.
+
+6. Normal angles, by CORDIC (defined below), with K the CORDIC gain and
+   KC = 26981 (K 2^14 rounded):
+
+   - (psi, r) = vec(n'2, n'3); psi is the azimuth of the normal in the
+     S2-S3 plane.
+   - (theta, -) = vec((n'1 KC) >>> 14, r); theta in [0, pi/2] is the angle
+     from S1.
+
+7. Retarder angle. The rotation that takes the normal to [1, 0, 0] is
+   Rx(psi) Rz(-theta) Rx(-psi), with Rx a rotation about S1 and Rz about
+   S3. It is applied to u' and the angle of the result in the S2-S3 plane
+   is the residual retarder:
+
+   - (x1, y1) = rot(u'2, u'3, -psi)
+   - (x2, y2) = rot((u'1 KC) >>> 14, x1, -theta)
+   - (phi, -) = vec(y2, (y1 KC) >>> 14)
+   - delta = phi + psi
+
+   The constant multiplications keep the CORDIC gains of the components
+   equal. If u is zero (categories 0 and 2 both missing) and f equals the
+   previous result's turn flag, delta is the previous result's. If u is
+   zero and f differs, the solve is degenerate: the correct angle jumps by
+   180 degrees when the turn changes, so the old angle would put S2 and S3
+   upside down.
+
+8. Jones matrix. With X0 = 24167 (2^16 / K^2 rounded):
+
+   - (c, s) = rot(X0, 0, theta >>> 1)
+   - A = rot(c, 0, delta >>> 1), about 2^16 cos(theta/2) e^{j delta/2}
+   - B = rot(s, 0, (delta >>> 1) - psi), about
+     2^16 sin(theta/2) e^{j(delta/2 - psi)}
+
+   Each part is rounded half up and saturated, q(x) = sat10((x + 128) >>> 8).
+   Without the turn a = q(A), b = q(B). With it the matrix is
+   R U [[0, j], [j, 0]], so a = j q(B) and b = j q(A), where j (p + jq) =
+   -q + jp. The matrix [[a, b], [-b*, a*]] takes the normal to [1, 0, 0]
+   and category 0 of the pilots to [0, 1, 0].
+
+9. Sign continuity. A rotation in Stokes space has two Jones matrices, M
+   and -M. If Re(a a_p* + b b_p*) < 0, where a_p and b_p are the previous
+   result's coefficients, a and b are negated. Otherwise a wrap of the
+   retarder angle from +180 to -180 degrees would step the phase of both
+   polarizations by 180 degrees, a cycle slip downstream.
+
+A degenerate solve keeps the previous normal, angle, turn flag and matrix,
+and counts in STATUS. The warm-start normal is still updated in step 4 when
+the iterations produced a non-zero normal.
+
+CORDIC
+  Data words are 24-bit signed, angles 16-bit as above, with 14
+  micro-rotations i = 0 to 13 and the table
+  ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
+  (atan(2^-i) in binary angle units, rounded).
+
+  vec(x, y) returns (z, x) after: if x < 0 and y >= 0, (x, y) = (y, -x)
+  and z = 16384; if x < 0 and y < 0, (x, y) = (-y, x) and z = -16384;
+  else z = 0. Then for each i, with d = +1 if y >= 0 else -1:
+  x, y, z = x + d (y >>> i), y - d (x >>> i), z + d ATAN[i].
+
+  rot(x, y, z) returns (x, y) after: if z > 16384, (x, y) = (-y, x) and
+  z = z - 16384; if z < -16384, (x, y) = (y, -x) and z = z + 16384. Then for
+  each i, with d = +1 if z >= 0 else -1:
+  x, y, z = x - d (y >>> i), y + d (x >>> i), z - d ATAN[i].
+
+  All updates of one micro-rotation use the old values.
+
+Coefficients and derotator
+--------------------------
+
+The matrix in use is the override pair when override is in use, else the
+solver matrix in use. Both change only at an output sub-block boundary,
+the cycle in which the first sample of a sub-block reaches the derotator.
+At the boundary of output sub-block *j*:
+
+- the solver matrix in use becomes M_{j+7} if that solve produced a
+  result and freeze has not cancelled it; otherwise it stays;
+- the override pair and the override enable in use become the pending
+  ones (see the register map).
+
+Freeze holds the solver matrix in use. Override takes priority over
+freeze, and disabling override while frozen returns to the held solver
+matrix, which is kept in its own register.
+
+For each lane, with a = a_r + j a_i and b = b_r + j b_i:
+
+- x' = a x + b y and y' = -b* x + a* y;
+- each real part is a sum of four 10 x 8-bit products, rounded as
+  (p + 128) >>> 8 and saturated to [-128, 127].
+
+``out_data`` is zero whenever ``out_valid`` is low.
+
+Timing schedule
+---------------
+
+Cycle numbers count ``core_clk`` cycles on the port-cycle scale, so cycle
+*t* is the cycle in which port cycle *t* is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - last sample of sub-block *k* at the port
+     - 64k + 63
+   * - warm-start normal of solve *k* written
+     - 64k + 63 + 70
+   * - solve *k* handed to the coefficient unit
+     - between 64k + 63 + 76 and 64k + 63 + 137
+   * - first use of M_k by the derotator (boundary of output sub-block
+       *k* - 7)
+     - 64k + 63 + 140
+   * - sample of port cycle *t* leaves on ``out_data``
+     - t + 655
+
+The matrix latency T_m, from the last sample of sub-block *k* to the first
+cycle in which the derotator multiplies with M_k, is 140 cycles (limit
+160). The derotator multiplies 4 cycles before the output flops, so the
+samples reach it L_d = 511 + T_m = 651 cycles after the port and leave
+after L = 655 cycles (limit 780).
+
+The solver budget, counted from the last sample of sub-block *k*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - capture, Stokes, truncation, products, sub-block sum closes
+     - 8
+   * - window update (oldest partial read ahead)
+     - 4
+   * - scaling
+     - 3
+   * - 8 iterations of 6 cycles
+     - 48
+   * - sign, warm-start write
+     - 7
+   * - turn, normal angles, retarder angle, Jones matrix, continuity
+     - up to 67
+   * - hand-off margin to the boundary
+     - 3 or more
+
+The iterations of one solve end within 64 cycles, because the next window
+closes then. The later steps of solve *k* overlap the iterations of solve
+*k* + 1. The normal, angle, turn flag and matrix of one solve travel
+together and load the result registers in one cycle, at the hand-off.
+
+Modes and special cases
+-----------------------
+
+Window change
+  A write of a new window length restarts the window at the next sub-block
+  boundary. Solves already started complete and are applied. A restarted
+  window yields solves again once it holds 4 sub-blocks; until then the
+  matrix in use stays.
+
+Freeze
+  Setting freeze holds the solver matrix in use and gates the estimator and
+  solver clocks. Every solve that has not reached its boundary (started,
+  in flight or handed off) is cancelled, and the open partials are
+  cleared, so nothing computed before the freeze reaches the derotator. A
+  cancelled solve does not write the warm-start normal if it had not done
+  so before the freeze. Clearing freeze restarts the window, and the first
+  new matrix comes from the restarted window once it holds 4 sub-blocks.
+
+Override
+  With override enabled the derotator uses the pending override pair. A
+  write to CONTROL or OVERRIDE_B copies OVERRIDE_A, OVERRIDE_B and the
+  override enable into the pending set, and only the pending set moves
+  into use, at the first output sub-block boundary after that write. A
+  later write to OVERRIDE_A never mixes into a pair already committed. The
+  solver keeps running, so readback still shows its results.
+
+Degenerate cases
+  A zero moment matrix or a zero iterate keeps the previous result and
+  counts a degenerate solve. A zero pilot difference keeps the sign, or
+  the retarder angle, as described in the solver steps.
+
+After reset
+  The normal is [8192, 0, 0], the matrix the identity, and ``out_valid`` is
+  low until the first sample has crossed the pipeline.
+
+Timing of register writes
+  A register write reaches the core at some cycle *c*. Restarts take
+  effect at sub-block floor(c / 64) + 1, freeze cancels the solves whose
+  boundary lies after *c*, and override changes take effect at the first
+  output boundary after *c*. The events of the schedule fall at phases 5,
+  11 and about 14 of a sub-block (c mod 64), so a write that reaches the
+  core at a phase from 16 to 55 has one defined outcome.
+
+Delay buffer
+------------
+
+The buffer writes the four samples of cycle *t* into bank t mod 4 at
+address (t / 4) mod 256. A read of the word written D_b cycles earlier is
+in bank (t - D_b) mod 4, so each bank sees one write and one read every
+four cycles and never both in one cycle, provided D_b mod 4 is not 0. The
+four banks hold 1,024 cycles. ``in_valid`` travels in a flip-flop delay
+line, since the 128-bit words fill the macros.
+
+The SRAM clock pins run about 60 ps ahead of the registers. Their inputs
+need 63 ps of hold (50 ps from the macro view, its 10% typical-view
+derate, and 8 ps of uncertainty), which would otherwise take about a
+thousand hold buffers in the channels. Write setup and the read path both
+gain from the early clock.
+
+Clock gates and scan
+--------------------
+
+- One ``pdm_clock_gate`` serves the estimator (Stokes units and the two
+  accumulators) and is open unless frozen. A second serves the solver and
+  is open while a solve is in flight. Both are open while their domain's
+  reset is asserted, so the synchronous reset reaches every gated flop.
+  Their test enable is ``scan_en``.
+- All flip-flops become scan flip-flops after the floorplan. Sixteen
+  chains on ``core_clk`` of at most 440 flops each, and one chain (16)
+  that holds the whole ``cfg_clk`` domain. No chain mixes clocks or ends on
+  a synchronizer's first stage. Chains are stitched by location after the
+  first global placement.
+- The coefficient registers and the lane-select registers (pilot lane
+  select, bank-read select) are single registers in the RTL. Copies of at
+  most 32 sinks each come from placement-driven register copying and must
+  pass equivalence.
+
+Floorplan
+---------
+
+Starting utilization is the synthesized cell area plus the macro area over
+the core area, 54%, in a 1.5:1 rectangle with the long axis west to east.
+
+.. code-block:: text
+
+                       north: core_clk, core_rst_n, scan_*
+    +----------+--------+-----------------------------------+------------+
+    | ingress  | MOM    | B0 >|ch|< B1     B2 >|ch|< B3     | derotator  |
+    | capture  | 64x256 | delay buffer, 4 x 16.7 x 84 um,   | lanes 3..0 |
+    | (west    +--------+ flush north, pins into channels   | coefficient|
+    |  pins)   | window +-----------------------------------+ copies     |
+    | Stokes   | control| solver, west to east, ends at the | output     |
+    | units,   +--------+ derotator; register file and      | flops      |
+    | accumu-  | PIL    | handshake near the south pins     | (east pins)|
+    | lators   | 64x256 |                                   |            |
+    +----------+--------+-----------------------------------+------------+
+                       south: reg_*, cfg_clk, cfg_rst_n
+
+- The input capture flops sit within reach of the west pins, since only
+  311 ps remain after the 578 ps input delay.
+- The four delay macros (16.72 x 84 um) form two facing pairs (MY and R0),
+  so their pins, all on one edge and on M4, open into two channels. The
+  channels hold the write-data flops, the read capture flops and the
+  address logic.
+- The two window macros (33.25 x 46.8 um) stand in a column beside the
+  Stokes units, pins west, flush with the north and south core edges. The
+  accumulators sit in a west strip of at least 25 um facing those pins.
+  The gap between the two macros holds the window control.
+- The solver runs west to east under the buffer and ends at the
+  derotator, where the coefficient registers sit. The derotator spans the
+  east edge, one lane per quarter of the height.
+- Power: M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps over the
+  core and the macros (whose supply pins are on M4), sparse vertical M7
+  straps, and M8 (horizontal) and M9 (vertical) straps as the block's
+  supply pins. M6 and M8 run the same way, so the M7 straps join them.
+  Signals route on M2 to M7.
+
+Main sizes
+----------
+
+- Macros: 4 x 16.72 x 84 = 5,618 um^2 and 2 x 33.25 x 46.8 = 3,112 um^2,
+  8,730 um^2 in all.
+- With the planned 6,100 um^2 of cells the core is about 27,500 um^2, so
+  about 203 x 135 um. The first synthesis sets the real outline (see
+  runs/).
+- The delay buffer needs D_b close to L_d less the stages before the write
+  and after the read, about 642 words of 1,024.
+- The valid delay line is L = 655 flip-flops long.
+
+Verification plan
+-----------------
+
+- The fixed-point model generates the test cases in ``tests/cases/``
+  (input stream, register events, expected output and every solve's
+  normal, angle and matrix) and is the reference for the RTL, bit for bit.
+- The self-checking testbench is written from this specification by
+  another author than the RTL. Its runs are the sustained workload, which
+  prints the three figures, windows of 4 and 64 and a window change,
+  freeze and release, override, register readback, each reset alone in
+  mid-traffic with an access in the first cycle after it, the swap
+  channel, the retarder wrap, full-scale inputs, missing pilots and valid
+  gaps.
+- Own scripts cover the scan shift simulation through every chain, the
+  four-state reset check, utilization, Vt mix, fanout per copy, pin sides,
+  and the latencies on the final netlist.
