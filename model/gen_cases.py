@@ -316,7 +316,7 @@ def case_swap(root, rng):
 
 def case_retarder(root, rng):
     start = pauli_rotation(unit((0.2, 1.0, 0.4)), 0.9)
-    channel = Channel(start, (1.0, 0.0, 0.0), 0.0, retarder_rate=1.0e-4)
+    channel = Channel(start, (1.0, 0.0, 0.0), 0.0, retarder_rate=3.0e-4)
     samples, _ = make_stream(3600, channel, rng)
     write_case(root, "retarder", [(samples, [], None)], [event_line(40, OP_RESULTS)],
                "retarder turning through 180 degrees; sign continuity keeps the output phase")
