@@ -1,0 +1,154 @@
+// Sample delay buffer of four interleaved SRAM banks with a flop valid line.
+module pdm_delay_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         buf_valid,
+  input  logic [127:0] buf_data,
+  output logic         der_valid,
+  output logic [127:0] der_data
+);
+
+  // The word of port cycle t is written at edge t + 3 and read at edge
+  // t + 649, so the read trails the write by 646 cycles, which is 2 mod 4.
+  // Reset values put the counters on the port-cycle scale.
+  localparam logic [9:0] WRITE_START = 10'd1022;
+  localparam logic [9:0] READ_START  = 10'd376;
+  localparam int         LINE_LENGTH = 649;
+  localparam logic [9:0] LINE_FILLED = 10'd648;
+
+  logic [9:0]   write_count;
+  logic [9:0]   read_count;
+  logic [3:0]   write_hit;
+  logic [3:0]   read_hit;
+  logic         write_upper;     // write cycle of banks 2 and 3
+  logic [127:0] write_data_lower;
+  logic [127:0] write_data_upper;
+  logic [3:0]   bank_enable;
+  logic [3:0]   bank_write;
+  logic [7:0]   bank_address [4];
+  logic [127:0] bank_read_data [4];
+  logic [1:0]   read_bank;
+  logic [1:0]   capture_bank;
+  logic [127:0] capture_data [4];
+  logic [1:0]   read_select;     // bank-read select, copied by placement
+  logic [LINE_LENGTH-1:0] valid_line;
+  logic [9:0]   fill_count;
+  logic         line_ready;
+
+  // BANK COUNTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= WRITE_START;
+      read_count  <= READ_START;
+    end else begin
+      write_count <= write_count + 10'd1;
+      read_count  <= read_count + 10'd1;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_hit[bank] = (write_count[1:0] == 2'(bank));
+      read_hit[bank]  = (read_count[1:0] == 2'(bank));
+    end
+  end
+
+  // MACRO PINS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_enable <= 4'd0;
+      bank_write  <= 4'd0;
+    end else begin
+      bank_enable <= write_hit | read_hit;
+      bank_write  <= write_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (write_hit[bank]) begin
+        bank_address[bank] <= write_count[9:2];
+      end else begin
+        bank_address[bank] <= read_count[9:2];
+      end
+    end
+  end
+
+  // One write-data register per macro pair, so each sits in its own channel.
+  assign write_upper = write_count[1];
+
+  always_ff @(posedge clk) begin
+    if (!write_upper) begin
+      write_data_lower <= buf_data;
+    end
+    if (write_upper) begin
+      write_data_upper <= buf_data;
+    end
+  end
+
+  // BANKS
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    pdm_sram_256x128 u_sram (
+      .clk          (clk),
+      .enable       (bank_enable[bank]),
+      .write_enable (bank_write[bank]),
+      .address      (bank_address[bank]),
+      .write_data   (bank < 2 ? write_data_lower : write_data_upper),
+      .read_data    (bank_read_data[bank])
+    );
+  end
+
+  // READ CAPTURE
+  always_ff @(posedge clk) begin
+    read_bank    <= read_count[1:0];
+    capture_bank <= read_bank;
+    read_select  <= capture_bank;
+  end
+
+  // Only the bank read at the previous edge has defined data on rd_out.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (capture_bank == 2'(bank)) begin
+        capture_data[bank] <= bank_read_data[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    der_data <= capture_data[read_select];
+  end
+
+  // VALID LINE
+  // The line has no reset. The output is held low until the line has been
+  // refilled from the reset.
+  always_ff @(posedge clk) begin
+    valid_line <= {valid_line[LINE_LENGTH-2:0], buf_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_count <= 10'd0;
+      line_ready <= 1'b0;
+    end else if (!line_ready) begin
+      fill_count <= fill_count + 10'd1;
+      line_ready <= (fill_count == LINE_FILLED);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      der_valid <= 1'b0;
+    end else begin
+      der_valid <= line_ready & valid_line[LINE_LENGTH-1];
+    end
+  end
+
+  // BANK RULE
+  // A bank never sees a write and a read at one edge.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((write_hit & read_hit) == 4'd0);
+    end
+  end
+
+endmodule
