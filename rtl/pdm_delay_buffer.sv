@@ -20,9 +20,7 @@ module pdm_delay_buffer (
   logic [9:0]   read_count;
   logic [3:0]   write_hit;
   logic [3:0]   read_hit;
-  logic         write_upper;     // write cycle of banks 2 and 3
-  logic [127:0] write_data_lower;
-  logic [127:0] write_data_upper;
+  logic [127:0] write_data;
   logic [3:0]   bank_enable;
   logic [3:0]   bank_write;
   logic [7:0]   bank_address [4];
@@ -74,16 +72,8 @@ module pdm_delay_buffer (
     end
   end
 
-  // One write-data register per macro pair, so each sits in its own channel.
-  assign write_upper = write_count[1];
-
   always_ff @(posedge clk) begin
-    if (!write_upper) begin
-      write_data_lower <= buf_data;
-    end
-    if (write_upper) begin
-      write_data_upper <= buf_data;
-    end
+    write_data <= buf_data;
   end
 
   // BANKS
@@ -93,24 +83,24 @@ module pdm_delay_buffer (
       .enable       (bank_enable[bank]),
       .write_enable (bank_write[bank]),
       .address      (bank_address[bank]),
-      .write_data   (bank < 2 ? write_data_lower : write_data_upper),
+      .write_data   (write_data),
       .read_data    (bank_read_data[bank])
     );
   end
 
   // READ CAPTURE
+  // Every capture register loads at every edge, but only the one of the
+  // bank read at the previous edge holds defined data, and only that one is
+  // selected in the next cycle.
   always_ff @(posedge clk) begin
     read_bank    <= read_count[1:0];
     capture_bank <= read_bank;
     read_select  <= capture_bank;
   end
 
-  // Only the bank read at the previous edge has defined data on rd_out.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (capture_bank == 2'(bank)) begin
-        capture_data[bank] <= bank_read_data[bank];
-      end
+      capture_data[bank] <= bank_read_data[bank];
     end
   end
 

@@ -136,14 +136,15 @@ module tb_samplepath;
 
   // BANK RULE AT THE MACRO PINS
   // Every edge out of reset writes exactly one bank and reads another, the
-  // read hits the word written 646 edges earlier, and rd_out is captured
-  // only in the cycle after a read of that bank.
+  // read hits the word written 646 edges earlier, and the bank-read mux
+  // selects the capture register of the bank read two edges before.
   logic [3:0] pin_enable;
   logic [3:0] pin_write;
   logic [7:0] pin_address [4];
   int         write_edge [4][256];
   int         edge_count = 0;
-  logic [3:0] read_before = '0;
+  logic [3:0] read_last = '0;
+  logic [3:0] read_before_last = '0;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_pins
     assign pin_enable[bank]  = u_buffer.g_bank[bank].u_sram.u_macro.ce_in;
@@ -164,17 +165,18 @@ module tb_samplepath;
     end
     writes = 0;
     reads = 0;
+    if (rst_n === 1'b1 && edge_count > 3 && !read_before_last[u_buffer.read_select]) begin
+      report($sformatf("bank %0d selected without a read", u_buffer.read_select));
+    end
+    read_before_last = read_last;
+    read_last = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      if (u_buffer.capture_bank == 2'(bank) && rst_n === 1'b1 && edge_count > 2 && !read_before[bank]) begin
-        report($sformatf("bank %0d captured without a read", bank));
-      end
-      read_before[bank] = 1'b0;
       if (pin_enable[bank] === 1'b1 && pin_write[bank] === 1'b1) begin
         writes++;
         write_edge[bank][pin_address[bank]] = edge_count;
       end else if (pin_enable[bank] === 1'b1) begin
         reads++;
-        read_before[bank] = 1'b1;
+        read_last[bank] = 1'b1;
         if (write_edge[bank][pin_address[bank]] >= 0) begin
           bank_reads++;
           if (edge_count - write_edge[bank][pin_address[bank]] != READ_DISTANCE) begin
