@@ -1,0 +1,304 @@
+// Solver back end: turn, normal and retarder angles, Jones matrix and sign continuity.
+module pdm_solver_jones (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,               // front end done, already qualified by freeze
+  input  logic        cancel,              // freeze
+  input  logic [47:0] iterate,             // {v3, v2, v1}
+  input  logic [47:0] pilot_vector,        // {u3, u2, u1}
+  input  logic        sign_negative,
+  input  logic        moments_degenerate,
+  input  logic        pilot_zero,
+  input  logic [15:0] delta_previous,
+  input  logic        turn_previous,
+  input  logic [19:0] a_previous,          // {im, re}
+  input  logic [19:0] b_previous,
+  output logic        busy,
+  output logic [47:0] normal,              // {n3, n2, n1}
+  output logic        warm_write,
+  output logic        finish,
+  output logic        degenerate,
+  output logic [15:0] delta,
+  output logic        turn,
+  output logic [19:0] a,
+  output logic [19:0] b
+);
+
+  // CORDIC data are 20 bits wide. Every operand comes from a normalized vector
+  // (components within 2^14), so magnitudes stay below 2^18 and the upper bits
+  // of a 24-bit word would only repeat the sign.
+  localparam int WIDTH = 20;
+  localparam logic signed [WIDTH-1:0] GAIN_CORRECTION = 20'sd24167;  // X0, 2^16 / K^2
+  localparam logic signed [15:0] GAIN = 16'sd26981;                   // KC, K * 2^14
+
+  // Steps continue the numbering of the front end: the entry registers load
+  // in step 55, CORDIC operations start every seven steps from step 56, and
+  // the result is handed off in step 114.
+  localparam int FIRST_STEP = 56;
+  localparam int WARM_STEP = 58;
+  localparam int LAST_STEP = 114;
+
+  // SEQUENCE
+  logic       active;
+  logic [6:0] step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (cancel) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (step == 7'(LAST_STEP)) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      step <= 7'(FIRST_STEP);
+    end else begin
+      step <= step + 7'd1;
+    end
+  end
+
+  // ENTRY
+  // n = -v when the pilots say so; the turn about S2 negates n1 and n3 (and
+  // u1 and u3) once more, so each stored component needs one negation.
+  logic signed [15:0] iterate_part [3];
+  logic signed [15:0] pilot_part [3];
+  logic               turn_next;
+  logic signed [15:0] normal_reg [3];
+  logic signed [15:0] normal_turned_3;
+  logic signed [15:0] pilot_turned [3];
+  logic               moments_zero;
+  logic               pilot_missing;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      iterate_part[k] = iterate[16*k +: 16];
+      pilot_part[k] = pilot_vector[16*k +: 16];
+    end
+  end
+
+  assign turn_next = sign_negative ? iterate_part[0] > 16'sd0 : iterate_part[0][15];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int k = 0; k < 3; k++) begin
+        normal_reg[k] <= sign_negative ? -iterate_part[k] : iterate_part[k];
+      end
+      normal_turned_3 <= (sign_negative ^ turn_next) ? -iterate_part[2] : iterate_part[2];
+      pilot_turned[0] <= turn_next ? -pilot_part[0] : pilot_part[0];
+      pilot_turned[1] <= pilot_part[1];
+      pilot_turned[2] <= turn_next ? -pilot_part[2] : pilot_part[2];
+      turn <= turn_next;
+      moments_zero <= moments_degenerate;
+      pilot_missing <= pilot_zero;
+      degenerate <= moments_degenerate || (pilot_zero && turn_next != turn_previous);
+    end
+  end
+
+  assign normal = {normal_reg[2], normal_reg[1], normal_reg[0]};
+  assign warm_write = active && step == 7'(WARM_STEP) && !moments_zero;
+
+  // CORDIC ENGINE
+  logic                    engine_load;
+  logic                    engine_vectoring;
+  logic signed [WIDTH-1:0] engine_x_in;
+  logic signed [WIDTH-1:0] engine_y_in;
+  logic signed [15:0]      engine_z_in;
+  logic signed [WIDTH-1:0] engine_x;
+  logic signed [WIDTH-1:0] engine_y;
+  logic signed [15:0]      engine_z;
+
+  logic signed [WIDTH-1:0] gain_product;     // (operand * KC) >>> 14
+  logic signed [15:0]      psi;
+  logic signed [15:0]      psi_negated;
+  logic signed [15:0]      theta_negated;
+  logic signed [14:0]      theta_half;
+  logic signed [15:0]      angle_b;          // (delta >>> 1) - psi
+  logic signed [WIDTH-1:0] sine_part;        // s of (c, s), held for the second matrix rotation
+
+  always_comb begin
+    engine_load = active;
+    engine_vectoring = 1'b0;
+    engine_x_in = engine_x;
+    engine_y_in = '0;
+    engine_z_in = 16'sd0;
+    case (step)
+      // (psi, r) = vec(n'2, n'3)
+      7'd56: begin
+        engine_vectoring = 1'b1;
+        engine_x_in = WIDTH'(normal_reg[1]);
+        engine_y_in = WIDTH'(normal_turned_3);
+      end
+      // (theta, -) = vec((n'1 KC) >>> 14, r)
+      7'd63: begin
+        engine_vectoring = 1'b1;
+        engine_x_in = gain_product;
+        engine_y_in = engine_x;
+      end
+      // (x1, y1) = rot(u'2, u'3, -psi)
+      7'd70: begin
+        engine_x_in = WIDTH'(pilot_turned[1]);
+        engine_y_in = WIDTH'(pilot_turned[2]);
+        engine_z_in = psi_negated;
+      end
+      // (x2, y2) = rot((u'1 KC) >>> 14, x1, -theta)
+      7'd77: begin
+        engine_x_in = gain_product;
+        engine_y_in = engine_x;
+        engine_z_in = theta_negated;
+      end
+      // delta = phi + psi: the vectoring starts from psi instead of 0
+      7'd84: begin
+        engine_vectoring = 1'b1;
+        engine_x_in = engine_y;
+        engine_y_in = gain_product;
+        engine_z_in = psi;
+      end
+      // (c, s) = rot(X0, 0, theta >>> 1)
+      7'd91: begin
+        engine_x_in = GAIN_CORRECTION;
+        engine_z_in = 16'(theta_half);
+      end
+      // A = rot(c, 0, delta >>> 1)
+      7'd98: begin
+        engine_z_in = $signed(delta) >>> 1;
+      end
+      // B = rot(s, 0, (delta >>> 1) - psi)
+      7'd105: begin
+        engine_x_in = sine_part;
+        engine_z_in = angle_b;
+      end
+      default: begin
+        engine_load = 1'b0;
+      end
+    endcase
+  end
+
+  pdm_cordic #(
+    .WIDTH(WIDTH)
+  ) u_cordic (
+    .clk(clk),
+    .load(engine_load),
+    .vectoring(engine_vectoring),
+    .x_in(engine_x_in),
+    .y_in(engine_y_in),
+    .z_in(engine_z_in),
+    .x(engine_x),
+    .y(engine_y),
+    .z(engine_z)
+  );
+
+  // GAIN PRODUCTS
+  logic signed [WIDTH-1:0] gain_operand;
+  logic                    gain_update;
+  logic signed [WIDTH+15:0] gain_full;
+
+  always_comb begin
+    gain_update = active;
+    case (step)
+      7'd56: begin
+        gain_operand = normal_reg[0][15] ? -WIDTH'(normal_reg[0]) : WIDTH'(normal_reg[0]);
+      end
+      7'd64: begin
+        gain_operand = WIDTH'(pilot_turned[0]);
+      end
+      7'd77: begin
+        gain_operand = engine_y;
+      end
+      default: begin
+        gain_operand = engine_y;
+        gain_update = 1'b0;
+      end
+    endcase
+  end
+
+  assign gain_full = gain_operand * GAIN;
+
+  always_ff @(posedge clk) begin
+    if (gain_update) begin
+      gain_product <= WIDTH'(gain_full >>> 14);
+    end
+  end
+
+  // ANGLES
+  always_ff @(posedge clk) begin
+    if (active && step == 7'd63) begin
+      psi <= engine_z;
+      psi_negated <= -engine_z;
+    end
+    if (active && step == 7'd70) begin
+      theta_negated <= -engine_z;
+      theta_half <= 15'(engine_z >>> 1);
+    end
+    if (active && step == 7'd91) begin
+      delta <= pilot_missing ? delta_previous : engine_z;
+    end
+    if (active && step == 7'd92) begin
+      angle_b <= ($signed(delta) >>> 1) + psi_negated;
+    end
+    if (active && step == 7'd98) begin
+      sine_part <= engine_y;
+    end
+  end
+
+  // ROUNDING
+  function automatic logic signed [9:0] round_part(input logic signed [WIDTH-1:0] value);
+    logic signed [WIDTH-8:0] scaled;
+    scaled = (WIDTH-7)'((value + WIDTH'(128)) >>> 8);
+    if (scaled > 511) begin
+      round_part = 10'sd511;
+    end else if (scaled < -512) begin
+      round_part = -10'sd512;
+    end else begin
+      round_part = 10'(scaled);
+    end
+  endfunction
+
+  logic signed [9:0] a_round [2];  // q(A) {re, im}
+  logic signed [9:0] b_round [2];
+  logic signed [9:0] a_turned [2];
+  logic signed [9:0] b_turned [2];
+
+  assign b_round[0] = round_part(engine_x);
+  assign b_round[1] = round_part(engine_y);
+
+  always_ff @(posedge clk) begin
+    if (active && step == 7'd105) begin
+      a_round[0] <= round_part(engine_x);
+      a_round[1] <= round_part(engine_y);
+    end
+    if (active && step == 7'd112) begin
+      if (turn) begin
+        a_turned[0] <= -b_round[1];
+        a_turned[1] <= b_round[0];
+        b_turned[0] <= -a_round[1];
+        b_turned[1] <= a_round[0];
+      end else begin
+        a_turned <= a_round;
+        b_turned <= b_round;
+      end
+    end
+  end
+
+  // SIGN CONTINUITY
+  logic signed [21:0] overlap;
+  logic               flip;
+
+  assign overlap = 22'(a_turned[0] * $signed(a_previous[9:0])) + 22'(a_turned[1] * $signed(a_previous[19:10]))
+                 + 22'(b_turned[0] * $signed(b_previous[9:0])) + 22'(b_turned[1] * $signed(b_previous[19:10]));
+
+  always_ff @(posedge clk) begin
+    flip <= overlap[21];
+  end
+
+  // HAND-OFF
+  assign finish = active && step == 7'(LAST_STEP);
+  assign busy = active;
+  assign a = flip ? {-a_turned[1], -a_turned[0]} : {a_turned[1], a_turned[0]};
+  assign b = flip ? {-b_turned[1], -b_turned[0]} : {b_turned[1], b_turned[0]};
+
+endmodule
