@@ -14,7 +14,7 @@ module pdm_delay_buffer (
   localparam logic [9:0] WRITE_START = 10'd1022;
   localparam logic [9:0] READ_START  = 10'd376;
   localparam int         LINE_LENGTH = 649;
-  localparam logic [9:0] LINE_FILLED = 10'd648;
+  localparam logic [9:0] LINE_FILLED = 10'd646;
 
   logic [9:0]   write_count;
   logic [9:0]   read_count;
@@ -30,7 +30,6 @@ module pdm_delay_buffer (
   logic [127:0] capture_data [4];
   logic [1:0]   read_select;     // bank-read select, copied by placement
   logic [LINE_LENGTH-1:0] valid_line;
-  logic [9:0]   fill_count;
   logic         line_ready;
 
   // BANK COUNTERS
@@ -109,19 +108,18 @@ module pdm_delay_buffer (
   end
 
   // VALID LINE
-  // The line has no reset. The output is held low until the line has been
-  // refilled from the reset.
+  // The line has no reset, so its output is held low until every bit from
+  // before the reset has left it. The write counter first reaches 646 at
+  // edge 648 after the reset.
   always_ff @(posedge clk) begin
     valid_line <= {valid_line[LINE_LENGTH-2:0], buf_valid};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_count <= 10'd0;
       line_ready <= 1'b0;
-    end else if (!line_ready) begin
-      fill_count <= fill_count + 10'd1;
-      line_ready <= (fill_count == LINE_FILLED);
+    end else if (write_count == LINE_FILLED) begin
+      line_ready <= 1'b1;
     end
   end
 
