@@ -30,12 +30,12 @@ module pdm_derotator (
     if (!rst_n) begin
       product_valid <= 1'b0;
       pair_valid    <= 1'b0;
-      rounded_valid   <= 1'b0;
+      rounded_valid <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
       product_valid <= der_valid;
       pair_valid    <= product_valid;
-      rounded_valid   <= pair_valid;
+      rounded_valid <= pair_valid;
       out_valid     <= rounded_valid;
     end
   end
@@ -115,8 +115,8 @@ module pdm_derotator (
       if (!rst_n) begin
         out_data[32*lane+31:32*lane] <= 32'd0;
       end else if (rounded_valid) begin
-        out_data[32*lane+7:32*lane]    <= saturate(rounded[0]);
-        out_data[32*lane+15:32*lane+8] <= saturate(rounded[1]);
+        out_data[32*lane+7:32*lane]     <= saturate(rounded[0]);
+        out_data[32*lane+15:32*lane+8]  <= saturate(rounded[1]);
         out_data[32*lane+23:32*lane+16] <= saturate(rounded[2]);
         out_data[32*lane+31:32*lane+24] <= saturate(rounded[3]);
       end else begin
