@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second reading of the plan added four cases.
+Each finding below was worked through the plan, and the plan was fixed where
+the case held. The last column names the bench run (``+case=NAME``), model
+check (``tests/test_model.py``) or flow run that shows the fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Freeze, then a core reset of 10 cycles: the closed solver gate keeps
+       the warm start, kept sign and angle, and the first solve after reset
+       no longer matches the model.
+     - serious
+     - Both clock gates are forced open while their domain's reset is
+       asserted, and the core reset lasts at least 8 cycles.
+     - bench ``reset_core`` (reset while frozen, then compared from the
+       first output)
+   * - An X/Y swap channel drives the normal to -[1, 0, 0], where the
+       half-angle quaternion divides by zero and a = b = 0 reaches the
+       derotator.
+     - serious
+     - A normal with n1 < 0 is first turned by 180 degrees about S2, and
+       the half-angle construction works on the turned normal.
+     - bench ``swap``; model check
+       ``test_normal_near_minus_s1_gives_a_unitary_matrix``
+   * - The retarder passes from 179 to 181 degrees; atan2 wraps and the
+       matrix changes sign, a cycle slip for carrier recovery.
+     - serious
+     - a and b are negated when Re(a a_p* + b b_p*) < 0, in the model and
+       the RTL.
+     - bench ``retarder``; model check
+       ``test_retarder_wrap_keeps_the_output_phase``
+   * - Freeze in mid sub-block stops solves half-way, and they land after
+       the release from windows older than the freeze.
+     - serious
+     - Setting freeze cancels every solve that has not reached its
+       boundary and clears the open partials before the gates close.
+     - bench ``freeze`` (three phases), ``override``
+   * - Solves overlap, so a snapshot can return the normal of one solve
+       with the matrix of the one before.
+     - serious
+     - Normal, angle, turn flag and matrix of one solve travel together and
+       load the result registers in one cycle.
+     - bench ``readback`` (result sets at every phase against one solve)
+   * - Back-to-back override writes A1, B1, A2, B2: A2 is staged before the
+       boundary takes the pair, and a wrong pair is applied for a whole
+       sub-block.
+     - serious
+     - A write to CONTROL or OVERRIDE_B commits a pending set, and only the
+       pending set moves into use.
+     - bench ``override`` (full-speed pairs); model check
+       ``test_override_pair_is_taken_whole``
+   * - reg_rdata driven by core_clk flops cannot meet 2.5 ns against
+       cfg_clk, and a core reset just after a read acknowledge clears the
+       data while the cfg side samples it.
+     - serious
+     - Core read-data flops have no reset and change only at an access;
+       cfg_clk flops copy them and drive reg_rdata.
+     - bench ``reset_core`` (reset right after a read acknowledge); port
+       budgets in the timing sign-off
+   * - M6 and M8 both run horizontally in ASAP7, so vias alone leave the
+       core and macros floating.
+     - serious
+     - Sparse vertical M7 straps join M6 to M8.
+     - grid and IR checks of the first routed run; the supply check of the
+       placement flow in CI
+   * - The cfg_clk domain holds about 100 flops, so 17 chains of about 450
+       cannot hold without mixing clocks.
+     - minor
+     - 16 core chains of at most 440 flops and one chain for the cfg
+       domain.
+     - floorplan and scan check in CI; scan shift simulation
+   * - The unit table adds up to about 45,000 cells against 52,000.
+     - minor
+     - The table counts about 7,000 cells that the flow adds.
+     - cell count of the first synthesis (runs/)
+   * - Flops next to the macro pins give about 25 ps of hold at the fast
+       corner against 63 ps needed, about a thousand hold buffers.
+     - minor
+     - The six SRAM clock pins run about 60 ps ahead of the registers.
+     - clock tree and hold figures of the first routed run
+   * - Accumulators in the gap between the window macros reach 74% local
+       density and their macro wires cross the capture corner.
+     - minor
+     - Accumulators in a west strip of at least 25 um facing the macro pins.
+     - floorplan check in CI; congestion map of the first placement
+   * - M5 and M7 are vertical, so only M6 can carry the write bus over the
+       window macros.
+     - minor
+     - The plan names M6 over the macros and M4 in the gap.
+     - routing of the first routed run
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The turn [[0, 1], [1, 0]] has determinant -1, which the derotator's
+       [[a, b], [-b*, a*]] cannot form; y comes out inverted and S2, S3
+       negated for every n1 < 0.
+     - serious
+     - The turn is [[0, j], [j, 0]] (a = 0, b = j), a rotation by 180
+       degrees about S2, and the retarder is measured after it.
+     - model check ``test_swap_channel_recovers_the_transmitted_symbols``
+       (output against the transmitted symbols); bench ``swap``
+   * - A held retarder angle is wrong by 180 degrees when the normal
+       crosses n1 = 0 while the angle's pilots are missing.
+     - serious
+     - With the pilot difference zero and a changed turn flag, the whole
+       previous result is kept (degenerate solve).
+     - model check
+       ``test_missing_retarder_pilots_with_a_turn_change_keep_the_matrix``;
+       solver unit vectors
+   * - An 8-cycle core reset lets the core serve an acknowledged read again
+       while its data is copied to cfg_clk.
+     - serious
+     - The minimum core_rst_n pulse is 8 cfg_clk cycles (40 ns).
+     - bench ``reset_core`` (reset right after a read acknowledge, 60
+       core cycles)
+   * - Freeze and override together have two meanings.
+     - minor
+     - Override takes priority over freeze, and disabling it while frozen
+       returns to the solver matrix held in its own register.
+     - bench ``override`` (both orders)
