@@ -11,27 +11,27 @@ module pdm_window_ctrl (
   output logic       win_add,
   output logic       win_sub,
   output logic       win_keep,
+  output logic       window_update,
   output logic       moment_close,
-  output logic       moment_update,
   output logic       moment_ram_enable,
   output logic       moment_ram_write,
   output logic [5:0] moment_ram_address,
   output logic       pilot_close,
-  output logic       pilot_update,
   output logic       pilot_ram_enable,
   output logic       pilot_ram_write,
   output logic [5:0] pilot_ram_address
 );
 
   // Phases of the cycles in which each step runs, counted in the sub-block
-  // after the one that closes. The pilot path is two stages shorter.
-  localparam logic [5:0] PILOT_READ    = 6'd3;
-  localparam logic [5:0] PILOT_CLOSE   = 6'd4;
-  localparam logic [5:0] PILOT_UPDATE  = 6'd5;
-  localparam logic [5:0] MOMENT_READ   = 6'd5;
-  localparam logic [5:0] MOMENT_CLOSE  = 6'd6;
-  localparam logic [5:0] MOMENT_UPDATE = 6'd7;
-  localparam logic [5:0] SOLVE         = 6'd11;
+  // after the one that closes. The pilot path is two stages shorter, but its
+  // sums are updated with the moment sums so that both hold for 61 cycles
+  // from the solve start.
+  localparam logic [5:0] PILOT_READ   = 6'd3;
+  localparam logic [5:0] PILOT_CLOSE  = 6'd4;
+  localparam logic [5:0] MOMENT_READ  = 6'd5;
+  localparam logic [5:0] MOMENT_CLOSE = 6'd6;
+  localparam logic [5:0] UPDATE       = 6'd7;
+  localparam logic [5:0] SOLVE        = 6'd11;
 
   logic [5:0] phase;            // port cycle at the pins, mod 64
   logic [5:0] block;            // sub-block at the pins, mod 64
@@ -145,7 +145,7 @@ module pdm_window_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n || freeze) begin
       fill <= 7'd0;
-    end else if (phase == MOMENT_UPDATE) begin
+    end else if (phase == UPDATE) begin
       fill <= close_fill;
     end
   end
@@ -158,36 +158,41 @@ module pdm_window_ctrl (
     end
   end
 
-  // MOMENT WINDOW STEPS
+  // WINDOW STEPS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_update <= 1'b0;
+    end else begin
+      window_update <= (phase == UPDATE - 6'd1);
+    end
+  end
+
+  // MOMENT WINDOW MACRO
   // The oldest partial is read one cycle before the closing one is written,
   // so a window of 64 reads its slot before overwriting it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       moment_close       <= 1'b0;
-      moment_update      <= 1'b0;
       moment_ram_enable  <= 1'b0;
       moment_ram_write   <= 1'b0;
       moment_ram_address <= 6'd0;
     end else begin
       moment_close       <= (phase == MOMENT_CLOSE - 6'd1);
-      moment_update      <= (phase == MOMENT_UPDATE - 6'd1);
       moment_ram_enable  <= ((phase == MOMENT_READ - 6'd1) && win_sub) || ((phase == MOMENT_CLOSE - 6'd1) && win_add);
       moment_ram_write   <= (phase == MOMENT_CLOSE - 6'd1) && win_add;
       moment_ram_address <= (phase == MOMENT_READ - 6'd1) ? read_slot : write_slot;
     end
   end
 
-  // PILOT WINDOW STEPS
+  // PILOT WINDOW MACRO
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pilot_close       <= 1'b0;
-      pilot_update      <= 1'b0;
       pilot_ram_enable  <= 1'b0;
       pilot_ram_write   <= 1'b0;
       pilot_ram_address <= 6'd0;
     end else begin
       pilot_close       <= (phase == PILOT_CLOSE - 6'd1);
-      pilot_update      <= (phase == PILOT_UPDATE - 6'd1);
       pilot_ram_enable  <= ((phase == PILOT_READ - 6'd1) && win_sub) || ((phase == PILOT_CLOSE - 6'd1) && win_add);
       pilot_ram_write   <= (phase == PILOT_CLOSE - 6'd1) && win_add;
       pilot_ram_address <= (phase == PILOT_READ - 6'd1) ? read_slot : write_slot;

@@ -31,13 +31,12 @@ module tb_estimator #(
   logic                          win_add;
   logic                          win_sub;
   logic                          win_keep;
+  logic                          window_update;
   logic                          moment_close;
-  logic                          moment_update;
   logic                          moment_ram_enable;
   logic                          moment_ram_write;
   logic [5:0]                    moment_ram_address;
   logic                          pilot_close;
-  logic                          pilot_update;
   logic                          pilot_ram_enable;
   logic                          pilot_ram_write;
   logic [5:0]                    pilot_ram_address;
@@ -77,13 +76,12 @@ module tb_estimator #(
     .win_add            (win_add),
     .win_sub            (win_sub),
     .win_keep           (win_keep),
+    .window_update      (window_update),
     .moment_close       (moment_close),
-    .moment_update      (moment_update),
     .moment_ram_enable  (moment_ram_enable),
     .moment_ram_write   (moment_ram_write),
     .moment_ram_address (moment_ram_address),
     .pilot_close        (pilot_close),
-    .pilot_update       (pilot_update),
     .pilot_ram_enable   (pilot_ram_enable),
     .pilot_ram_write    (pilot_ram_write),
     .pilot_ram_address  (pilot_ram_address)
@@ -103,7 +101,7 @@ module tb_estimator #(
     .est_valid   (est_valid),
     .est_data    (est_data),
     .close       (moment_close),
-    .update      (moment_update),
+    .update      (window_update),
     .win_add     (win_add),
     .win_sub     (win_sub),
     .win_keep    (win_keep),
@@ -121,7 +119,7 @@ module tb_estimator #(
     .pilot_cat   (pilot_cat),
     .pilot_data  (pilot_data),
     .close       (pilot_close),
-    .update      (pilot_update),
+    .update      (window_update),
     .win_add     (win_add),
     .win_sub     (win_sub),
     .win_keep    (win_keep),
@@ -148,9 +146,28 @@ module tb_estimator #(
     end
   end
 
+  // The solver may read the sums for 60 cycles after the solve starts,
+  // unless a freeze cancels the solve.
+  logic [197:0] held_moments;
+  logic [323:0] held_pilots;
+  int           hold_left = 0;
+
   task automatic observe();
+    if (freeze) begin
+      hold_left = 0;
+    end
+    if (hold_left > 0) begin
+      if (moment_sums !== held_moments || pilot_sums !== held_pilots) begin
+        $display("ERROR %0d window sums changed %0d cycles after solve start", cycle, 61 - hold_left);
+        errors++;
+      end
+      hold_left--;
+    end
     if (solve_start) begin
       $display("S %0d %h %h", cycle, moment_sums, pilot_sums);
+      held_moments = moment_sums;
+      held_pilots = pilot_sums;
+      hold_left = 60;
     end
     if (cycle % 64 == 15) begin
       $display("F %0d %0d", cycle, fill);
