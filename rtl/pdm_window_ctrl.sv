@@ -11,12 +11,13 @@ module pdm_window_ctrl (
   output logic       win_add,
   output logic       win_sub,
   output logic       win_keep,
-  output logic       window_update,
   output logic       moment_close,
+  output logic       moment_update,
   output logic       moment_ram_enable,
   output logic       moment_ram_write,
   output logic [5:0] moment_ram_address,
   output logic       pilot_close,
+  output logic       pilot_update,
   output logic       pilot_ram_enable,
   output logic       pilot_ram_write,
   output logic [5:0] pilot_ram_address
@@ -48,6 +49,7 @@ module pdm_window_ctrl (
   logic       close_solve;
   logic [5:0] write_slot;
   logic [5:0] read_slot;
+  logic       window_update;
   logic       freeze_seen;
 
   // SUB-BLOCK COUNTER
@@ -166,6 +168,9 @@ module pdm_window_ctrl (
       window_update <= (phase == UPDATE - 6'd1);
     end
   end
+
+  assign moment_update = window_update;
+  assign pilot_update  = window_update;
 
   // MOMENT WINDOW MACRO
   // The oldest partial is read one cycle before the closing one is written,

@@ -31,12 +31,13 @@ module tb_estimator #(
   logic                          win_add;
   logic                          win_sub;
   logic                          win_keep;
-  logic                          window_update;
   logic                          moment_close;
+  logic                          moment_update;
   logic                          moment_ram_enable;
   logic                          moment_ram_write;
   logic [5:0]                    moment_ram_address;
   logic                          pilot_close;
+  logic                          pilot_update;
   logic                          pilot_ram_enable;
   logic                          pilot_ram_write;
   logic [5:0]                    pilot_ram_address;
@@ -76,12 +77,13 @@ module tb_estimator #(
     .win_add            (win_add),
     .win_sub            (win_sub),
     .win_keep           (win_keep),
-    .window_update      (window_update),
     .moment_close       (moment_close),
+    .moment_update      (moment_update),
     .moment_ram_enable  (moment_ram_enable),
     .moment_ram_write   (moment_ram_write),
     .moment_ram_address (moment_ram_address),
     .pilot_close        (pilot_close),
+    .pilot_update       (pilot_update),
     .pilot_ram_enable   (pilot_ram_enable),
     .pilot_ram_write    (pilot_ram_write),
     .pilot_ram_address  (pilot_ram_address)
@@ -101,7 +103,7 @@ module tb_estimator #(
     .est_valid   (est_valid),
     .est_data    (est_data),
     .close       (moment_close),
-    .update      (window_update),
+    .update      (moment_update),
     .win_add     (win_add),
     .win_sub     (win_sub),
     .win_keep    (win_keep),
@@ -119,7 +121,7 @@ module tb_estimator #(
     .pilot_cat   (pilot_cat),
     .pilot_data  (pilot_data),
     .close       (pilot_close),
-    .update      (window_update),
+    .update      (pilot_update),
     .win_add     (win_add),
     .win_sub     (win_sub),
     .win_keep    (win_keep),
