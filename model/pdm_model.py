@@ -326,8 +326,11 @@ def run_block(samples, writes=(), estimator_lanes=2):
     writes: Write objects, each reaching the core at a phase 16..55 of a sub-block.
     Returns a dict with outputs, results, applied matrices and status figures.
     """
+    # The block runs on after the stream ends, so the matrices of the last
+    # output sub-blocks come from windows closed on idle cycles.
     cycles = len(samples)
-    sub_blocks = (cycles + SUB_BLOCK - 1) // SUB_BLOCK
+    samples = list(samples) + [(0, 0, 0, 0, 0)] * ((BOUNDARY_OFFSET + 2) * SUB_BLOCK)
+    sub_blocks = (cycles + SUB_BLOCK - 1) // SUB_BLOCK + BOUNDARY_OFFSET + 1
     writes = sorted(writes, key=lambda item: item.cycle)
 
     # register timeline
@@ -394,7 +397,7 @@ def run_block(samples, writes=(), estimator_lanes=2):
     for k in range(sub_blocks):
         moments = [0] * 6
         pilot_sums = [[0, 0, 0] for _ in range(4)]
-        for t in range(k * SUB_BLOCK, min(cycles, (k + 1) * SUB_BLOCK)):
+        for t in range(k * SUB_BLOCK, (k + 1) * SUB_BLOCK):
             valid, pilot, lane, category, data = samples[t]
             if not valid:
                 continue
@@ -442,8 +445,6 @@ def run_block(samples, writes=(), estimator_lanes=2):
         if len(window) < 4:
             continue
         close = k * SUB_BLOCK + SUB_BLOCK - 1
-        if (k + 1) * SUB_BLOCK > cycles:
-            continue
         boundary = close + MATRIX_LATENCY
         cancel = [c for c in freeze_sets if close < c < boundary]
         warm_cancel = [c for c in freeze_sets if close < c <= close + WARM_START_DELAY]
