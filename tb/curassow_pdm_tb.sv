@@ -13,7 +13,6 @@ module curassow_pdm_tb;
   localparam int TRANSFER_LIMIT = 64;              // cfg_clk cycles from request to acknowledge
   localparam int CHAIN_LIMIT = 9;                  // cfg_clk cycles per back-to-back transfer
   localparam int IDLE_GAP = 6;                     // cfg_clk cycles from reg_ack to a timed start
-  localparam int MAX_REPORTS = 20;
   localparam real CFG_PERIOD = 5.0;
   localparam real EDGE_GUARD = 0.3;
   localparam logic [31:0] ID_VALUE = 32'h5044_4D01;
@@ -135,6 +134,7 @@ module curassow_pdm_tb;
 
   // RESULTS
   int errors = 0;
+  int max_reports = 20;
   int compares = 0;
   int compares_per_segment [MAX_SEGMENTS];
   int transfers = 0;
@@ -154,7 +154,7 @@ module curassow_pdm_tb;
 
   task automatic report_failure(input string message);
     errors++;
-    if (errors <= MAX_REPORTS) begin
+    if (errors <= max_reports) begin
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
       $error("%s", message);
     end
@@ -434,10 +434,12 @@ module curassow_pdm_tb;
   endtask
 
   // Waits for the falling edge of cfg_clk before the edge that is to start a transfer. The port needs
-  // a few cycles after reg_ack to return to idle, and a start edge taken earlier would move.
-  task automatic wait_start(input real target);
+  // a few cycles after reg_ack to return to idle, and a write started earlier could reach the core late.
+  task automatic wait_start(input real target, input bit idle);
     @(cfg_tick);
-    while ($realtime + CFG_PERIOD / 2.0 < target || $realtime < ack_time + IDLE_GAP * CFG_PERIOD) @(cfg_tick);
+    while ($realtime + CFG_PERIOD / 2.0 < target || (idle && $realtime < ack_time + IDLE_GAP * CFG_PERIOD)) begin
+      @(cfg_tick);
+    end
   endtask
 
   task automatic wait_segment();
@@ -455,40 +457,45 @@ module curassow_pdm_tb;
   endtask
 
   // A write reaches the core within one cfg_clk cycle after the edge that starts it. The start edge is
-  // put about half a cycle ahead of phase P and kept inside the phases 16 to 55 of the sub-block.
+  // put about half a cycle ahead of phase P and kept inside the phases 16 to 55 of the sub-block. A read
+  // samples the core at the same point, and at least one cycle before reg_ack, which bounds it even
+  // when the port was still returning to idle. first and last give that window in port cycles.
   task automatic timed_transfer(input bit write, input int sub_block, input int phase, input logic [15:0] address,
-                                input logic [31:0] data, output logic [31:0] read_data, output real start_edge);
+                                input logic [31:0] data, output logic [31:0] read_data, output real first,
+                                output real last);
     real target;
-    real earliest;
-    real latest;
-    real low;
-    real high;
+    real start_edge;
     string message;
     wait_segment();
     target = port_time(64 * sub_block + phase) - CFG_PERIOD;
-    earliest = port_time(64 * sub_block + 16);
-    latest = port_time(64 * sub_block + 55) - 2.0 * CFG_PERIOD;
     if (write) begin
-      if (target < earliest) target = earliest;
-      if (target > latest) target = latest;
-    end
-    wait_start(target);
-    start_edge = $realtime + CFG_PERIOD / 2.0;
-    if (write) begin
-      low = port_cycle_at(start_edge) - 64.0 * sub_block;
-      high = port_cycle_at(start_edge + CFG_PERIOD) - 64.0 * sub_block;
-      if (low < 16.0 || high > 55.0) begin
-        $sformat(message, "write of %04h cannot reach sub-block %0d at a phase from 16 to 55 (%0.1f to %0.1f)",
-                 address, sub_block, low, high);
-        report_failure(message);
+      if (target < port_time(64 * sub_block + 16)) target = port_time(64 * sub_block + 16);
+      if (target > port_time(64 * sub_block + 55) - 2.0 * CFG_PERIOD) begin
+        target = port_time(64 * sub_block + 55) - 2.0 * CFG_PERIOD;
       end
     end
+    wait_start(target, write);
+    start_edge = $realtime + CFG_PERIOD / 2.0;
+    first = port_cycle_at(start_edge);
+    if (write) begin
+      last = port_cycle_at(start_edge + CFG_PERIOD);
+      if (first < 64.0 * sub_block + 16.0 || last > 64.0 * sub_block + 55.0) begin
+        $sformat(message, "write of %04h cannot reach sub-block %0d at a phase from 16 to 55 (cycles %0.1f to %0.1f)",
+                 address, sub_block, first, last);
+        report_failure(message);
+      end
+    end else if (first > 64.0 * sub_block + 63.0) begin
+      $display("note: read of %04h for sub-block %0d starts at cycle %0.1f, after the port was busy", address,
+               sub_block, first);
+    end
     transfer(write, address, data, read_data);
+    if (!write) last = port_cycle_at(ack_time - CFG_PERIOD);
   endtask
 
   // RESULT READBACK
-  // Solve k is handed off between cycles 64k + 139 and 64k + 200, so a set read at cycle c holds the
-  // newest result handed off for certain, or one whose hand-off window contains c.
+  // Solve k is handed off between cycles 64k + 139 and 64k + 200, so a set whose NORMAL_XY read reaches
+  // the core between first and last holds the newest result handed off for certain, or one whose
+  // hand-off window overlaps that range.
 
   function automatic bit words_match(input logic [183:0] entry, input logic [31:0] words [5]);
     return entry[159:128] === words[0] && entry[127:96] === words[1] && entry[95:64] === words[2] &&
@@ -499,7 +506,6 @@ module curassow_pdm_tb;
     logic [31:0] words [5];
     logic [15:0] addresses [5];
     logic [183:0] reset_entry;
-    real start_edge;
     real first;
     real last;
     int newest;
@@ -511,21 +517,19 @@ module curassow_pdm_tb;
     addresses[2] = ADDR_RETARDER;
     addresses[3] = ADDR_MATRIX_A;
     addresses[4] = ADDR_MATRIX_B;
-    timed_transfer(1'b0, sub_block, phase, addresses[0], '0, words[0], start_edge);
+    timed_transfer(1'b0, sub_block, phase, addresses[0], '0, words[0], first, last);
     for (int i = 1; i < 5; i++) transfer(1'b0, addresses[i], '0, words[i]);
-    first = port_cycle_at(start_edge);
-    last = port_cycle_at(start_edge + CFG_PERIOD);
     newest = -1;
     matched = -2;
     for (int i = 0; i < solve_count; i++) begin
-      if (solves[i][183:176] == solve_segment) begin
-        k = solves[i][175:160];
+      if (int'(solves[i][183:176]) == solve_segment) begin
+        k = int'(solves[i][175:160]);
         if (64.0 * k + 200.0 < first) newest = i;
       end
     end
     for (int i = 0; i < solve_count; i++) begin
-      if (solves[i][183:176] == solve_segment && words_match(solves[i], words)) begin
-        k = solves[i][175:160];
+      if (int'(solves[i][183:176]) == solve_segment && words_match(solves[i], words)) begin
+        k = int'(solves[i][175:160]);
         if (i == newest || (64.0 * k + 200.0 >= first && 64.0 * k + 139.0 <= last)) matched = i;
         else if (matched == -2) matched = -3 - i;
       end
@@ -534,7 +538,12 @@ module curassow_pdm_tb;
     if (matched == -2 && newest < 0 && words_match(reset_entry, words)) matched = -1;
     result_sets++;
     register_checks++;
-    if (matched == -2) begin
+    k = int'($floor((last - 139.0) / 64.0));
+    if (64 * (k + 1) > segment_lines) begin
+      $sformat(message, "result set for sub-block %0d read at cycles %0.1f to %0.1f may hold solve %0d, past the end of the %0d-cycle stream",
+               sub_block, first, last, k, segment_lines);
+      report_failure(message);
+    end else if (matched == -2) begin
       $sformat(message, "result set read in sub-block %0d (cycles %0.1f to %0.1f) matches no result: %08h %08h %08h %08h %08h",
                sub_block, first, last, words[0], words[1], words[2], words[3], words[4]);
       report_failure(message);
@@ -582,34 +591,34 @@ module curassow_pdm_tb;
     logic [15:0] address;
     logic [31:0] data;
     real start_edge;
-    real low;
-    real high;
+    real first;
+    real last;
     string message;
     for (int i = 0; i < event_count; i++) begin
       entry = events[i];
-      sub_block = entry[79:64];
-      phase = entry[63:56];
+      sub_block = int'(entry[79:64]);
+      phase = int'(entry[63:56]);
       operation = entry[55:48];
       address = entry[47:32];
       data = entry[31:0];
       case (operation)
         OP_WRITE: begin
-          timed_transfer(1'b1, sub_block, phase, address, data, value, start_edge);
+          timed_transfer(1'b1, sub_block, phase, address, data, value, first, last);
         end
         OP_CHAINED: begin
           start_edge = $realtime + CFG_PERIOD / 2.0;
           transfer(1'b1, address, data, value);
-          low = port_cycle_at(start_edge);
-          high = port_cycle_at(ack_time - CFG_PERIOD);
+          first = port_cycle_at(start_edge);
+          last = port_cycle_at(ack_time - CFG_PERIOD);
           $display("note: chained write of %04h reached the core between cycles %0.1f and %0.1f (case: %0d)", address,
-                   low, high, 64 * sub_block + phase);
+                   first, last, 64 * sub_block + phase);
           if (ack_cycles > CHAIN_LIMIT) begin
             $sformat(message, "back-to-back write took %0d cfg_clk cycles", ack_cycles);
             report_failure(message);
           end
         end
         OP_READ: begin
-          timed_transfer(1'b0, sub_block, phase, address, '0, value, start_edge);
+          timed_transfer(1'b0, sub_block, phase, address, '0, value, first, last);
           register_checks++;
           if (value !== data) begin
             $sformat(message, "read of %04h in sub-block %0d returned %08h, expected %08h", address, sub_block, value,
@@ -627,13 +636,13 @@ module curassow_pdm_tb;
             wait_port_cycle(64 * sub_block + phase);
             while (near_cfg_edge($realtime)) @(core_tick);
           end
-          core_reset(data[11:0], data[30:12], segment_length[segment + 1]);
+          core_reset(int'(data[11:0]), int'(data[30:12]), segment_length[segment + 1]);
           read_id("access in the first cfg_clk cycle after the core reset");
         end
         OP_CFG_RESET: begin
           wait_port_cycle(64 * sub_block + phase);
           while (near_cfg_edge($realtime)) @(core_tick);
-          cfg_reset(data);
+          cfg_reset(int'(data));
           read_id("access in the first cfg_clk cycle after the cfg reset");
         end
         OP_END: begin
@@ -679,9 +688,10 @@ module curassow_pdm_tb;
 
   task automatic timed_status(input int sub_block, input string what);
     logic [31:0] value;
-    real start_edge;
-    timed_transfer(1'b0, sub_block, 32, ADDR_STATUS, '0, value, start_edge);
-    status_check(port_cycle_at(start_edge), port_cycle_at(start_edge + CFG_PERIOD), value, what);
+    real first;
+    real last;
+    timed_transfer(1'b0, sub_block, 32, ADDR_STATUS, '0, value, first, last);
+    status_check(first, last, value, what);
   endtask
 
   task automatic chained_reads(input logic [15:0] address, input logic [31:0] want, input string what);
@@ -695,7 +705,8 @@ module curassow_pdm_tb;
 
   task automatic run_register_map();
     logic [31:0] value;
-    real start_edge;
+    real first;
+    real last;
     real released;
     string message;
     logic [15:0] unmapped [6];
@@ -708,7 +719,7 @@ module curassow_pdm_tb;
 
     // Reset values, unmapped words and ignored address bits at full port speed
     timed_status(1, "STATUS after the first sub-block");
-    timed_transfer(1'b0, 2, 32, ADDR_CONTROL, '0, value, start_edge);
+    timed_transfer(1'b0, 2, 32, ADDR_CONTROL, '0, value, first, last);
     if (value !== 32'h0000_0010) report_failure("CONTROL does not read its reset value 0x10");
     register_checks++;
     chained_reads(ADDR_OVERRIDE_A, 32'h0000_0100, "OVERRIDE_A reset value");
@@ -719,7 +730,7 @@ module curassow_pdm_tb;
     chained_reads(16'h0009, 32'h0000_0100, "OVERRIDE_A at byte offset 1");
 
     // Snapshot before the first NORMAL_XY read
-    timed_transfer(1'b0, 11, 32, ADDR_NORMAL_Z, '0, value, start_edge);
+    timed_transfer(1'b0, 11, 32, ADDR_NORMAL_Z, '0, value, first, last);
     if (value !== '0) report_failure("NORMAL_Z snapshot is not at its reset value before the first NORMAL_XY read");
     register_checks++;
     chained_reads(ADDR_RETARDER, '0, "RETARDER snapshot before the first NORMAL_XY read");
@@ -727,7 +738,7 @@ module curassow_pdm_tb;
     chained_reads(ADDR_MATRIX_B, '0, "MATRIX_B snapshot before the first NORMAL_XY read");
 
     // Writes to read-only and unmapped words
-    timed_transfer(1'b1, 14, 32, ADDR_ID, 32'hDEAD_BEEF, value, start_edge);
+    timed_transfer(1'b1, 14, 32, ADDR_ID, 32'hDEAD_BEEF, value, first, last);
     transfer(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, value);
     transfer(1'b1, ADDR_NORMAL_XY, 32'h1234_5678, value);
     transfer(1'b1, ADDR_NORMAL_Z, 32'hFFFF_FFFF, value);
@@ -742,7 +753,7 @@ module curassow_pdm_tb;
     read_results(25, 32, 0);
 
     // Reserved bits, and a CONTROL write of the same length that must not restart the window
-    timed_transfer(1'b1, 29, 32, ADDR_OVERRIDE_A, 32'hFFFF_FFFF, value, start_edge);
+    timed_transfer(1'b1, 29, 32, ADDR_OVERRIDE_A, 32'hFFFF_FFFF, value, first, last);
     chained_reads(ADDR_OVERRIDE_A, 32'h03FF_03FF, "OVERRIDE_A reserved bits");
     transfer(1'b1, ADDR_OVERRIDE_B, 32'hA5A5_A5A5, value);
     chained_reads(ADDR_OVERRIDE_B, 32'h01A5_01A5, "OVERRIDE_B reserved bits");
@@ -799,7 +810,7 @@ module curassow_pdm_tb;
     end
 
     // Core reset in mid-traffic with a read waiting, then the stream again from port cycle 0
-    timed_transfer(1'b1, 41, 32, ADDR_CONTROL, 32'h0000_0010, value, start_edge);
+    timed_transfer(1'b1, 41, 32, ADDR_CONTROL, 32'h0000_0010, value, first, last);
     wait_port_cycle(64 * 43 + 32);
     while (near_cfg_edge($realtime)) @(core_tick);
     fork
@@ -820,11 +831,11 @@ module curassow_pdm_tb;
     if (ack_time < released) report_failure("read was acknowledged while the core was in reset");
     read_id("access after a core reset");
     timed_status(5, "STATUS after a core reset");
-    timed_transfer(1'b0, 8, 32, ADDR_MATRIX_A, '0, value, start_edge);
+    timed_transfer(1'b0, 8, 32, ADDR_MATRIX_A, '0, value, first, last);
     if (value !== 32'h0000_0100) report_failure("MATRIX_A snapshot is not at its reset value after a core reset");
     register_checks++;
     read_results(12, 32, 0);
-    timed_transfer(1'b0, 40, 32, ADDR_CONTROL, '0, value, start_edge);
+    timed_transfer(1'b0, 40, 32, ADDR_CONTROL, '0, value, first, last);
     if (value !== 32'h0000_0010) report_failure("CONTROL is not at its reset value after a core reset");
     register_checks++;
   endtask
@@ -891,7 +902,7 @@ module curassow_pdm_tb;
     highest = -(1 << 30);
     for (int i = 0; i < solve_count; i++) begin
       if (solves[i][183:176] != 0) continue;
-      k = solves[i][175:160];
+      k = int'(solves[i][175:160]);
       a_word = solves[i][63:32];
       b_word = solves[i][31:0];
       j = k - 7;
@@ -1009,6 +1020,7 @@ module curassow_pdm_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
     case_folder = {"tests/cases/", case_name};
     own_run = $test$plusargs("registers");
+    if (!$value$plusargs("max_reports=%d", max_reports)) max_reports = 20;
     if (!$value$plusargs("period_ns=%f", period)) period = 0.889;
     period_ps = int'($floor(period * 1000.0 + 0.5));
     core_high = (period_ps / 2) / 1000.0;
@@ -1017,7 +1029,7 @@ module curassow_pdm_tb;
 
     // cfg_clk phase follows the run's name, so every run meets the crossings at other phases
     hash = own_run ? 977 : 0;
-    for (int i = 0; i < case_name.len(); i++) hash = (hash * 31 + case_name[i]) % 100003;
+    for (int i = 0; i < case_name.len(); i++) hash = (hash * 31 + int'(case_name[i])) % 100003;
     if (!$value$plusargs("cfg_phase_ps=%d", phase_ps)) phase_ps = 500 + (hash * 37) % 4500;
     cfg_phase = phase_ps / 1000.0;
 
