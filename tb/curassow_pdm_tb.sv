@@ -765,15 +765,13 @@ module curassow_pdm_tb;
     @(cfg_tick);
     fork
       begin
-        transfer(1'b0, ADDR_ID, '0, value);
-      end
-      begin
         @(cfg_tick);
         #(1.0);
         cfg_reset(8);
         released = $realtime;
       end
-    join
+    join_none
+    transfer(1'b0, ADDR_ID, '0, value);
     register_checks++;
     id_reads++;
     if (value !== ID_VALUE) begin
@@ -818,11 +816,9 @@ module curassow_pdm_tb;
         core_reset(60, 0, stim_lines);
         released = $realtime;
       end
-      begin
-        repeat (3) @(cfg_tick);
-        transfer(1'b0, ADDR_OVERRIDE_A, '0, value);
-      end
-    join
+    join_none
+    repeat (3) @(cfg_tick);
+    transfer(1'b0, ADDR_OVERRIDE_A, '0, value);
     register_checks++;
     if (value !== 32'h0000_0100) begin
       $sformat(message, "read waiting through a core reset returned %08h, not the reset value of OVERRIDE_A", value);
@@ -1052,15 +1048,13 @@ module curassow_pdm_tb;
     cfg_rst_n = 1'b1;
     fork
       begin
-        read_id("access in the first cfg_clk cycle after the cfg reset, core in reset");
-      end
-      begin
         repeat (12) @(cfg_tick);
         wait_safe_core_edge();
         core_rst_n = 1'b1;
         core_release_time = $realtime;
       end
-    join
+    join_none
+    read_id("access in the first cfg_clk cycle after the cfg reset, core in reset");
     if (ack_time < core_release_time) report_failure("read acknowledged while the core was in reset");
 
     if (own_run) begin
