@@ -266,7 +266,7 @@ def case_readback(root, rng):
     events = [event_line(0, OP_READ, 0x0000, model.ID_VALUE), event_line(1, OP_READ, 0x0004, 16),
               event_line(1, OP_READ, 0x0008, 0x100), event_line(1, OP_READ, 0x000C, 0),
               event_line(2, OP_READ, 0x0040, 0)]
-    events += [event_line(k, OP_RESULTS) for k in range(10, 54)]
+    events += [event_line(k, OP_RESULTS) for k in range(10, 50)]
     write_case(root, "readback", [(samples, [], None)], events,
                "register readback at every phase of the sub-block, each set against one solve")
 
