@@ -8,6 +8,8 @@ module pdm_cordic #(
   input  logic signed [WIDTH-1:0] x_in,
   input  logic signed [WIDTH-1:0] y_in,
   input  logic signed [15:0]      z_in,       // angle (rotation) or start angle (vectoring)
+  input  logic                    z_plus,     // rotation angle was above pi/2, z_in is 16384 less
+  input  logic                    z_minus,    // rotation angle was below -pi/2, z_in is 16384 more
   output logic signed [WIDTH-1:0] x,
   output logic signed [WIDTH-1:0] y,
   output logic signed [15:0]      z
@@ -40,11 +42,11 @@ module pdm_cordic #(
   // LOAD STAGE
   // The quadrant step and micro-rotation 0 fold into one signed sum per
   // output, x0 = +-x_in +-y_in and y0 = +-x_in +-y_in, so an operation
-  // needs no separate pre-rotation cycle.
+  // needs no separate pre-rotation cycle. The caller folds a rotation angle
+  // into [-pi/2, pi/2] when it stores it, which keeps the comparison off
+  // this path.
   logic                    x_negative;
   logic                    y_negative;
-  logic                    angle_above;
-  logic                    angle_below;
   logic                    angle_negative;
   logic                    negate_xx;
   logic                    negate_xy;
@@ -57,8 +59,6 @@ module pdm_cordic #(
 
   assign x_negative = x_in[WIDTH-1];
   assign y_negative = y_in[WIDTH-1];
-  assign angle_above = z_in > 16'sd16384;
-  assign angle_below = z_in < -16'sd16384;
   assign angle_negative = z_in[15];
 
   always_comb begin
@@ -89,18 +89,18 @@ module pdm_cordic #(
         z_step = -16'sd24576;
       end
     end else begin
-      if (angle_above) begin
+      if (z_plus) begin
         negate_xx = 1'b1;
         negate_xy = 1'b1;
         negate_yx = 1'b0;
         negate_yy = 1'b1;
-        z_step = -16'sd24576;
-      end else if (angle_below) begin
+        z_step = -16'sd8192;
+      end else if (z_minus) begin
         negate_xx = 1'b1;
         negate_xy = 1'b0;
         negate_yx = 1'b1;
         negate_yy = 1'b1;
-        z_step = 16'sd24576;
+        z_step = 16'sd8192;
       end else if (!angle_negative) begin
         negate_xx = 1'b0;
         negate_xy = 1'b1;

@@ -69,7 +69,8 @@ module pdm_solver_jones (
   logic signed [15:0] pilot_part [3];
   logic               turn_next;
   logic signed [15:0] normal_reg [3];
-  logic signed [15:0] normal_turned_3;
+  logic signed [15:0] normal_next [3];
+  logic signed [15:0] normal_turned_3;  // n'3, entry cycle only
   logic signed [15:0] pilot_turned [3];
   logic               moments_zero;
   logic               pilot_missing;
@@ -82,13 +83,17 @@ module pdm_solver_jones (
   end
 
   assign turn_next = sign_negative ? iterate_part[0] > 16'sd0 : iterate_part[0][15];
+  assign normal_turned_3 = (sign_negative ^ turn_next) ? -iterate_part[2] : iterate_part[2];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      normal_next[k] = sign_negative ? -iterate_part[k] : iterate_part[k];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      for (int k = 0; k < 3; k++) begin
-        normal_reg[k] <= sign_negative ? -iterate_part[k] : iterate_part[k];
-      end
-      normal_turned_3 <= (sign_negative ^ turn_next) ? -iterate_part[2] : iterate_part[2];
+      normal_reg <= normal_next;
       pilot_turned[0] <= turn_next ? -pilot_part[0] : pilot_part[0];
       pilot_turned[1] <= pilot_part[1];
       pilot_turned[2] <= turn_next ? -pilot_part[2] : pilot_part[2];
@@ -103,80 +108,112 @@ module pdm_solver_jones (
   assign warm_write = active && step == 7'(WARM_STEP) && !moments_zero;
 
   // CORDIC ENGINE
+  // Operations start every seven steps from step 56. Each one takes its
+  // operands from the operand registers, loaded one step ahead, or straight
+  // from the engine when it continues the previous operation.
+  //   56  (psi, r) = vec(n'2, n'3)
+  //   63  (theta, -) = vec((n'1 KC) >>> 14, r)
+  //   70  (x1, y1) = rot(u'2, u'3, -psi)
+  //   77  (x2, y2) = rot((u'1 KC) >>> 14, x1, -theta)
+  //   84  delta = phi + psi, from vec(y2, (y1 KC) >>> 14) started at psi
+  //   91  (c, s) = rot(X0, 0, theta >>> 1)
+  //   98  A = rot(c, 0, delta >>> 1)
+  //   105 B = rot(s, 0, (delta >>> 1) - psi)
   logic                    engine_load;
   logic                    engine_vectoring;
   logic signed [WIDTH-1:0] engine_x_in;
   logic signed [WIDTH-1:0] engine_y_in;
-  logic signed [15:0]      engine_z_in;
   logic signed [WIDTH-1:0] engine_x;
   logic signed [WIDTH-1:0] engine_y;
   logic signed [15:0]      engine_z;
+  logic signed [WIDTH-1:0] operand_x;
+  logic signed [WIDTH-1:0] operand_y;
+  logic [17:0]             operand_z;        // {plus, minus, angle}
+  logic                    x_from_x;         // x operand is the engine's x
+  logic                    x_from_y;         // x operand is the engine's y
+  logic                    y_from_x;         // y operand is the engine's x
+
+  // Rotation angles are stored folded into [-pi/2, pi/2] with the quarter
+  // turn taken out as a flag, {plus, minus, folded angle}.
+  function automatic logic [17:0] fold(input logic signed [15:0] angle);
+    if (angle > 16'sd16384) begin
+      fold = {2'b10, 16'(angle - 16'sd16384)};
+    end else if (angle < -16'sd16384) begin
+      fold = {2'b01, 16'(angle + 16'sd16384)};
+    end else begin
+      fold = {2'b00, angle};
+    end
+  endfunction
 
   logic signed [WIDTH-1:0] gain_product;     // (operand * KC) >>> 14
   logic signed [15:0]      psi;
-  logic signed [15:0]      psi_negated;
-  logic signed [15:0]      theta_negated;
+  logic [17:0]             psi_negated;      // folded
+  logic [17:0]             theta_negated;    // folded
   logic signed [14:0]      theta_half;
-  logic signed [15:0]      angle_b;          // (delta >>> 1) - psi
-  logic signed [WIDTH-1:0] sine_part;        // s of (c, s), held for the second matrix rotation
+  logic [17:0]             delta_half;       // folded delta >>> 1
+  logic [17:0]             angle_b;          // folded (delta >>> 1) - psi
+  logic [6:0]              next_step;
+  logic                    next_valid;
 
-  always_comb begin
-    engine_load = active;
-    engine_vectoring = 1'b0;
-    engine_x_in = engine_x;
-    engine_y_in = '0;
-    engine_z_in = 16'sd0;
-    case (step)
-      // (psi, r) = vec(n'2, n'3)
-      7'd56: begin
-        engine_vectoring = 1'b1;
-        engine_x_in = WIDTH'(normal_reg[1]);
-        engine_y_in = WIDTH'(normal_turned_3);
-      end
-      // (theta, -) = vec((n'1 KC) >>> 14, r)
-      7'd63: begin
-        engine_vectoring = 1'b1;
-        engine_x_in = gain_product;
-        engine_y_in = engine_x;
-      end
-      // (x1, y1) = rot(u'2, u'3, -psi)
-      7'd70: begin
-        engine_x_in = WIDTH'(pilot_turned[1]);
-        engine_y_in = WIDTH'(pilot_turned[2]);
-        engine_z_in = psi_negated;
-      end
-      // (x2, y2) = rot((u'1 KC) >>> 14, x1, -theta)
-      7'd77: begin
-        engine_x_in = gain_product;
-        engine_y_in = engine_x;
-        engine_z_in = theta_negated;
-      end
-      // delta = phi + psi: the vectoring starts from psi instead of 0
-      7'd84: begin
-        engine_vectoring = 1'b1;
-        engine_x_in = engine_y;
-        engine_y_in = gain_product;
-        engine_z_in = psi;
-      end
-      // (c, s) = rot(X0, 0, theta >>> 1)
-      7'd91: begin
-        engine_x_in = GAIN_CORRECTION;
-        engine_z_in = 16'(theta_half);
-      end
-      // A = rot(c, 0, delta >>> 1)
-      7'd98: begin
-        engine_z_in = $signed(delta) >>> 1;
-      end
-      // B = rot(s, 0, (delta >>> 1) - psi)
-      7'd105: begin
-        engine_x_in = sine_part;
-        engine_z_in = angle_b;
-      end
-      default: begin
-        engine_load = 1'b0;
-      end
-    endcase
+  assign next_step = step + 7'd1;
+  assign next_valid = active && !cancel;
+
+  always_ff @(posedge clk) begin
+    engine_load <= start || (next_valid && (next_step == 7'd63 || next_step == 7'd70 || next_step == 7'd77
+                   || next_step == 7'd84 || next_step == 7'd91 || next_step == 7'd98 || next_step == 7'd105));
+    engine_vectoring <= start || (next_valid && (next_step == 7'd63 || next_step == 7'd84));
+    x_from_x <= next_valid && next_step == 7'd98;
+    x_from_y <= next_valid && next_step == 7'd84;
+    y_from_x <= next_valid && (next_step == 7'd63 || next_step == 7'd77);
   end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      operand_x <= WIDTH'(normal_next[1]);
+      operand_y <= WIDTH'(normal_turned_3);
+      operand_z <= 18'd0;
+    end else begin
+      case (next_step)
+        7'd63: begin
+          operand_x <= gain_product;
+          operand_z <= 18'd0;
+        end
+        7'd70: begin
+          operand_x <= WIDTH'(pilot_turned[1]);
+          operand_y <= WIDTH'(pilot_turned[2]);
+          operand_z <= psi_negated;
+        end
+        7'd77: begin
+          operand_x <= gain_product;
+          operand_z <= theta_negated;
+        end
+        7'd84: begin
+          operand_y <= gain_product;
+          operand_z <= {2'b00, psi};
+        end
+        7'd91: begin
+          operand_x <= GAIN_CORRECTION;
+          operand_y <= '0;
+          operand_z <= {2'b00, 16'(theta_half)};
+        end
+        7'd98: begin
+          operand_z <= delta_half;
+        end
+        // s is taken as A starts and held for B
+        7'd99: begin
+          operand_x <= engine_y;
+        end
+        7'd105: begin
+          operand_z <= angle_b;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign engine_x_in = x_from_x ? engine_x : (x_from_y ? engine_y : operand_x);
+  assign engine_y_in = y_from_x ? engine_x : operand_y;
 
   pdm_cordic #(
     .WIDTH(WIDTH)
@@ -186,34 +223,27 @@ module pdm_solver_jones (
     .vectoring(engine_vectoring),
     .x_in(engine_x_in),
     .y_in(engine_y_in),
-    .z_in(engine_z_in),
+    .z_in(operand_z[15:0]),
+    .z_plus(operand_z[17]),
+    .z_minus(operand_z[16]),
     .x(engine_x),
     .y(engine_y),
     .z(engine_z)
   );
 
   // GAIN PRODUCTS
+  logic [2:0]              gain_select;      // n'1, u'1, y1
   logic signed [WIDTH-1:0] gain_operand;
   logic                    gain_update;
   logic signed [WIDTH+15:0] gain_full;
 
-  always_comb begin
-    gain_update = active;
-    case (step)
-      7'd56: begin
-        gain_operand = normal_reg[0][15] ? -WIDTH'(normal_reg[0]) : WIDTH'(normal_reg[0]);
-      end
-      7'd64: begin
-        gain_operand = WIDTH'(pilot_turned[0]);
-      end
-      7'd77: begin
-        gain_operand = engine_y;
-      end
-      default: begin
-        gain_operand = engine_y;
-        gain_update = 1'b0;
-      end
-    endcase
+  assign gain_operand = ({WIDTH{gain_select[0]}} & (normal_reg[0][15] ? -WIDTH'(normal_reg[0]) : WIDTH'(normal_reg[0])))
+                      | ({WIDTH{gain_select[1]}} & WIDTH'(pilot_turned[0]))
+                      | ({WIDTH{gain_select[2]}} & engine_y);
+  assign gain_update = |gain_select;
+
+  always_ff @(posedge clk) begin
+    gain_select <= {next_valid && next_step == 7'd77, next_valid && next_step == 7'd64, start};
   end
 
   assign gain_full = gain_operand * GAIN;
@@ -228,20 +258,18 @@ module pdm_solver_jones (
   always_ff @(posedge clk) begin
     if (active && step == 7'd63) begin
       psi <= engine_z;
-      psi_negated <= -engine_z;
+      psi_negated <= fold(-engine_z);
     end
     if (active && step == 7'd70) begin
-      theta_negated <= -engine_z;
+      theta_negated <= fold(-engine_z);
       theta_half <= 15'(engine_z >>> 1);
     end
     if (active && step == 7'd91) begin
       delta <= pilot_missing ? delta_previous : engine_z;
     end
     if (active && step == 7'd92) begin
-      angle_b <= ($signed(delta) >>> 1) + psi_negated;
-    end
-    if (active && step == 7'd98) begin
-      sine_part <= engine_y;
+      delta_half <= fold($signed(delta) >>> 1);
+      angle_b <= fold(($signed(delta) >>> 1) - psi);
     end
   end
 

@@ -1,6 +1,6 @@
 // Unit testbench of the solver against solve vectors from the reference model.
 `timescale 1ns / 1ps
-module pdm_solver_tb;
+module tb_solver;
 
   localparam int MAX_SOLVES = 20000;
   localparam int HANDOFF = 115;  // cycles from the solve_start cycle to the pulse
@@ -129,7 +129,7 @@ module pdm_solver_tb;
     int freeze_offset;
     int freeze_length;
     if (!$value$plusargs("vectors=%s", prefix)) begin
-      prefix = "build/solver/vectors/solver";
+      prefix = "build/solver/vectors";
     end
     if (!$value$plusargs("solves=%d", solves)) begin
       solves = 1000;
