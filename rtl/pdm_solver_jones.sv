@@ -33,10 +33,10 @@ module pdm_solver_jones (
 
   // Steps continue the numbering of the front end: the entry registers load
   // in step 55, CORDIC operations start every seven steps from step 56, and
-  // the result is handed off in step 114.
+  // the result is handed off in step 115.
   localparam int FIRST_STEP = 56;
   localparam int WARM_STEP = 58;
-  localparam int LAST_STEP = 114;
+  localparam int LAST_STEP = 115;
 
   // SEQUENCE
   logic       active;
@@ -274,25 +274,17 @@ module pdm_solver_jones (
   end
 
   // ROUNDING
+  // |A| and |B| stay below X0 K^2 plus the truncation of 28 micro-rotations,
+  // under 2^16 + 2^7, so q never reaches its saturation bounds and the
+  // rounded value is used as it is.
   function automatic logic signed [9:0] round_part(input logic signed [WIDTH-1:0] value);
-    logic signed [WIDTH-8:0] scaled;
-    scaled = (WIDTH-7)'((value + WIDTH'(128)) >>> 8);
-    if (scaled > 511) begin
-      round_part = 10'sd511;
-    end else if (scaled < -512) begin
-      round_part = -10'sd512;
-    end else begin
-      round_part = 10'(scaled);
-    end
+    logic signed [WIDTH-1:0] rounded;
+    rounded = (value + WIDTH'(128)) >>> 8;
+    round_part = 10'(rounded);
   endfunction
 
   logic signed [9:0] a_round [2];  // q(A) {re, im}
-  logic signed [9:0] b_round [2];
-  logic signed [9:0] a_turned [2];
-  logic signed [9:0] b_turned [2];
-
-  assign b_round[0] = round_part(engine_x);
-  assign b_round[1] = round_part(engine_y);
+  logic signed [9:0] b_round [2];  // q(B) {re, im}
 
   always_ff @(posedge clk) begin
     if (active && step == 7'd105) begin
@@ -300,33 +292,74 @@ module pdm_solver_jones (
       a_round[1] <= round_part(engine_y);
     end
     if (active && step == 7'd112) begin
-      if (turn) begin
-        a_turned[0] <= -b_round[1];
-        a_turned[1] <= b_round[0];
-        b_turned[0] <= -a_round[1];
-        b_turned[1] <= a_round[0];
-      end else begin
-        a_turned <= a_round;
-        b_turned <= b_round;
-      end
+      b_round[0] <= round_part(engine_x);
+      b_round[1] <= round_part(engine_y);
     end
   end
 
   // SIGN CONTINUITY
+  // Re(a a_p* + b b_p*) is summed one product per step: the q(A) terms in
+  // steps 106 and 107, the q(B) terms in steps 113 and 114. With the turn,
+  // a = j q(B) and b = j q(A), so the q(A) terms meet b_p and the q(B) terms
+  // meet a_p.
+  logic signed [9:0]  a_previous_part [2];
+  logic signed [9:0]  b_previous_part [2];
+  logic [3:0]         term;  // one-hot, steps 106, 107, 113, 114
+  logic signed [9:0]  term_round;
+  logic signed [10:0] term_previous;
   logic signed [21:0] overlap;
-  logic               flip;
 
-  assign overlap = 22'(a_turned[0] * $signed(a_previous[9:0])) + 22'(a_turned[1] * $signed(a_previous[19:10]))
-                 + 22'(b_turned[0] * $signed(b_previous[9:0])) + 22'(b_turned[1] * $signed(b_previous[19:10]));
+  assign a_previous_part[0] = a_previous[9:0];
+  assign a_previous_part[1] = a_previous[19:10];
+  assign b_previous_part[0] = b_previous[9:0];
+  assign b_previous_part[1] = b_previous[19:10];
 
   always_ff @(posedge clk) begin
-    flip <= overlap[21];
+    term[0] <= next_valid && next_step == 7'd106;
+    term[1] <= next_valid && next_step == 7'd107;
+    term[2] <= next_valid && next_step == 7'd113;
+    term[3] <= next_valid && next_step == 7'd114;
+  end
+
+  always_comb begin
+    term_round = ({10{term[0]}} & a_round[0]) | ({10{term[1]}} & a_round[1])
+               | ({10{term[2]}} & b_round[0]) | ({10{term[3]}} & b_round[1]);
+    if (turn) begin
+      term_previous = ({11{term[0]}} & 11'(b_previous_part[1])) | ({11{term[1]}} & -11'(b_previous_part[0]))
+                    | ({11{term[2]}} & 11'(a_previous_part[1])) | ({11{term[3]}} & -11'(a_previous_part[0]));
+    end else begin
+      term_previous = ({11{term[0]}} & 11'(a_previous_part[0])) | ({11{term[1]}} & 11'(a_previous_part[1]))
+                    | ({11{term[2]}} & 11'(b_previous_part[0])) | ({11{term[3]}} & 11'(b_previous_part[1]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term[0]) begin
+      overlap <= 22'(term_round * term_previous);
+    end else if (|term) begin
+      overlap <= overlap + 22'(term_round * term_previous);
+    end
   end
 
   // HAND-OFF
+  logic flip;
+
+  assign flip = overlap[21];
   assign finish = active && step == 7'(LAST_STEP);
   assign busy = active;
-  assign a = flip ? {-a_turned[1], -a_turned[0]} : {a_turned[1], a_turned[0]};
-  assign b = flip ? {-b_turned[1], -b_turned[0]} : {b_turned[1], b_turned[0]};
+
+  always_comb begin
+    if (turn) begin
+      a = {b_round[0], -b_round[1]};
+      b = {a_round[0], -a_round[1]};
+    end else begin
+      a = {a_round[1], a_round[0]};
+      b = {b_round[1], b_round[0]};
+    end
+    if (flip) begin
+      a = {-a[19:10], -a[9:0]};
+      b = {-b[19:10], -b[9:0]};
+    end
+  end
 
 endmodule

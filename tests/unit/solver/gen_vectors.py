@@ -16,7 +16,7 @@ import pdm_model as model  # noqa: E402
 # freeze in a cycle up to WARM_STEP stops the warm-start write, and one up to
 # HANDOFF_STEP cancels the hand-off.
 WARM_STEP = 58
-HANDOFF_STEP = 114
+HANDOFF_STEP = 115
 MIN_GAP = 64
 
 QPSK = (1 + 1j, 1 - 1j, -1 + 1j, -1 - 1j)

@@ -3,7 +3,7 @@
 module tb_solver;
 
   localparam int MAX_SOLVES = 20000;
-  localparam int HANDOFF = 115;  // cycles from the solve_start cycle to the pulse
+  localparam int HANDOFF = 116;  // cycles from the solve_start cycle to the pulse
   localparam int WARM_CHECK = 63;
 
   // VECTORS
