@@ -28,7 +28,8 @@ module pdm_reg_port (
   // CFG SIDE
   // A transfer starts only once the core has dropped the acknowledge of the
   // previous one, and never in the cycle of reg_ack, when the host still
-  // holds the old request.
+  // holds the old request. Nothing starts during a cfg reset either, since
+  // the core may still be serving the abandoned transfer from the fields.
   assign cfg_start = cfg_rst_n & reg_req & ~cfg_request & ~cfg_ack_seen & ~reg_ack;
   assign cfg_done = cfg_request & cfg_ack_seen;
 
