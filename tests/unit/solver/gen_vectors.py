@@ -185,7 +185,7 @@ def main():
             freeze_end = None
             freeze_offset, freeze_length = 0, 0
             if rng.random() < args.freeze:
-                freeze_offset = rng.choice([0, 1, 2, 30, 57, 58, 59, 60, 90, 113, 114, 115, rng.randrange(130)])
+                freeze_offset = rng.choice([0, 1, 2, 30, 54, 55, 56, 57, 58, 59, 60, 90, 114, 115, 116, rng.randrange(130)])
                 freeze_length = rng.choice([1, 2, 5])
                 gap = max(gap, HANDOFF_STEP + 1 - freeze_offset)
                 freeze_end = freeze_offset + freeze_length

@@ -17,7 +17,12 @@ module tb_solver;
   string        prefix;
 
   // DUT
+  // With +gated the solver runs on a clock that is enabled only by
+  // solve_start, busy and reset, as the clock gate of the top level does.
   logic         clk = 1'b0;
+  logic         solver_clk;
+  logic         gate_enable;
+  logic         gated;
   logic         rst_n = 1'b0;
   logic         solve_start = 1'b0;
   logic [197:0] moment_sums = '0;
@@ -32,8 +37,16 @@ module tb_solver;
   logic [19:0]  result_a;
   logic [19:0]  result_b;
 
+  always_latch begin
+    if (!clk) begin
+      gate_enable = solve_start || busy || !rst_n;
+    end
+  end
+
+  assign solver_clk = gated ? (clk && gate_enable) : clk;
+
   pdm_solver dut (
-    .clk(clk),
+    .clk(solver_clk),
     .rst_n(rst_n),
     .solve_start(solve_start),
     .moment_sums(moment_sums),
@@ -111,6 +124,18 @@ module tb_solver;
     end
   end
 
+  // FREEZE
+  // One cycle after a freeze every solve in flight is cancelled, so the
+  // clock gate may close.
+  logic freeze_seen = 1'b0;
+  always @(negedge clk) begin
+    if (freeze_seen && busy) begin
+      errors++;
+      $display("FAIL cycle %0d: busy after a freeze", cycle);
+    end
+    freeze_seen <= freeze && rst_n;
+  end
+
   // WARM START
   int warm_due = 0;
   always @(negedge clk) begin
@@ -131,6 +156,7 @@ module tb_solver;
     if (!$value$plusargs("vectors=%s", prefix)) begin
       prefix = "build/solver/vectors";
     end
+    gated = $test$plusargs("gated");
     if (!$value$plusargs("solves=%d", solves)) begin
       solves = 1000;
     end
