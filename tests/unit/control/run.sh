@@ -5,12 +5,10 @@ cd "$(dirname "$0")/../../.."
 out=build/control
 mkdir -p "$out"
 
-cells="tests/unit/control/tb_control_cells.sv rtl/pdm_sync.sv rtl/pdm_reset_sync.sv rtl/pdm_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.v"
-port="tests/unit/control/tb_control_port.sv rtl/pdm_sync.sv rtl/pdm_reset_sync.sv rtl/pdm_reg_port.sv rtl/pdm_regs.sv"
 options="--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps -j 4"
 
-verilator $options --top-module tb_control_cells -Mdir "$out/cells_vl" $cells > "$out/cells_build.log" 2>&1
-verilator $options --top-module tb_control_port -Mdir "$out/port_vl" $port > "$out/port_build.log" 2>&1
+verilator $options --top-module tb_control_cells -Mdir "$out/cells_vl" -f tests/unit/control/cells.f > "$out/cells_build.log" 2>&1
+verilator $options --top-module tb_control_port -Mdir "$out/port_vl" -f tests/unit/control/port.f > "$out/port_build.log" 2>&1
 
 status=0
 run() {
