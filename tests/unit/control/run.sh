@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds and runs the control unit testbenches with Verilator.
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/control
