@@ -206,7 +206,8 @@ until the next read completes. A write leaves ``reg_rdata`` unchanged.
 
 If ``reg_req`` is high in the cycle after ``reg_ack``, that is a new
 transfer. It starts once the previous handshake has returned to idle, so
-back-to-back transfers take about 7 ``cfg_clk`` cycles each. Transfers are
+back-to-back transfers take 6 ``cfg_clk`` cycles each, or 7 when a
+synchronizer needs an extra cycle. Transfers are
 done one at a time and in order, so two transfers to one address always
 take effect in the order issued.
 
@@ -217,17 +218,21 @@ edge that starts the transfer, and at least one ``cfg_clk`` cycle before
 Resets
 ~~~~~~
 
-- While ``cfg_rst_n`` is low, ``reg_ack`` and ``reg_rdata`` are 0 and no
-  transfer starts. After ``cfg_rst_n`` rises, a transfer that was in
+- ``cfg_rst_n`` passes a two-flop synchronizer, so it acts from the third
+  ``cfg_clk`` edge after it falls until the second edge after it rises.
+  Meanwhile ``reg_ack`` and ``reg_rdata`` are 0 and no transfer starts. After ``cfg_rst_n`` rises, a transfer that was in
   flight is abandoned: a write in flight may or may not take effect, and
   is never acknowledged. The port starts no new transfer until the core
   side of the old handshake has returned to idle. A request held high
   across the reset starts a new transfer then.
 - While the core is in reset a request waits. It is served and
   acknowledged after the core has left reset, on the reset values of the
-  registers. A read acknowledged just before a core reset returns the data
-  read before the reset, provided ``core_rst_n`` was low for at least 8
-  ``cfg_clk`` cycles.
+  registers. A read that the core served just before a core reset returns
+  the data read before the reset, provided ``core_rst_n`` was low for at
+  least 8 ``cfg_clk`` cycles. If the reset falls within about 3 ns of the
+  core's acknowledge, the acknowledge may not reach ``cfg_clk``; the read
+  is then served again after the reset and returns the reset value.
+  Either way ``reg_rdata`` never mixes the two.
 - An access in the first ``cfg_clk`` cycle after either reset ends waits
   as above and completes normally.
 
