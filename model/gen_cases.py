@@ -239,16 +239,16 @@ def case_override(root, rng):
     pair1 = ((181, 60), (-150, 40))
     pair2 = ((0, 256), (0, 0))
     pair3 = ((200, -100), (100, 80))
-    transfer = 39
+    transfer = 34
     items = [
         (15, 0x0008, coefficient_word(pair1[0]), 32, OP_WRITE),
         (16, 0x000C, coefficient_word(pair1[1]), 32, OP_WRITE),
         (17, 0x0004, control_word(override=1), 32, OP_WRITE),
         # full-speed pairs: A2 reaches the core before the boundary that takes (A1, B1)
-        (23, 0x0008, coefficient_word(pair2[0]), 50, OP_WRITE),
-        (23, 0x000C, coefficient_word(pair2[1]), 50 + transfer, OP_CHAINED),
-        (23, 0x0008, coefficient_word(pair3[0]), 50 + 2 * transfer, OP_CHAINED),
-        (23, 0x000C, coefficient_word(pair3[1]), 50 + 3 * transfer, OP_CHAINED),
+        (23, 0x0008, coefficient_word(pair2[0]), 54, OP_WRITE),
+        (23, 0x000C, coefficient_word(pair2[1]), 54 + transfer, OP_CHAINED),
+        (23, 0x0008, coefficient_word(pair3[0]), 54 + 2 * transfer, OP_CHAINED),
+        (23, 0x000C, coefficient_word(pair3[1]), 54 + 3 * transfer, OP_CHAINED),
         # freeze under override, then override off while frozen
         (30, 0x0004, control_word(freeze=1, override=1), 32, OP_WRITE),
         (36, 0x0004, control_word(freeze=1, override=0), 32, OP_WRITE),
