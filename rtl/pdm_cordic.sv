@@ -122,6 +122,8 @@ module pdm_cordic #(
   assign z_load = z_in + z_step;
 
   // FIRST MICRO-ROTATION OF A PAIR
+  // With up set, x gains y >>> i, y loses x >>> i and z gains the arctangent.
+  // That is the vectoring step for y >= 0 and the rotation step for z < 0.
   logic [3:0]              first_index;
   logic                    first_up;
   logic signed [WIDTH-1:0] first_x_shift;

@@ -87,9 +87,9 @@ module pdm_solver_iteration (
   assign iterate_update = active && phase == 3'd5 && step >= 6'd8;
 
   // SCALING
-  // The shift follows from the trace in step 0. Three adder and shifter lanes
-  // form the matrix rows in two steps: B11, B12, B13 in step 1, then B22, B23,
-  // B33 in step 2.
+  // The shift e = max(0, bitlength(T) - 15) = bitlength(T >> 15) follows from
+  // the trace in step 0. Three adder and shifter lanes form the matrix rows in
+  // two steps: B11, B12, B13 in step 1, then B22, B23, B33 in step 2.
   logic signed [34:0] trace_sum;
   logic [4:0]         scale;
   logic               trace_zero;
@@ -107,7 +107,7 @@ module pdm_solver_iteration (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      scale <= (bit_length(trace_sum) > 6'd15) ? 5'(bit_length(trace_sum) - 6'd15) : 5'd0;
+      scale <= 5'(bit_length(trace_sum >> 15));
       trace_zero <= trace_sum == 35'sd0;
     end
   end

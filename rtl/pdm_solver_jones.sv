@@ -63,8 +63,8 @@ module pdm_solver_jones (
   end
 
   // ENTRY
-  // n = -v when the pilots say so; the turn about S2 negates n1 and n3 (and
-  // u1 and u3) once more, so each stored component needs one negation.
+  // n = -v when the pilot test says so. The turn about S2 negates n1 and n3
+  // (and u1 and u3) once more, so each stored component needs one negation.
   logic signed [15:0] iterate_part [3];
   logic signed [15:0] pilot_part [3];
   logic               turn_next;
