@@ -330,7 +330,7 @@ module pdm_solver_iteration (
   // g = (sum of the upper halves) * 2^15 + (sum of the lower halves), in step 54
   logic signed [47:0] sign_sum;
 
-  assign sign_sum = (48'(sum_reg[0]) <<< 15) + 48'(product[0]) + 48'(product[1]) + 48'(product[2]);
+  assign sign_sum = (48'(sum_reg[0]) <<< 15) + 48'(product_sum);
 
   always_ff @(posedge clk) begin
     sign_negative <= sign_sum[47];
