@@ -1,0 +1,106 @@
+DESIGN := curassow_pdm
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+
+include tools/tools.mk
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_FILES := $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# Weak cells crowd the pins, and every flop needs a scan twin, so flops
+# without one and latches stay out.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* \
+  DFFASRHQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
+export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE
+
+# SOURCES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk
+
+.PHONY: all synth floorplan scan_swap global_place scan_stitch place ci-place early picture versions clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A result is rebuilt when the sum of its inputs changes, not their dates:
+# the stamp is rewritten only when the sum differs, and each stage's sum
+# holds the stamp of the stage before it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(LIB_FILES) $(DONT_USE))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sum
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(call synthesize,$(SYNTH_DIR)/files.f,$(SDC_FUNC),$(SYNTH_DIR)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# LAYOUT
+# $(call stage,NAME,STAMP_BEFORE,RESULT_BEFORE,INPUT_VARIABLE)
+define stage
+$(FLOW_DIR)/$(1)/inputs.sum: $(2) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON),$(THREADS))
+
+$(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sum | $(3)
+	@mkdir -p $(FLOW_DIR)/reports
+	$(4)=$(3) SDC=$(SDC_FUNC) REPORTS=$(FLOW_DIR)/reports \
+	OUT_DB=$$@ OUT_DEF=$(FLOW_DIR)/$(1)/$(DESIGN).def \
+	$$(call layout,flow/$(1).tcl,$(FLOW_DIR)/$(1)/$(1).log) || { tail -20 $(FLOW_DIR)/$(1)/$(1).log; exit 1; }
+
+$(1): $(FLOW_DIR)/$(1)/$(DESIGN).odb
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_DIR)/inputs.sum,$(SYNTH_DIR)/$(DESIGN).v,NETLIST))
+$(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan/inputs.sum,$(FLOW_DIR)/floorplan/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,global_place,$(FLOW_DIR)/scan_swap/inputs.sum,$(FLOW_DIR)/scan_swap/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place/inputs.sum,$(FLOW_DIR)/global_place/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,place,$(FLOW_DIR)/scan_stitch/inputs.sum,$(FLOW_DIR)/scan_stitch/$(DESIGN).odb,IN_DB))
+
+# CHECKS
+# Each mode's constraints name only what exists and leave no endpoint
+# untimed; the floorplan and the placed design keep to their targets.
+CHECK = openroad -no_splash -exit
+PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN).def
+
+ci-place: $(FLOW_DIR)/place/$(DESIGN).odb
+	DEF=$(PLACED_DEF) SDC=$(SDC_FUNC) MODE=func $(CHECK) scripts/check_constraints.tcl > $(FLOW_DIR)/check_func.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(FLOW_DIR)/check_func.log; exit 1; }
+	DEF=$(PLACED_DEF) SDC=$(SDC_SHIFT) MODE=shift $(CHECK) scripts/check_constraints.tcl > $(FLOW_DIR)/check_shift.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(FLOW_DIR)/check_shift.log; exit 1; }
+	STAGE=floorplan DEF=$(FLOW_DIR)/floorplan/$(DESIGN).def $(CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	STAGE=place DEF=$(PLACED_DEF) $(CHECK) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_place.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(FLOW_DIR)/check_place.log; exit 1; }
+	grep -h 'check_' $(FLOW_DIR)/check_*.log
+
+early: $(FLOW_DIR)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# PICTURE
+picture: $(FLOW_DIR)/place/$(DESIGN).odb
+	DEF=$(PLACED_DEF) PNG=$(CURDIR)/runs/$(DESIGN)_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,0 +1,37 @@
+# OUTLINE
+set design curassow_pdm
+set utilization 0.54            ;# cells and macros over the core, at the floorplan
+set aspect 1.5                  ;# core width over height
+set core_margin 2.16            ;# die edge to core, eight rows
+set strip_density 0.6           ;# planned cell density of the west and east strips
+
+# MACROS
+set macro_halo 2.16             ;# rows and cells kept off every macro edge
+set accumulator_strip 25.0      ;# least width west of the window macros
+set delay_channel 12.96         ;# between the pin edges of a facing pair
+set macro_gap 5.184             ;# routing room west and east of the delay buffer
+
+# PINS
+set pin_sides {
+  in_*        left
+  out_*       right
+  reg_*       bottom
+  cfg_*       bottom
+  core_clk    top
+  core_rst_n  top
+  scan_*      top
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_core_chains 16
+set scan_chain_limit 440
+
+# PLACEMENT
+set place_density 0.62
+set tap_distance 25
