@@ -780,7 +780,8 @@ module curassow_pdm_tb;
     end
     if (ack_time < released) report_failure("read held across a cfg reset was acknowledged before the reset ended");
 
-    // cfg reset in the middle of a write, request dropped, so it must never be acknowledged
+    // cfg reset in the middle of a write, request dropped, so it must never be acknowledged. With
+    // scan_mode high the pin reaches the domain directly, so reg_rdata clears at the first edge.
     wait_port_cycle(64 * 37 + 32);
     @(cfg_tick);
     host_busy = 1'b1;
@@ -791,9 +792,16 @@ module curassow_pdm_tb;
     reg_wdata = 32'h0155_0155;
     @(cfg_tick);
     #(1.0);
+    scan_mode = 1'b1;
     cfg_rst_n = 1'b0;
     resets_seen++;
     @(cfg_tick);
+    if (reg_rdata !== '0) begin
+      $sformat(message, "reg_rdata %08h one edge into a cfg reset with scan_mode high", reg_rdata);
+      report_failure(message);
+    end
+    register_checks++;
+    scan_mode = 1'b0;
     reg_req = 1'b0;
     host_busy = 1'b0;
     #(8 * CFG_PERIOD - CFG_PERIOD / 2.0 - 1.0);
@@ -807,16 +815,22 @@ module curassow_pdm_tb;
       report_failure(message);
     end
 
-    // Core reset in mid-traffic with a read waiting, then the stream again from port cycle 0
+    // Core reset in mid-traffic with a read waiting, then the stream again from port cycle 0. It starts
+    // with scan_mode high, which lets the pin reset the outputs at the first edge.
     timed_transfer(1'b1, 41, 32, ADDR_CONTROL, 32'h0000_0010, value, first, last);
     wait_port_cycle(64 * 43 + 32);
     while (near_cfg_edge($realtime)) @(core_tick);
+    scan_mode = 1'b1;
     fork
       begin
         core_reset(60, 0, stim_lines);
         released = $realtime;
       end
     join_none
+    @(core_tick);
+    if (out_valid !== 1'b0) report_failure("out_valid still high one edge into a core reset with scan_mode high");
+    register_checks++;
+    scan_mode = 1'b0;
     repeat (3) @(cfg_tick);
     transfer(1'b0, ADDR_OVERRIDE_A, '0, value);
     register_checks++;
@@ -831,6 +845,9 @@ module curassow_pdm_tb;
     if (value !== 32'h0000_0100) report_failure("MATRIX_A snapshot is not at its reset value after a core reset");
     register_checks++;
     read_results(12, 32, 0);
+
+    // Result sets back to back, so their reads fall at every phase of the sub-block
+    while (edge_index < 64 * 36) read_results((edge_index - 1) / 64, 0, 0);
     timed_transfer(1'b0, 40, 32, ADDR_CONTROL, '0, value, first, last);
     if (value !== 32'h0000_0010) report_failure("CONTROL is not at its reset value after a core reset");
     register_checks++;
@@ -1010,7 +1027,6 @@ module curassow_pdm_tb;
     int figure;
     int decided;
     int required;
-    logic [31:0] value;
     string message;
 
     if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
@@ -1055,7 +1071,9 @@ module curassow_pdm_tb;
       end
     join_none
     read_id("access in the first cfg_clk cycle after the cfg reset, core in reset");
-    if (ack_time < core_release_time) report_failure("read acknowledged while the core was in reset");
+    if (core_rst_n !== 1'b1 || ack_time < core_release_time) begin
+      report_failure("read acknowledged while the core was in reset");
+    end
 
     if (own_run) begin
       if (event_count != 1) report_failure("the register map run needs a case without register events");
