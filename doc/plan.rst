@@ -264,7 +264,7 @@ categories c = 0 to 3. Every step below is exact integer arithmetic.
    - delta = phi + psi
 
    The constant multiplications keep the CORDIC gains of the components
-   equal. If u is zero (categories 0 and 2 both missing) and f equals the
+   equal. If u is zero (for example with categories 0 and 2 both missing) and f equals the
    previous result's turn flag, delta is the previous result's. If u is
    zero and f differs, the solve is degenerate: the correct angle jumps by
    180 degrees when the turn changes, so the old angle would put S2 and S3
@@ -277,7 +277,9 @@ categories c = 0 to 3. Every step below is exact integer arithmetic.
    - B = rot(s, 0, (delta >>> 1) - psi), about
      2^16 sin(theta/2) e^{j(delta/2 - psi)}
 
-   Each part is rounded half up and saturated, q(x) = sat10((x + 128) >>> 8).
+   Each part is rounded half up, q(x) = (x + 128) >>> 8. No part of A or B
+   reaches 2^16 + 128 in magnitude, so q(x) fits 10 bits without
+   saturation.
    Without the turn a = q(A), b = q(B). With it the matrix is
    R U [[0, j], [j, 0]], so a = j q(B) and b = j q(A), where j (p + jq) =
    -q + jp. The matrix [[a, b], [-b*, a*]] takes the normal to [1, 0, 0]
@@ -294,7 +296,7 @@ and counts in STATUS. The warm-start normal is still updated in step 4 when
 the iterations produced a non-zero normal.
 
 CORDIC
-  Data words are 24-bit signed, angles 16-bit as above, with 14
+  Data words are 20-bit signed (no operand reaches 2^18), angles 16-bit as above, with 14
   micro-rotations i = 0 to 13 and the table
   ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
   (atan(2^-i) in binary angle units, rounded).

@@ -15,7 +15,7 @@ PILOT_SPACING = 8
 
 # CORDIC
 CORDIC_STEPS = 14
-CORDIC_WIDTH = 24
+CORDIC_WIDTH = 20
 ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
 GAIN_CONSTANT = 26981
 UNIT_START = 24167
@@ -132,7 +132,9 @@ def gain(value):
 
 
 def round_coefficient(value):
-    return saturate((value + 128) >> 8, 10)
+    if abs(value) >= (1 << 16) + 128:
+        raise OverflowError(f"Jones part {value} needs saturation")
+    return (value + 128) >> 8
 
 
 class SolverState:
@@ -267,6 +269,10 @@ def commit(state, result):
 
 def field10(pair):
     return (pair[0] & 0x3FF) | ((pair[1] & 0x3FF) << 16)
+
+
+def pair20(pair):
+    return (pair[0] & 0x3FF) | ((pair[1] & 0x3FF) << 10)
 
 
 def result_words(result):
@@ -558,8 +564,8 @@ def solver_vectors(count, seed, stream):
         else:
             words.append(f"{result['delta'] & 0xFFFF:04x}")
             words.append(f"{result['turn']:x}")
-            words.append(f"{field10(result['a']):05x}"[-5:])
-            words.append(f"{field10(result['b']):05x}"[-5:])
+            words.append(f"{pair20(result['a']):05x}")
+            words.append(f"{pair20(result['b']):05x}")
         stream.write(" ".join(words) + "\n")
 
 
