@@ -56,10 +56,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload"
+      "+case=workload",
+      "+case=window",
+      "+case=freeze",
+      "+case=override",
+      "+case=readback",
+      "+case=reset_core",
+      "+case=reset_cfg",
+      "+case=swap",
+      "+case=retarder",
+      "+case=fullscale",
+      "+case=gaps",
+      "+case=fullscale +registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -244,11 +244,12 @@ def case_override(root, rng):
         (15, 0x0008, coefficient_word(pair1[0]), 32, OP_WRITE),
         (16, 0x000C, coefficient_word(pair1[1]), 32, OP_WRITE),
         (17, 0x0004, control_word(override=1), 32, OP_WRITE),
-        # full-speed pairs: A2 reaches the core before the boundary that takes (A1, B1)
-        (23, 0x0008, coefficient_word(pair2[0]), 54, OP_WRITE),
-        (23, 0x000C, coefficient_word(pair2[1]), 54 + transfer, OP_CHAINED),
-        (23, 0x0008, coefficient_word(pair3[0]), 54 + 2 * transfer, OP_CHAINED),
-        (23, 0x000C, coefficient_word(pair3[1]), 54 + 3 * transfer, OP_CHAINED),
+        # A2 reaches the core before the boundary that takes (A1, B1), and B2
+        # follows it at full port speed
+        (23, 0x0008, coefficient_word(pair2[0]), 40, OP_WRITE),
+        (24, 0x000C, coefficient_word(pair2[1]), 28, OP_WRITE),
+        (24, 0x0008, coefficient_word(pair3[0]), 58, OP_WRITE),
+        (24, 0x000C, coefficient_word(pair3[1]), 58 + transfer, OP_CHAINED),
         # freeze under override, then override off while frozen
         (30, 0x0004, control_word(freeze=1, override=1), 32, OP_WRITE),
         (36, 0x0004, control_word(freeze=1, override=0), 32, OP_WRITE),
@@ -262,11 +263,12 @@ def case_override(root, rng):
 
 
 def case_readback(root, rng):
-    samples, _ = make_stream(3600, moving_channel(rng, 5.0e-5), rng)
+    samples, _ = make_stream(5200, moving_channel(rng, 5.0e-5), rng)
     events = [event_line(0, OP_READ, 0x0000, model.ID_VALUE), event_line(1, OP_READ, 0x0004, 16),
               event_line(1, OP_READ, 0x0008, 0x100), event_line(1, OP_READ, 0x000C, 0),
               event_line(2, OP_READ, 0x0040, 0)]
-    events += [event_line(k, OP_RESULTS) for k in range(10, 50)]
+    # one set every third sub-block, its start stepping through all 64 phases
+    events += [event_line(10 + 3 * i, OP_RESULTS, phase=(7 * i) % 64) for i in range(22)]
     write_case(root, "readback", [(samples, [], None)], events,
                "register readback at every phase of the sub-block, each set against one solve")
 
