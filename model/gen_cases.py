@@ -247,9 +247,9 @@ def case_override(root, rng):
         # A2 reaches the core before the boundary that takes (A1, B1), and B2
         # follows it at full port speed
         (23, 0x0008, coefficient_word(pair2[0]), 40, OP_WRITE),
-        (24, 0x000C, coefficient_word(pair2[1]), 28, OP_WRITE),
-        (24, 0x0008, coefficient_word(pair3[0]), 58, OP_WRITE),
-        (24, 0x000C, coefficient_word(pair3[1]), 58 + transfer, OP_CHAINED),
+        (24, 0x000C, coefficient_word(pair2[1]), 24, OP_WRITE),
+        (24, 0x0008, coefficient_word(pair3[0]), 24 + transfer, OP_CHAINED),
+        (24, 0x000C, coefficient_word(pair3[1]), 24 + 2 * transfer, OP_CHAINED),
         # freeze under override, then override off while frozen
         (30, 0x0004, control_word(freeze=1, override=1), 32, OP_WRITE),
         (36, 0x0004, control_word(freeze=1, override=0), 32, OP_WRITE),
