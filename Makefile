@@ -95,9 +95,12 @@ early: $(FLOW_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # PICTURE
+# The viewer draws in full colour; sixteen colours keep the file small.
+PICTURE := runs/$(DESIGN)_placed.png
 picture: $(FLOW_DIR)/place/$(DESIGN).odb
-	DEF=$(PLACED_DEF) PNG=$(CURDIR)/runs/$(DESIGN)_placed.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(PLACED_DEF) PNG=$(CURDIR)/$(PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	convert $(PICTURE) -colors 16 $(PICTURE)
 
 versions:
 	@$(TOOL_VERSIONS)

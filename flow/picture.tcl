@@ -10,4 +10,4 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area $area -width 600 $::env(PNG)
+save_image -area $area -width 800 $::env(PNG)
