@@ -226,10 +226,15 @@ def case_freeze(root, rng):
     sub_block = 14
     for phase in phases:
         items.append((sub_block, 0x0004, control_word(freeze=1), phase))
-        items.append((sub_block + 4, 0x0004, control_word(freeze=0), phase))
+        items.append((sub_block + 6, 0x0004, control_word(freeze=0), phase))
         sub_block += 16
     writes = [model.Write(k * 64 + phase, address, data) for k, address, data, phase in items]
-    events = [event_line(k, OP_WRITE, address, data, phase) for k, address, data, phase in items]
+    events = []
+    for k, address, data, phase in items:
+        events.append(event_line(k, OP_WRITE, address, data, phase))
+        if data & 0x100:
+            # a result read while frozen must not show a cancelled solve
+            events.append(event_line(k + 2, OP_RESULTS, phase=16))
     write_case(root, "freeze", [(samples, writes, None)], events,
                "freeze and release; the bench times each write to reach the core at phase 16 to 55")
 
