@@ -220,7 +220,7 @@ def case_window(root, rng):
 
 
 def case_freeze(root, rng):
-    samples, _ = make_stream(4200, moving_channel(rng, 6.0e-5), rng)
+    samples, _ = make_stream(4600, moving_channel(rng, 6.0e-5), rng)
     items = []
     phases = [18, 30, 50]
     sub_block = 14
@@ -235,6 +235,12 @@ def case_freeze(root, rng):
         if data & 0x100:
             # a result read while frozen must not show a cancelled solve
             events.append(event_line(k + 2, OP_RESULTS, phase=16))
+    # a freeze shorter than the solver's latency: the solves it cancels
+    # would hand off after the release
+    short = [(58, control_word(freeze=1), 18, OP_WRITE), (58, control_word(freeze=0), 18 + 34, OP_CHAINED)]
+    for k, data, phase, op in short:
+        writes.append(model.Write(k * 64 + phase, 0x0004, data))
+        events.append(event_line(k, op, 0x0004, data, phase))
     write_case(root, "freeze", [(samples, writes, None)], events,
                "freeze and release; the bench times each write to reach the core at phase 16 to 55")
 
