@@ -14,9 +14,9 @@ module pdm_derotator (
   logic signed [9:0] a_imag;
   logic signed [9:0] b_real;
   logic signed [9:0] b_imag;
-  logic              product_valid;
-  logic              pair_valid;
   logic              rounded_valid;
+  logic              part_valid;
+  logic              held_valid;
 
   // COEFFICIENTS
   // Taken straight from the coefficient registers, which placement copies.
@@ -28,15 +28,15 @@ module pdm_derotator (
   // VALID PIPELINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-      pair_valid    <= 1'b0;
       rounded_valid <= 1'b0;
+      part_valid    <= 1'b0;
+      held_valid    <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
-      product_valid <= der_valid;
-      pair_valid    <= product_valid;
-      rounded_valid <= pair_valid;
-      out_valid     <= rounded_valid;
+      rounded_valid <= der_valid;
+      part_valid    <= rounded_valid;
+      held_valid    <= part_valid;
+      out_valid     <= held_valid;
     end
   end
 
@@ -55,70 +55,51 @@ module pdm_derotator (
     logic signed [7:0]  x_imag;
     logic signed [7:0]  y_real;
     logic signed [7:0]  y_imag;
-    logic signed [17:0] product [16];
-    logic signed [18:0] pair [8];
     logic signed [19:0] sum [4];
     logic signed [11:0] rounded [4];
+    logic [7:0]         part [4];
+    logic [7:0]         held [4];
 
     assign x_real = der_data[32*lane+7:32*lane];
     assign x_imag = der_data[32*lane+15:32*lane+8];
     assign y_real = der_data[32*lane+23:32*lane+16];
     assign y_imag = der_data[32*lane+31:32*lane+24];
 
-    // PRODUCTS
-    always_ff @(posedge clk) begin
-      product[0]  <= a_real * x_real;
-      product[1]  <= a_imag * x_imag;
-      product[2]  <= b_real * y_real;
-      product[3]  <= b_imag * y_imag;
-      product[4]  <= a_real * x_imag;
-      product[5]  <= a_imag * x_real;
-      product[6]  <= b_real * y_imag;
-      product[7]  <= b_imag * y_real;
-      product[8]  <= a_real * y_real;
-      product[9]  <= a_imag * y_imag;
-      product[10] <= b_real * x_real;
-      product[11] <= b_imag * x_imag;
-      product[12] <= a_real * y_imag;
-      product[13] <= a_imag * y_real;
-      product[14] <= b_imag * x_real;
-      product[15] <= b_real * x_imag;
-    end
-
-    // PAIR SUMS
+    // FOUR-TERM SUMS, ROUNDED HALF UP
     // x' = a x + b y, y' = -conj(b) x + conj(a) y
+    assign sum[0] = a_real * x_real - a_imag * x_imag + b_real * y_real - b_imag * y_imag + 20'sd128;
+    assign sum[1] = a_real * x_imag + a_imag * x_real + b_real * y_imag + b_imag * y_real + 20'sd128;
+    assign sum[2] = a_real * y_real + a_imag * y_imag - b_real * x_real - b_imag * x_imag + 20'sd128;
+    assign sum[3] = a_real * y_imag - a_imag * y_real + b_imag * x_real - b_real * x_imag + 20'sd128;
+
     always_ff @(posedge clk) begin
-      pair[0] <= product[0] - product[1];
-      pair[1] <= product[2] - product[3];
-      pair[2] <= product[4] + product[5];
-      pair[3] <= product[6] + product[7];
-      pair[4] <= product[8] + product[9];
-      pair[5] <= product[10] + product[11];
-      pair[6] <= product[12] - product[13];
-      pair[7] <= product[14] - product[15];
+      for (int index = 0; index < 4; index++) begin
+        rounded[index] <= sum[index][19:8];
+      end
     end
 
-    // ROUND HALF UP
-    assign sum[0] = pair[0] + pair[1] + 20'sd128;
-    assign sum[1] = pair[2] + pair[3] + 20'sd128;
-    assign sum[2] = pair[4] - pair[5] + 20'sd128;
-    assign sum[3] = pair[6] + pair[7] + 20'sd128;
-
+    // SATURATE
     always_ff @(posedge clk) begin
-      for (int part = 0; part < 4; part++) begin
-        rounded[part] <= sum[part][19:8];
+      for (int index = 0; index < 4; index++) begin
+        part[index] <= saturate(rounded[index]);
       end
+    end
+
+    // The parts are ready one stage early and wait here, so the sample
+    // latency and the cycle of the coefficient switch stay as scheduled.
+    always_ff @(posedge clk) begin
+      held <= part;
     end
 
     // OUTPUT
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_data[32*lane+31:32*lane] <= 32'd0;
-      end else if (rounded_valid) begin
-        out_data[32*lane+7:32*lane]     <= saturate(rounded[0]);
-        out_data[32*lane+15:32*lane+8]  <= saturate(rounded[1]);
-        out_data[32*lane+23:32*lane+16] <= saturate(rounded[2]);
-        out_data[32*lane+31:32*lane+24] <= saturate(rounded[3]);
+      end else if (held_valid) begin
+        out_data[32*lane+7:32*lane]     <= held[0];
+        out_data[32*lane+15:32*lane+8]  <= held[1];
+        out_data[32*lane+23:32*lane+16] <= held[2];
+        out_data[32*lane+31:32*lane+24] <= held[3];
       end else begin
         out_data[32*lane+31:32*lane] <= 32'd0;
       end
