@@ -287,7 +287,10 @@ def case_readback(root, rng):
 def case_reset_core(root, rng):
     channel = moving_channel(rng)
     first, _ = make_stream(1800, channel, rng)
-    second, _ = make_stream(2600, channel, rng)
+    # after the reset the normal lies along S2, across the reset normal, so
+    # the first solves take their sign from the S2 part of the pilot cross product
+    across = Channel(pauli_rotation((0.0, 0.0, 1.0), math.pi / 2), (0.3, 0.2, 1.0), 1.0e-5)
+    second, _ = make_stream(2600, across, rng)
     freeze_block = 16
     cut_block = 20
     cut = cut_block * 64 + WRITE_PHASE
@@ -303,7 +306,7 @@ def case_reset_core(root, rng):
     segments = [(first[:cut], writes, cut - RESET_GUARD), (second, [], None)]
     write_case(root, "reset_core", segments, events,
                "core reset while frozen, just after a read is acknowledged; the second segment restarts "
-               "at port cycle 0")
+               "at port cycle 0 on a channel whose normal lies along S2")
 
 
 def case_reset_cfg(root, rng):

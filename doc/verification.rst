@@ -1,0 +1,117 @@
+Verification
+============
+
+The block is checked against the fixed-point reference model in
+``model/pdm_model.py``, which is the executable form of the specification.
+The model writes the bench cases in ``tests/cases/`` with
+``model/gen_cases.py``. The top-level testbench ``tb/curassow_pdm_tb.sv`` was
+written from the specification by an engineer who did not write the RTL. It
+drives each case through the ports, compares every output sample and every
+result read-back with the model, and checks the port protocol itself.
+
+Model checks
+------------
+
+``python3 -m pytest tests/`` runs the model against floating-point
+references and against the channel that made the stimulus:
+
+- CORDIC vectoring and rotation against ``atan2`` and complex rotation,
+  and the constants against the CORDIC gain;
+- a normal within a few LSB of -[1, 0, 0] gives a unitary matrix;
+- missing retarder pilots with a changed turn flag keep the previous
+  result;
+- identity, rotating and X/Y swap channels: the derotated Stokes vectors
+  match the transmitted ones within the noise (median under 9 degrees);
+- the retarder passing 180 degrees keeps Re(a a_p* + b b_p*) positive from
+  solve to solve;
+- freeze holds the matrix and restarts the window, and an override pair is
+  taken whole;
+- the committed cases equal a fresh run of their generator.
+
+The retarder check failed on its first version, whose channel never reached
+180 degrees; the case was made faster before the check was kept.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+   * - ``+case=workload``
+     - sustained traffic with a rotating state of polarization; prints the
+       throughput and both latencies
+   * - ``+case=window``
+     - windows of 4 and 64, clamped lengths, restarts
+   * - ``+case=freeze``
+     - freeze and release at phases 18, 30 and 50, result reads while
+       frozen, and a freeze shorter than the solver's latency
+   * - ``+case=override``
+     - override pairs, full-speed pair updates, override with freeze in both
+       orders and in one write
+   * - ``+case=readback``
+     - result sets started at all 64 phases of the sub-block, each checked
+       against one solve
+   * - ``+case=reset_core``
+     - core reset while frozen, right after a read acknowledge, and an
+       access in the first cycle after it; afterwards the normal lies along
+       S2, across the reset normal
+   * - ``+case=reset_cfg``
+     - register port reset alone in mid-traffic, twice, with an access after
+       each
+   * - ``+case=swap``
+     - X/Y swap channel, normal near -[1, 0, 0]
+   * - ``+case=retarder``
+     - residual retarder passing 180 degrees
+   * - ``+case=fullscale``
+     - inputs clipped at the converter range
+   * - ``+case=gaps``
+     - valid gaps, categories 0 and 2 missing, pilot strobes closer than 8
+       cycles, 20 sub-blocks without a valid sample (degenerate solves)
+   * - ``+case=fullscale +registers``
+     - the register map on its own: unmapped and read-only addresses,
+       clamping, status counters, back-to-back transfers
+
+All twelve runs pass in the sign-off command's bench check, in about 20
+seconds together, and in the four-state simulator.
+
+Coverage and mutants
+--------------------
+
+The sign-off command's coverage and mutant checks pass: over 90% of lines
+and branches, and the mutant bars of 26 of 30 and 14 of 20 in control logic.
+Of the six survivors of the first draw, two (the step-7 arm of the solver's
+cross-product operands, and its step compare) changed the pilot sign only
+when the normal lies along S2. The core reset case now continues on such a
+channel, and the solver's unit bench and that run both fail on them. The
+other four were read against the RTL, and none changes a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - bank 3 write enable of the delay buffer stuck at 1
+     - the extra write lands in the word being read in that cycle, which the
+       macro returns before the write, and the word is written again before
+       its next read
+   * - the estimator gate's test enable inverted on the solver gate
+     - the solver clock then runs every cycle; only power changes
+   * - the cancel term of the Jones stage's next-step enable stuck off
+     - the stage's active flag is cleared by the same freeze in the same
+       cycle, so no engine step follows
+   * - the reset of the solver's degenerate pulse lost
+     - the solver gate is open during reset, so the pulse flop takes its
+       normal value, 0, in the first reset cycle
+
+These are listed as weaknesses of the design's observability rather than of
+the tests: the redundant terms cost a few gates each.
+
+Not yet run
+-----------
+
+- Gate-level runs of the bench on the synthesized and final netlists
+  (the sign-off command's gatesim check), equivalence and crossings.
+- The scan shift simulation, the four-state reset check on the netlist,
+  and the latencies on the final netlist.
