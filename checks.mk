@@ -1,0 +1,147 @@
+# SETTINGS
+# The Makefile sets these when it includes this file; alone, the defaults
+# below stand in.
+DESIGN ?= curassow_pdm
+BUILD ?= build
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
+CHECKS_DIR ?= $(BUILD)/checks
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+LIB_FILES ?= $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+LEF_FILES ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
+
+include tools/checks.mk
+
+# INPUTS
+# The layout under test and the netlists default to today's furthest
+# stage; the final ones are given on the command line, for example
+# make -f checks.mk own-checks LAYOUT_DEF=build/flow/final/curassow_pdm.def.
+LAYOUT_DEF ?= $(FLOW_DIR)/place/$(DESIGN).def
+FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan/$(DESIGN).def
+SPEF ?=
+SCAN_NETLIST ?= $(CHECKS_DIR)/layout.v
+GATE_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+KNOWN_NETLIST ?= $(GATE_NETLIST)
+
+CHECK_OPENROAD = openroad -no_splash -exit
+RTL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+RTL_MODELS = tb/models/ICGx2_ASAP7_75t_R.v $(SRAM_MODELS)
+
+.PHONY: own-checks check-scan check-known check-layout check-latency
+
+# CELL MODELS
+# The kit's models come in RVT only, so the LVT and SLVT ones are renamed
+# copies. Flop outputs get 10 ps, because without any delay a flop behind
+# a clock gate sees its neighbour's new value in the same step.
+KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODELS = $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v)
+
+$(CHECKS_DIR)/cells/asap7_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_MODELS)" || { echo "checks: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	for model in $(KIT_MODELS); do \
+	  case $$model in \
+	    *_SEQ_*) sed -E 's/^(\s*)buf \((QN?),/\1buf #(0.01) (\2,/' $$model ;; \
+	    *) cat $$model ;; \
+	  esac; \
+	done | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new
+	grep -q 'buf #(0.01) (QN' $@.new || { echo "checks: the flop models did not take their delay"; exit 1; }
+	mv $@.new $@
+
+# LAYOUT NETLIST
+$(CHECKS_DIR)/layout.v: $(LAYOUT_DEF)
+	@mkdir -p $(@D)
+	DEF=$< NETLIST=$@ LEF_FILES="$(LEF_FILES)" $(CHECK_OPENROAD) scripts/signoff/write_netlist.tcl \
+	  > $(CHECKS_DIR)/layout_netlist.log 2>&1 || { tail -5 $(CHECKS_DIR)/layout_netlist.log; exit 1; }
+
+# SCAN SHIFT
+# The chains are traced in the netlist, then every chain is shifted at
+# 10 ns, long enough to fill the longest one and compare 300 bits more.
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/scan
+	NETLIST=$(SCAN_NETLIST) CHAINS_OUT=$(CHECKS_DIR)/scan/chains.txt LEF_FILES="$(LEF_FILES)" \
+	  $(CHECK_OPENROAD) scripts/signoff/scan_chains.tcl > $(CHECKS_DIR)/scan/chains.log 2>&1 \
+	  || { grep -E 'FAIL|Error' $(CHECKS_DIR)/scan/chains.log; exit 1; }
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/files.f
+	cycles=$$(awk '$$4 > longest { longest = $$4 } END { print longest + 300 }' $(CHECKS_DIR)/scan/chains.txt); \
+	$(call check_simulate,$(CHECKS_DIR)/scan/files.f,scan_shift_tb,$(CHECKS_DIR)/scan/shift.log,$(check_gate_options) +cycles=$$cycles) \
+	  || echo "SCAN FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/scan/shift.log
+	tclsh scripts/signoff/scan_compare.tcl $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/scan/shift.log \
+	  > $(CHECKS_DIR)/scan/result.txt; status=$$?; cat $(CHECKS_DIR)/scan/result.txt; exit $$status
+
+# KNOWN OUTPUTS
+# The RTL always runs; the netlist too unless KNOWN_NETLIST is empty.
+check-known: $(CELL_MODELS) $(KNOWN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/known
+	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tests/gate/known_outputs_tb.sv > $(CHECKS_DIR)/known/rtl.f
+	$(call check_simulate,$(CHECKS_DIR)/known/rtl.f,known_outputs_tb,$(CHECKS_DIR)/known/rtl.log,) \
+	  || echo "KNOWN FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/known/rtl.log
+	grep -h -E '^known:|KNOWN' $(CHECKS_DIR)/known/rtl.log | sed 's/^/rtl: /'
+	grep -q '^KNOWN PASS' $(CHECKS_DIR)/known/rtl.log && ! grep -q 'KNOWN FAIL' $(CHECKS_DIR)/known/rtl.log
+ifneq ($(KNOWN_NETLIST),)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(KNOWN_NETLIST) tests/gate/known_outputs_tb.sv > $(CHECKS_DIR)/known/netlist.f
+	$(call check_simulate,$(CHECKS_DIR)/known/netlist.f,known_outputs_tb,$(CHECKS_DIR)/known/netlist.log,$(check_gate_options) +netlist) \
+	  || echo "KNOWN FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/known/netlist.log
+	grep -h -E '^known:|KNOWN' $(CHECKS_DIR)/known/netlist.log | sed 's/^/netlist: /'
+	grep -q '^KNOWN PASS' $(CHECKS_DIR)/known/netlist.log && ! grep -q 'KNOWN FAIL' $(CHECKS_DIR)/known/netlist.log
+endif
+
+# LAYOUT TARGETS
+# The floorplan gives the starting utilization, the layout under test the
+# rest. Clock figures need the Liberty and constraints, and SPEF if given.
+check-layout:
+	@mkdir -p $(CHECKS_DIR)/layout
+	@for file in $(FLOORPLAN_DEF) $(LAYOUT_DEF) $(SDC_FUNC); do \
+	  test -f $$file || { echo "checks: missing $$file"; exit 1; }; \
+	done
+	rm -f $(CHECKS_DIR)/layout/start.tsv
+	PART=start DEF=$(FLOORPLAN_DEF) TABLE=$(CHECKS_DIR)/layout/start.tsv LEF_FILES="$(LEF_FILES)" \
+	  $(CHECK_OPENROAD) scripts/signoff/measure_layout.tcl > $(CHECKS_DIR)/layout/start.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/layout/start.log; exit 1; }
+	PART=final DEF=$(LAYOUT_DEF) START_TABLE=$(CHECKS_DIR)/layout/start.tsv TABLE=$(CHECKS_DIR)/layout/table.tsv \
+	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" SDC=$(SDC_FUNC) SPEF=$(SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_OPENROAD) scripts/signoff/measure_layout.tcl > $(CHECKS_DIR)/layout/final.log 2>&1; \
+	status=$$?; grep -v -E '^\[(INFO|WARNING)' $(CHECKS_DIR)/layout/final.log; exit $$status
+
+# LATENCIES
+# The workload run of the testbench on the RTL and on the netlist; both
+# figures must agree and stay within the specification's limits.
+check-latency: $(CELL_MODELS) $(GATE_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/latency
+	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/netlist.f
+	$(call check_simulate,$(CHECKS_DIR)/latency/rtl.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/rtl.log,+case=workload +period_ns=0.889) \
+	  || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/rtl.log
+	$(call check_simulate,$(CHECKS_DIR)/latency/netlist.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/netlist.log,$(check_gate_options) +case=workload +period_ns=0.889) \
+	  || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/netlist.log
+	tclsh scripts/signoff/latency_compare.tcl $(CHECKS_DIR)/latency/rtl.log $(CHECKS_DIR)/latency/netlist.log
+
+# ALL
+# Each check runs in its own make, so one failure stops none of the others.
+CHECKS_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; summary=""; \
+	for check in scan known layout latency; do \
+	  echo "== $$check"; \
+	  if $(CHECKS_MAKE) check-$$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); line="PASS $$check"; \
+	  else \
+	    failed=$$((failed + 1)); line="FAIL $$check (see $(CHECKS_DIR)/$$check.log)"; \
+	  fi; \
+	  tail -60 $(CHECKS_DIR)/$$check.log; \
+	  summary="$$summary$$line\n"; \
+	done; \
+	printf "$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
