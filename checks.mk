@@ -1,3 +1,5 @@
+CHECKS_FILE := $(lastword $(MAKEFILE_LIST))
+
 # SETTINGS
 # The Makefile sets these when it includes this file; alone, the defaults
 # below stand in.
@@ -126,8 +128,11 @@ check-latency: $(CELL_MODELS) $(GATE_NETLIST)
 	tclsh scripts/signoff/latency_compare.tcl $(CHECKS_DIR)/latency/rtl.log $(CHECKS_DIR)/latency/netlist.log
 
 # ALL
-# Each check runs in its own make, so one failure stops none of the others.
-CHECKS_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+# Each check runs in its own make of this file alone, so one failure stops
+# none of the others. The settings go along, whoever made them.
+CHECKS_MAKE = $(MAKE) -s --no-print-directory -f $(CHECKS_FILE) DESIGN=$(DESIGN) BUILD=$(BUILD) \
+  SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LIB_FILES="$(LIB_FILES)" LEF_FILES="$(LEF_FILES)" SDC_FUNC=$(SDC_FUNC)
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
