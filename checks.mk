@@ -144,7 +144,7 @@ own-checks:
 	  else \
 	    failed=$$((failed + 1)); line="FAIL $$check (see $(CHECKS_DIR)/$$check.log)"; \
 	  fi; \
-	  tail -60 $(CHECKS_DIR)/$$check.log; \
+	  tail -100 $(CHECKS_DIR)/$$check.log; \
 	  summary="$$summary$$line\n"; \
 	done; \
 	printf "$$summary"; \
