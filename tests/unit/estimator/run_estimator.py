@@ -266,8 +266,8 @@ def compare(name, log, samples, writes, lanes, checker):
 
 # BUILD AND RUN
 
-def build(lanes, simulator):
-    folder = os.path.join(BUILD, f"{simulator}_lanes{lanes}")
+def build(lanes, simulator, root):
+    folder = os.path.join(root, f"{simulator}_lanes{lanes}")
     os.makedirs(folder, exist_ok=True)
     sources = [os.path.join(ROOT, path) for path in SOURCES]
     if simulator == "verilator":
@@ -287,22 +287,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", choices=["verilator", "poppy"], default="verilator")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--build", default=BUILD, help="folder for the simulator builds and logs")
     parser.add_argument("cases", nargs="*", default=CASES)
     args = parser.parse_args()
 
-    os.makedirs(BUILD, exist_ok=True)
+    os.makedirs(args.build, exist_ok=True)
     checker = Checker()
     commands = {}
     for index, name in enumerate(args.cases):
         rng = random.Random(args.seed * 1000 + index)
         samples, writes, lanes = make_case(name, rng)
         if lanes not in commands:
-            commands[lanes] = build(lanes, args.simulator)
-        stimulus = os.path.join(BUILD, f"{name}.stim")
+            commands[lanes] = build(lanes, args.simulator, args.build)
+        stimulus = os.path.join(args.build, f"{name}.stim")
         write_stimulus(stimulus, samples, writes)
         run = subprocess.run(commands[lanes] + [f"+stim={stimulus}"], capture_output=True, text=True)
         log = run.stdout
-        with open(os.path.join(BUILD, f"{name}.{args.simulator}.log"), "w") as stream:
+        with open(os.path.join(args.build, f"{name}.{args.simulator}.log"), "w") as stream:
             stream.write(log + run.stderr)
         checker.check(f"{name}: simulator exit", run.returncode == 0, run.stderr[-400:])
         compare(name, log, samples, writes, lanes, checker)
