@@ -7,8 +7,8 @@ module pdm_moments #(
   input  logic                          freeze,
   input  logic                          est_valid,
   input  logic [32*ESTIMATOR_LANES-1:0] est_data,
-  input  logic                          close,
-  input  logic                          update,
+  input  logic                          close,        // partial complete, sums add it
+  input  logic                          update,       // oldest partial on the macro output
   input  logic                          win_add,
   input  logic                          win_sub,
   input  logic                          win_keep,
@@ -25,10 +25,12 @@ module pdm_moments #(
   logic                       stokes_valid;
   logic                       product_valid;
   logic signed [18:0]         lane_total [TERMS];
-  logic signed [18:0]         term_sum [TERMS];
   logic signed [26:0]         partial [TERMS];
   logic signed [26:0]         oldest [TERMS];
-  logic signed [27:0]         change [TERMS];
+  logic signed [28:0]         low_difference [TERMS];
+  (* keep *)
+  logic signed [32:0]         close_sum [TERMS];
+  logic signed [1:0]          borrow [TERMS];       // pending carry into bit 27
   logic signed [32:0]         window_sum [TERMS];
   logic [255:0]               write_word;
   logic [255:0]               read_word;
@@ -101,25 +103,15 @@ module pdm_moments #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int term = 0; term < TERMS; term++) begin
-      if (product_valid && !freeze) begin
-        term_sum[term] <= lane_total[term];
-      end else begin
-        term_sum[term] <= 19'sd0;
-      end
-    end
-  end
-
   // SUB-BLOCK PARTIALS
   always_ff @(posedge clk) begin
     for (int term = 0; term < TERMS; term++) begin
       if (!rst_n || freeze) begin
         partial[term] <= 27'sd0;
       end else if (close) begin
-        partial[term] <= 27'(term_sum[term]);
-      end else begin
-        partial[term] <= partial[term] + 27'(term_sum[term]);
+        partial[term] <= product_valid ? 27'(lane_total[term]) : 27'sd0;
+      end else if (product_valid) begin
+        partial[term] <= partial[term] + 27'(lane_total[term]);
       end
     end
   end
@@ -143,12 +135,19 @@ module pdm_moments #(
   );
 
   // WINDOW SUMS
-  // The oldest partial is on the macro output only in the close cycle.
-  always_ff @(posedge clk) begin
+  // The macro output has the least slack of the block, so it feeds only an
+  // adder as wide as the partial. The update cycle takes the oldest partial
+  // from the low 27 bits of each sum and holds the borrow, and the close
+  // cycle adds the borrow and the closing partial to the whole sum. The close
+  // sum is kept as a net of its own, because synthesis would otherwise share
+  // one carry network between the two adders and put a multiplexer and all
+  // 33 bits behind the macro output. The sums are exact from the cycle after
+  // the close up to the next update, which covers the solve start cycle and
+  // the 56 cycles after it.
+  always_comb begin
     for (int term = 0; term < TERMS; term++) begin
-      if (close) begin
-        change[term] <= 28'(win_add ? partial[term] : 27'sd0) - 28'(win_sub ? oldest[term] : 27'sd0);
-      end
+      low_difference[term] = 29'({1'b0, window_sum[term][26:0]}) - 29'(oldest[term]);
+      close_sum[term] = window_sum[term] + (33'(borrow[term]) <<< 27) + 33'(partial[term]);
     end
   end
 
@@ -156,8 +155,16 @@ module pdm_moments #(
     for (int term = 0; term < TERMS; term++) begin
       if (!rst_n || freeze) begin
         window_sum[term] <= 33'sd0;
-      end else if (update) begin
-        window_sum[term] <= (win_keep ? window_sum[term] : 33'sd0) + 33'(change[term]);
+        borrow[term]     <= 2'sd0;
+      end else if (update && !win_keep) begin
+        window_sum[term] <= 33'sd0;
+        borrow[term]     <= 2'sd0;
+      end else if (update && win_sub) begin
+        window_sum[term][26:0] <= low_difference[term][26:0];
+        borrow[term]           <= low_difference[term][28:27];
+      end else if (close && win_add) begin
+        window_sum[term] <= close_sum[term];
+        borrow[term]     <= 2'sd0;
       end
     end
   end

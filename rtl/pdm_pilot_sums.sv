@@ -6,8 +6,8 @@ module pdm_pilot_sums (
   input  logic         pilot_valid,
   input  logic [1:0]   pilot_cat,
   input  logic [31:0]  pilot_data,
-  input  logic         close,
-  input  logic         update,
+  input  logic         close,        // partial complete, sums add it
+  input  logic         update,       // oldest partial on the macro output
   input  logic         win_add,
   input  logic         win_sub,
   input  logic         win_keep,
@@ -29,7 +29,10 @@ module pdm_pilot_sums (
   logic signed [20:0] total [3];
   logic signed [20:0] partial [COMPONENTS];
   logic signed [20:0] oldest [COMPONENTS];
-  logic signed [21:0] change [COMPONENTS];
+  logic signed [22:0] low_difference [COMPONENTS];
+  (* keep *)
+  logic signed [26:0] close_sum [COMPONENTS];
+  logic signed [1:0]  borrow [COMPONENTS];      // pending carry into bit 21
   logic signed [26:0] window_sum [COMPONENTS];
   logic [255:0]       write_word;
   logic [255:0]       read_word;
@@ -105,11 +108,15 @@ module pdm_pilot_sums (
   );
 
   // WINDOW SUMS
-  always_ff @(posedge clk) begin
+  // As in the moment sums, the macro output feeds only an adder as wide as
+  // the partial, and the close sum is kept apart from it. The update cycle
+  // takes the oldest partial from the low 21 bits of each sum and holds the
+  // borrow, and the close cycle adds the borrow and the closing partial. The
+  // sums are exact in the solve start cycle and the 56 cycles after it.
+  always_comb begin
     for (int j = 0; j < COMPONENTS; j++) begin
-      if (close) begin
-        change[j] <= 22'(win_add ? partial[j] : 21'sd0) - 22'(win_sub ? oldest[j] : 21'sd0);
-      end
+      low_difference[j] = 23'({1'b0, window_sum[j][20:0]}) - 23'(oldest[j]);
+      close_sum[j] = window_sum[j] + (27'(borrow[j]) <<< 21) + 27'(partial[j]);
     end
   end
 
@@ -117,8 +124,16 @@ module pdm_pilot_sums (
     for (int j = 0; j < COMPONENTS; j++) begin
       if (!rst_n || freeze) begin
         window_sum[j] <= 27'sd0;
-      end else if (update) begin
-        window_sum[j] <= (win_keep ? window_sum[j] : 27'sd0) + 27'(change[j]);
+        borrow[j]     <= 2'sd0;
+      end else if (update && !win_keep) begin
+        window_sum[j] <= 27'sd0;
+        borrow[j]     <= 2'sd0;
+      end else if (update && win_sub) begin
+        window_sum[j][20:0] <= low_difference[j][20:0];
+        borrow[j]           <= low_difference[j][22:21];
+      end else if (close && win_add) begin
+        window_sum[j] <= close_sum[j];
+        borrow[j]     <= 2'sd0;
       end
     end
   end

@@ -24,15 +24,21 @@ module pdm_window_ctrl (
 );
 
   // Phases of the cycles in which each step runs, counted in the sub-block
-  // after the one that closes. The pilot path is two stages shorter, but its
-  // sums are updated with the moment sums so that both hold for 61 cycles
-  // from the solve start.
-  localparam logic [5:0] PILOT_READ   = 6'd3;
-  localparam logic [5:0] PILOT_CLOSE  = 6'd4;
-  localparam logic [5:0] MOMENT_READ  = 6'd5;
-  localparam logic [5:0] MOMENT_CLOSE = 6'd6;
-  localparam logic [5:0] UPDATE       = 6'd7;
-  localparam logic [5:0] SOLVE        = 6'd11;
+  // after the one that closes. Each window unit reads its oldest partial,
+  // drops it from the low bits of its sums in the update cycle and adds the
+  // closing partial in the close cycle. The pilot path is one stage shorter
+  // than the moment path. Both sums are therefore exact from phase 6 up to
+  // the pilot update of the next sub-block, that is in the solve start cycle
+  // and the 56 cycles after it. The solver reads them only in the solve start
+  // cycle and the two cycles after it.
+  localparam logic [5:0] PILOT_READ    = 6'd2;
+  localparam logic [5:0] PILOT_UPDATE  = 6'd3;
+  localparam logic [5:0] PILOT_CLOSE   = 6'd4;
+  localparam logic [5:0] MOMENT_READ   = 6'd3;
+  localparam logic [5:0] MOMENT_UPDATE = 6'd4;
+  localparam logic [5:0] MOMENT_CLOSE  = 6'd5;
+  localparam logic [5:0] FILL_UPDATE   = 6'd7;
+  localparam logic [5:0] SOLVE         = 6'd11;
 
   logic [5:0] phase;            // port cycle at the pins, mod 64
   logic [5:0] block;            // sub-block at the pins, mod 64
@@ -49,7 +55,6 @@ module pdm_window_ctrl (
   logic       close_solve;
   logic [5:0] write_slot;
   logic [5:0] read_slot;
-  logic       window_update;
   logic       freeze_seen;
 
   // SUB-BLOCK COUNTER
@@ -147,7 +152,7 @@ module pdm_window_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n || freeze) begin
       fill <= 7'd0;
-    end else if (phase == UPDATE) begin
+    end else if (phase == FILL_UPDATE) begin
       fill <= close_fill;
     end
   end
@@ -160,28 +165,18 @@ module pdm_window_ctrl (
     end
   end
 
-  // WINDOW STEPS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_update <= 1'b0;
-    end else begin
-      window_update <= (phase == UPDATE - 6'd1);
-    end
-  end
-
-  assign moment_update = window_update;
-  assign pilot_update  = window_update;
-
   // MOMENT WINDOW MACRO
-  // The oldest partial is read one cycle before the closing one is written,
+  // The oldest partial is read two cycles before the closing one is written,
   // so a window of 64 reads its slot before overwriting it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      moment_update      <= 1'b0;
       moment_close       <= 1'b0;
       moment_ram_enable  <= 1'b0;
       moment_ram_write   <= 1'b0;
       moment_ram_address <= 6'd0;
     end else begin
+      moment_update      <= (phase == MOMENT_UPDATE - 6'd1);
       moment_close       <= (phase == MOMENT_CLOSE - 6'd1);
       moment_ram_enable  <= ((phase == MOMENT_READ - 6'd1) && win_sub) || ((phase == MOMENT_CLOSE - 6'd1) && win_add);
       moment_ram_write   <= (phase == MOMENT_CLOSE - 6'd1) && win_add;
@@ -192,11 +187,13 @@ module pdm_window_ctrl (
   // PILOT WINDOW MACRO
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pilot_update      <= 1'b0;
       pilot_close       <= 1'b0;
       pilot_ram_enable  <= 1'b0;
       pilot_ram_write   <= 1'b0;
       pilot_ram_address <= 6'd0;
     end else begin
+      pilot_update      <= (phase == PILOT_UPDATE - 6'd1);
       pilot_close       <= (phase == PILOT_CLOSE - 6'd1);
       pilot_ram_enable  <= ((phase == PILOT_READ - 6'd1) && win_sub) || ((phase == PILOT_CLOSE - 6'd1) && win_add);
       pilot_ram_write   <= (phase == PILOT_CLOSE - 6'd1) && win_add;

@@ -25,7 +25,7 @@ SOURCES = [
     "tests/unit/estimator/tb_estimator.sv",
 ]
 
-MOMENT_CLOSE = 6
+MOMENT_CLOSE = 5
 PILOT_CLOSE = 4
 SOLVE = 11
 FILL_PHASE = 15

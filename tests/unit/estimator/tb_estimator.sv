@@ -148,8 +148,10 @@ module tb_estimator #(
     end
   end
 
-  // The solver may read the sums for 60 cycles after the solve starts,
-  // unless a freeze cancels the solve.
+  // The sums must hold for 56 cycles after the solve starts, unless a freeze
+  // cancels the solve.
+  localparam int HOLD_CYCLES = 56;
+
   logic [197:0] held_moments;
   logic [323:0] held_pilots;
   int           hold_left = 0;
@@ -160,7 +162,7 @@ module tb_estimator #(
     end
     if (hold_left > 0) begin
       if (moment_sums !== held_moments || pilot_sums !== held_pilots) begin
-        $display("ERROR %0d window sums changed %0d cycles after solve start", cycle, 61 - hold_left);
+        $display("ERROR %0d window sums changed %0d cycles after solve start", cycle, HOLD_CYCLES + 1 - hold_left);
         errors++;
       end
       hold_left--;
@@ -169,7 +171,7 @@ module tb_estimator #(
       $display("S %0d %h %h", cycle, moment_sums, pilot_sums);
       held_moments = moment_sums;
       held_pilots = pilot_sums;
-      hold_left = 60;
+      hold_left = HOLD_CYCLES;
     end
     if (cycle % 64 == 15) begin
       $display("F %0d %0d", cycle, fill);
@@ -183,18 +185,18 @@ module tb_estimator #(
   // The frozen estimator must hold cleared partials, sums and valid bits.
   task automatic check_cleared();
     for (int term = 0; term < 6; term++) begin
-      if (u_moments.partial[term] != 0 || u_moments.window_sum[term] != 0) begin
+      if (u_moments.partial[term] != 0 || u_moments.window_sum[term] != 0 || u_moments.borrow[term] != 0) begin
         $display("ERROR %0d moment term %0d not cleared", cycle, term);
         errors++;
       end
     end
     for (int j = 0; j < 12; j++) begin
-      if (u_pilot_sums.partial[j] != 0 || u_pilot_sums.window_sum[j] != 0) begin
+      if (u_pilot_sums.partial[j] != 0 || u_pilot_sums.window_sum[j] != 0 || u_pilot_sums.borrow[j] != 0) begin
         $display("ERROR %0d pilot component %0d not cleared", cycle, j);
         errors++;
       end
     end
-    if (u_moments.product_valid || u_moments.term_sum[0] != 0 || u_pilot_sums.vector_valid) begin
+    if (u_moments.product_valid || u_pilot_sums.vector_valid) begin
       $display("ERROR %0d estimator valid bits not cleared", cycle);
       errors++;
     end
