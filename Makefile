@@ -13,6 +13,12 @@ LIB_FILES := $(foreach vt,LVT RVT SLVT,\
   $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+# Hold is timed at the fast corner from the clock tree on. The macros have
+# one view, which serves both corners.
+FAST_LIB_FILES := $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib.gz))) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -21,7 +27,10 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # without one and latches stay out.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* \
   DFFASRHQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
-export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE
+export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE
+
+# KLayout streams the GDS from the interpreter that holds its module.
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # SOURCES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -30,8 +39,8 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap global_place scan_stitch place ci-place early picture versions clean FORCE
-all: place
+.PHONY: all synth floorplan scan_swap global_place scan_stitch place cts global_route detailed_route fill eco final ci-place early picture routed-picture versions clean FORCE
+all: final
 
 # CONTENT STAMPS
 # A result is rebuilt when the sum of its inputs changes, not their dates:
@@ -57,7 +66,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # $(call stage,NAME,STAMP_BEFORE,RESULT_BEFORE,INPUT_VARIABLE)
 define stage
 $(FLOW_DIR)/$(1)/inputs.sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON),$(THREADS))
+	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
 
 $(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sum | $(3)
 	@mkdir -p $(FLOW_DIR)/reports
@@ -73,6 +82,41 @@ $(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan/inputs.sum,$(FLOW_DIR)/floor
 $(eval $(call stage,global_place,$(FLOW_DIR)/scan_swap/inputs.sum,$(FLOW_DIR)/scan_swap/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place/inputs.sum,$(FLOW_DIR)/global_place/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch/inputs.sum,$(FLOW_DIR)/scan_stitch/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,cts,$(FLOW_DIR)/place/inputs.sum,$(FLOW_DIR)/place/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,global_route,$(FLOW_DIR)/cts/inputs.sum,$(FLOW_DIR)/cts/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,detailed_route,$(FLOW_DIR)/global_route/inputs.sum,$(FLOW_DIR)/global_route/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,fill,$(FLOW_DIR)/detailed_route/inputs.sum,$(FLOW_DIR)/detailed_route/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,eco,$(FLOW_DIR)/fill/inputs.sum,$(FLOW_DIR)/fill/$(DESIGN).odb,IN_DB))
+
+# HAND-OFF VIEWS
+# The timing views come from constraints without the driving cell, which
+# would count the slow library's buffer into every arc of the fast view.
+FINAL_DIR := $(FLOW_DIR)/final
+ROUTED_DB := $(FLOW_DIR)/eco/$(DESIGN).odb
+VIEW_SDC := $(FINAL_DIR)/views_func.sdc
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+VIEWS := $(foreach corner,slow fast,$(FINAL_DIR)/$(DESIGN).$(corner).lib)
+
+$(FINAL_DIR)/views_interface.sdc: constraints/$(DESIGN)_interface.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEW_SDC): $(SDC_FUNC) $(FINAL_DIR)/views_interface.sdc
+	sed 's|constraints/$(DESIGN)_interface.sdc|$(FINAL_DIR)/views_interface.sdc|' $< > $@
+
+$(FINAL_DIR)/$(DESIGN).def: $(ROUTED_DB)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/eco/$(DESIGN).def $@
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def scripts/stream_gds.py
+	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" ALLOW_EMPTY=fakeram \
+	  $(PYTHON) scripts/stream_gds.py $< $@ $(DESIGN) > $(FINAL_DIR)/gds.log 2>&1 || { tail $(FINAL_DIR)/gds.log; exit 1; }
+
+$(FINAL_DIR)/$(DESIGN).%.lib: $(ROUTED_DB) $(VIEW_SDC) flow/views.tcl
+	IN_DB=$(ROUTED_DB) SDC=$(VIEW_SDC) CORNER=$* OUT_DIR=$(FINAL_DIR) \
+	$(call layout,flow/views.tcl,$(FINAL_DIR)/views.$*.log) || { tail -20 $(FINAL_DIR)/views.$*.log; exit 1; }
+
+final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(VIEWS)
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -101,6 +145,12 @@ picture: $(FLOW_DIR)/place/$(DESIGN).odb
 	DEF=$(PLACED_DEF) PNG=$(CURDIR)/$(PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(PICTURE) -colors 16 $(PICTURE)
+
+ROUTED_PICTURE := runs/$(DESIGN)_routed.png
+routed-picture: $(FINAL_DIR)/$(DESIGN).def
+	DEF=$< PNG=$(CURDIR)/$(ROUTED_PICTURE) ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
+	convert $(ROUTED_PICTURE) -colors 16 $(ROUTED_PICTURE)
 
 versions:
 	@$(TOOL_VERSIONS)

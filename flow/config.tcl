@@ -35,3 +35,20 @@ set scan_chain_limit 440
 # PLACEMENT
 set place_density 0.62
 set tap_distance 25
+
+# CLOCK TREE
+set clock_wire_layers {M4 M5}   ;# estimate of clock wires, where the trunks run
+set clock_gates {u_est_gate.u_icg u_sol_gate.u_icg}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_skew 30               ;# ps, tree and routing reserve, every clock
+set clock_slew 50               ;# ps at the slow corner, register clock pins
+set sram_clock_lead 60          ;# ps, SRAM clock pins ahead of the register mean
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_branch_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set sram_buffer_delay 20        ;# ps, estimate for choosing the tree net
+set sram_tries 16               ;# nearest tree nets tried for each macro
+set hold_margin 10              ;# ps at the fast corner
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

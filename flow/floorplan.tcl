@@ -208,8 +208,9 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.16 -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+# Wide straps on M8 and M9 need 1.0 um to a neighbour along a long run.
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
