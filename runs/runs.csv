@@ -1,3 +1,7 @@
 run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 synth-1,rtl f68155b flow 183769b,synthesis,-89,,,,,6578,46934
 place-1,rtl f68155b flow 183769b,placement,5.7,0.0,17.0,,,7377,49878
+cts-1,rtl 4599adb,clock tree and repair,17.6,0.0,9.7,,,15245,
+groute-1,rtl 4599adb,global route and repair,9.1,0.0,9.8,0,,15269,
+droute-1,rtl 4599adb,detailed route and repair,15.6,0.0,12.1,0,0,15291,
+eco-1,rtl 4599adb,fill and eco,15.6,0.0,12.1,0,0,15291,44341
