@@ -104,6 +104,11 @@ solver registers 164.9 ps, against 165.0 ps for the free registers. The
 lead of the SRAM clocks is aimed at the SS corner and scales with the cell
 delays, so it is about 40 ps at FF, where the macro input hold is checked.
 
+Sign-off's own slack and clocks checks on the final DEF and GDS passed
+(36 of 36 and 16 of 16 items), with a setup slack of +23.2 ps and a hold
+slack of +8.6 ps over both modes and all corners. Its electrical check
+passed 13 of 13 items on the layout before the last ECO buffer.
+
 Problems met
 ------------
 
