@@ -5,3 +5,4 @@ cts-1,rtl 4599adb,clock tree and repair,17.6,0.0,9.7,,,15245,
 groute-1,rtl 4599adb,global route and repair,9.1,0.0,9.8,0,,15269,
 droute-1,rtl 4599adb,detailed route and repair,15.6,0.0,12.1,0,0,15291,
 eco-1,rtl 4599adb,fill and eco,15.6,0.0,12.1,0,0,15291,44341
+regcopy-1,rtl 4599adb flow 3f6fdd3 + register copies,fill and eco,13.9,0.0,12.2,0,0,15359,44560

@@ -1,0 +1,183 @@
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Sinks of a register output: the pins that it reaches through buffers and
+# inverters, each with its inversion, and the buffers and inverters passed.
+proc sinks_behind {net} {
+  set sinks {}
+  set tree {}
+  set frontier [list [list $net 0]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net parity
+      if {[llength [$net getBTerms]]} { error "copy: [$net getName] reaches a port" }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [$inst findITerm Y]
+        if {[regexp {^(BUF|HB|INV)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend tree $inst
+          lappend next [list [$output getNet] [expr {[string match INV* $master] ? 1 - $parity : $parity}]]
+        } else {
+          lappend sinks [list $iterm $parity {*}[center_of $inst]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  list $sinks $tree
+}
+
+# Sinks are cut in two along the longer side of their box, each half
+# taking its share of the copies, until no group is over the limit.
+proc split_by_place {sinks limit} {
+  set count [llength $sinks]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  if {$groups <= 1} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex $sink 2 }]
+  set ys [lmap sink $sinks { lindex $sink 3 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 2 : 3}] $sinks]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  concat [split_by_place [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+    [split_by_place [lrange $sorted $first end] $limit]
+}
+
+proc centroid {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 2]
+    incr y [lindex $sink 3]
+  }
+  list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+proc place_at {inst point} {
+  set master [$inst getMaster]
+  lassign $point x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Flops whose names match one of the patterns, copies included.
+proc registers_named {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm QN] eq "NULL"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc report_register_paths {title} {
+  global copy_registers
+  set pins [lmap inst [registers_named $copy_registers] { get_pins "[$inst getName]/QN" }]
+  puts "copy: $title"
+  report_checks -path_delay max -through $pins -format end -group_path_count 5 -digits 1
+}
+
+# TIMING BEFORE
+estimate_parasitics -placement
+report_register_paths "worst setup slack from the registers before copying"
+
+# COPIES
+# Each group of sinks gets a flop of the original's master on the same
+# data, clock and scan enable, placed amid its sinks; the group nearest
+# the original stays on it, and the original moves there. Sinks that were
+# inverted get an inverter of their own group, since the scan flops have
+# QN alone. The old buffers and inverters go, and repair buffers anew.
+set inverter [$db findMaster INVx2_ASAP7_75t_R]
+set copies 0
+set registers 0
+set serial 0
+foreach inst [registers_named $copy_registers] {
+  set name [$inst getName]
+  set output [$inst findITerm QN]
+  lassign [sinks_behind [$output getNet]] sinks tree
+  if {[llength $sinks] <= $copy_sink_limit} {
+    puts "copy: $name keeps its [llength $sinks] sinks"
+    continue
+  }
+  incr registers
+
+  set groups [split_by_place $sinks $copy_sink_limit]
+  lassign [center_of $inst] home_x home_y
+  set home 0
+  set nearest ""
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [centroid [lindex $groups $index]] x y
+    set distance [expr {abs($x - $home_x) + abs($y - $home_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set home $index
+    }
+  }
+
+  # Names of the new nets and inverters are numbered, since bracketed
+  # register names do not survive every parasitics reader.
+  set sizes {}
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    incr serial
+    if {$index == $home} {
+      set flop $inst
+      set net [$output getNet]
+    } else {
+      incr copies
+      set flop [odb::dbInst_create $block [$inst getMaster] "${name}_copy$index"]
+      foreach pin {D CLK SE} {
+        [$flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "register_copy${serial}"]
+      [$flop findITerm QN] connect $net
+    }
+    place_at $flop [centroid $group]
+
+    set inverted [lsearch -all -inline -index 1 $group 1]
+    if {[llength $inverted]} {
+      set inverted_net [odb::dbNet_create $block "register_copy${serial}_n"]
+      set gate [odb::dbInst_create $block $inverter "register_copy${serial}_inv"]
+      [$gate findITerm A] connect $net
+      [$gate findITerm Y] connect $inverted_net
+      place_at $gate [centroid $inverted]
+    }
+    foreach sink $group {
+      lassign $sink iterm parity
+      $iterm disconnect
+      $iterm connect [expr {$parity ? $inverted_net : $net}]
+    }
+    lappend sizes [llength $group]
+  }
+
+  foreach cell [lreverse $tree] {
+    set tree_net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    if {$tree_net ne "NULL" && [llength [$tree_net getITerms]] == 0} { odb::dbNet_destroy $tree_net }
+  }
+  puts "copy: $name drives [llength $sinks] sinks from [llength $groups] flops of $sizes"
+}
+global_connect
+puts "copy: $copies copies of $registers registers"
+
+# TIMING AFTER
+estimate_parasitics -placement
+report_register_paths "worst setup slack from the registers and their copies"
+
+write_db $::env(OUT_DB)
+report_stage register_copy
