@@ -32,12 +32,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset pins reach their domains directly through the scan_mode bypass"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
