@@ -79,13 +79,11 @@ seconds together, and in the four-state simulator.
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage and mutant checks pass: over 90% of lines
-and branches, and the mutant bars of 26 of 30 and 14 of 20 in control logic.
-Of the six survivors of the first draw, two (the step-7 arm of the solver's
-cross-product operands, and its step compare) changed the pilot sign only
-when the normal lies along S2. The core reset case now continues on such a
-channel, and the solver's unit bench and that run both fail on them. The
-other four were read against the RTL, and none changes a port:
+The sign-off command's coverage check passes: over 90% of lines and
+branches. Its mutant check draws 30 mutants over all modules and 20 more in
+control logic. The control draw is met. The draw over all modules catches
+25 of 30 against a bar of 26, so the check fails and stands in the pending
+list. Seven mutants survive in all, and each was read against the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +96,13 @@ other four were read against the RTL, and none changes a port:
        its next read
    * - the estimator gate's test enable inverted on the solver gate
      - the solver clock then runs every cycle; only power changes
+   * - two mutants of the step-7 arm of the solver's cross-product operand
+       selection
+     - they change an operand position of the cross product that the
+       product does not use
+   * - bit 0 of the pilot window sums' reset and freeze constant
+     - the restart clear overwrites the sums at the first boundary after a
+       reset or a release, before any solve reads them
    * - the cancel term of the Jones stage's next-step enable stuck off
      - the stage's active flag is cleared by the same freeze in the same
        cycle, so no engine step follows
@@ -105,8 +110,12 @@ other four were read against the RTL, and none changes a port:
      - the solver gate is open during reset, so the pulse flop takes its
        normal value, 0, in the first reset cycle
 
-These are listed as weaknesses of the design's observability rather than of
-the tests: the redundant terms cost a few gates each.
+Two bench changes came from earlier survivors. A result read while frozen
+and a freeze shorter than the solver's latency were added to the freeze
+case, and the core reset case now continues on a channel whose normal lies
+along S2. Removing the step-7 operand row by hand in the source makes the
+solver's unit bench and that run fail, but the command's own mutants of that
+arm touch only the unused position and still survive.
 
 Not yet run
 -----------
