@@ -83,7 +83,8 @@ The sign-off command's coverage check passes: over 90% of lines and
 branches. Its mutant check draws 30 mutants over all modules and 20 more in
 control logic. The control draw is met. The draw over all modules catches
 25 of 30 against a bar of 26, so the check fails and stands in the pending
-list. Seven mutants survive in all, and each was read against the RTL:
+list. Seven mutants survive in all. Each was read against the RTL, and
+for five of them the reason below was found:
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +99,9 @@ list. Seven mutants survive in all, and each was read against the RTL:
      - the solver clock then runs every cycle; only power changes
    * - two mutants of the step-7 arm of the solver's cross-product operand
        selection
-     - they change an operand position of the cross product that the
-       product does not use
+     - not understood yet: the arm removed by hand in the source fails the
+       solver's unit bench and the core reset run, but the command's form of
+       these mutants passes every run; listed as an open weakness
    * - bit 0 of the pilot window sums' reset and freeze constant
      - the restart clear overwrites the sums at the first boundary after a
        reset or a release, before any solve reads them
@@ -113,9 +115,7 @@ list. Seven mutants survive in all, and each was read against the RTL:
 Two bench changes came from earlier survivors. A result read while frozen
 and a freeze shorter than the solver's latency were added to the freeze
 case, and the core reset case now continues on a channel whose normal lies
-along S2. Removing the step-7 operand row by hand in the source makes the
-solver's unit bench and that run fail, but the command's own mutants of that
-arm touch only the unused position and still survive.
+along S2.
 
 Not yet run
 -----------
