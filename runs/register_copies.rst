@@ -86,9 +86,13 @@ shift check passes on all 17 chains of the final netlist.
 Not yet checked
 ---------------
 
-Equivalence of the copied netlist was not proved. An ad hoc run of the
-equivalence checker on the netlist after placement paired every copy with
-its original but ended without an answer in both settled and reset mode.
+Equivalence of the copied netlist was not proved. The proof of the placed
+netlist against the RTL, as CI runs it, ended without an answer at its
+600 s budget: it found no difference, but paired none of the 277 copies
+and asked for the core reset to be named, since without it a copy may
+power up apart from its original. Ad hoc runs against the synthesized
+netlist, in settled and in reset mode, took every copy as merged with its
+original and also ended without an answer.
 The same checker on the final netlists, with and without the copies, finds
 that the two window macros are clocked from an ungated branch of the
 core clock instead of the estimator's gated clock. This comes from the
