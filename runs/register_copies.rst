@@ -7,7 +7,9 @@ solver's corner, through a tree of buffers and inverters. The limit is 32
 sinks a copy. A new stage between global placement and scan stitching
 (``flow/register_copy.tcl``) now copies these registers on the placed
 design. The run below is the flow of commit 3f6fdd3 with that stage added,
-on the same RTL.
+on the same RTL. The stage (commit 0379f2b) was taken out of the flow
+again, because the placed netlist with copies gets no answer from the
+equivalence proof that CI runs, and CI fails on that.
 
 Method
 ------
@@ -92,7 +94,10 @@ netlist against the RTL, as CI runs it, ended without an answer at its
 and asked for the core reset to be named, since without it a copy may
 power up apart from its original. Ad hoc runs against the synthesized
 netlist, in settled and in reset mode, took every copy as merged with its
-original and also ended without an answer.
+original and also ended without an answer. Naming the core reset in the
+proof's job (held 8 cycles) did not help within the budget either. The
+copies can go back into the flow once the proof pairs them, for example
+with hints that name each copy's original.
 The same checker on the final netlists, with and without the copies, finds
 that the two window macros are clocked from an ungated branch of the
 core clock instead of the estimator's gated clock. This comes from the
