@@ -202,14 +202,18 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # Rails on M1 and M2, M5 and M6 straps over cells and macros, sparse M7
 # straps that join M6 to M8 (both horizontal), and M8 and M9 as the
 # block's supply pins.
+# The pitches come from the drop maps. M5 at 5.4 um feeds the rows of each
+# delay-buffer channel from both ends, M7 at 21.6 um shortens the M6 runs
+# to the nearest M7 strap, and M8 at 10.8 um puts a strap within 7 um of
+# the north edge, whose current otherwise climbed 16 um of M7 alone.
 define_pdn_grid -name core_grid -voltage_domains Core -pins {M8 M9}
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.16 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 10.8
 # Wide straps on M8 and M9 need 1.0 um to a neighbour along a long run.
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
