@@ -6,3 +6,7 @@ groute-1,rtl 4599adb,global route and repair,9.1,0.0,9.8,0,,15269,
 droute-1,rtl 4599adb,detailed route and repair,15.6,0.0,12.1,0,0,15291,
 eco-1,rtl 4599adb,fill and eco,15.6,0.0,12.1,0,0,15291,44341
 regcopy-1,rtl 4599adb flow 3f6fdd3 + register copies,fill and eco,13.9,0.0,12.2,0,0,15359,44560
+cts-2,rtl 4599adb flow 90d208b,clock tree and repair,18.5,0.0,10.0,,,15249,
+groute-2,rtl 4599adb flow 90d208b,global route and repair,6.9,0.0,9.0,0,,15273,
+droute-2,rtl 4599adb flow 90d208b,detailed route and repair,9.6,0.0,11.8,0,0,15295,
+eco-2,rtl 4599adb flow 90d208b,fill and eco,9.6,0.0,11.8,0,0,15298,44436
