@@ -39,7 +39,7 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap global_place scan_stitch place cts global_route detailed_route fill eco final ci-place early picture routed-picture versions clean FORCE
+.PHONY: all synth floorplan scan_swap global_place scan_stitch place register_copy cts global_route detailed_route fill eco final ci-place early picture routed-picture versions clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -82,7 +82,8 @@ $(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan/inputs.sum,$(FLOW_DIR)/floor
 $(eval $(call stage,global_place,$(FLOW_DIR)/scan_swap/inputs.sum,$(FLOW_DIR)/scan_swap/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place/inputs.sum,$(FLOW_DIR)/global_place/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch/inputs.sum,$(FLOW_DIR)/scan_stitch/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,cts,$(FLOW_DIR)/place/inputs.sum,$(FLOW_DIR)/place/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,register_copy,$(FLOW_DIR)/place/inputs.sum,$(FLOW_DIR)/place/$(DESIGN).odb,IN_DB))
+$(eval $(call stage,cts,$(FLOW_DIR)/register_copy/inputs.sum,$(FLOW_DIR)/register_copy/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts/inputs.sum,$(FLOW_DIR)/cts/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,detailed_route,$(FLOW_DIR)/global_route/inputs.sum,$(FLOW_DIR)/global_route/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,fill,$(FLOW_DIR)/detailed_route/inputs.sum,$(FLOW_DIR)/detailed_route/$(DESIGN).odb,IN_DB))

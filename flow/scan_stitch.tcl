@@ -1,4 +1,5 @@
-source flow/setup.tcl
+# The register copy stage sources this file again on its open design.
+if {![info exists restitch]} { source flow/setup.tcl }
 
 set block [ord::get_db_block]
 
@@ -176,5 +177,7 @@ dict for {chain members} $stitched {
   puts "scan: chain $chain holds [llength $members] flops"
 }
 
-write_db $::env(OUT_DB)
-report_stage scan_stitch
+if {![info exists restitch]} {
+  write_db $::env(OUT_DB)
+  report_stage scan_stitch
+}
