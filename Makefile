@@ -158,3 +158,19 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# SIGN-OFF
+# The whole sign-off run, then the project's own checks on the final
+# layout and netlist. Each part reports; the target fails if either does.
+include checks.mk
+
+SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
+FINAL_CHECKS = LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+  GATE_NETLIST=$(FINAL_DIR)/$(DESIGN).v SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory -f checks.mk own-checks $(FINAL_CHECKS) || status=1; \
+	exit $$status
