@@ -450,8 +450,10 @@ line, since the 128-bit words fill the macros.
 The SRAM clock pins run about 60 ps ahead of the registers. Their inputs
 need 63 ps of hold (50 ps from the macro view, its 10% typical-view
 derate, and 8 ps of uncertainty), which would otherwise take about a
-thousand hold buffers in the channels. Write setup and the read path both
-gain from the early clock.
+thousand hold buffers in the channels. The read path gains the lead, and
+the write setup gives it up, which the write registers beside the pins can
+afford. The two window macros stay on the estimator's gated clock, so their
+branches start below that gate and lead by 45 to 50 ps.
 
 Clock gates and scan
 --------------------
@@ -517,11 +519,18 @@ Main sizes
 - Macros: 4 x 16.72 x 84 = 5,618 um^2 and 2 x 33.25 x 46.8 = 3,112 um^2,
   8,730 um^2 in all.
 - With the planned 6,100 um^2 of cells the core is about 27,500 um^2, so
-  about 203 x 135 um. The first synthesis sets the real outline (see
-  runs/).
+  about 203 x 135 um. The synthesized cells of the frozen RTL at 54%
+  starting utilization give a core of 198.29 x 133.92 um and a die of
+  202.61 x 138.24 um (28,009 um^2).
 - The delay buffer needs D_b close to L_d less the stages before the write
   and after the read, about 642 words of 1,024.
 - The valid delay line is L = 655 flip-flops long.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4599adb. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
 
 Verification plan
 -----------------

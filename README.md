@@ -8,69 +8,87 @@ normal's sign and the residual retarder from the DP-QPSK pilots, and applies
 the inverse Jones matrix to the same samples after a fixed delay. It is a
 flat ASAP7 block with six SRAM macros; the die holds sixteen copies.
 
-![Placed layout](runs/curassow_pdm_placed.png)
+![Routed layout](runs/curassow_pdm_routed.png)
 
-The picture is the placed design of run `place-1` (RTL f68155b, flow
-183769b): the two window macros at the west, the four delay-buffer macros
-as two facing pairs along the north edge, the derotator at the east.
+The picture is the routed layout of run `eco-1` (RTL 4599adb): the two
+window macros at the west, the four delay-buffer macros as two facing pairs
+along the north edge, the solver below them and the derotator at the east.
 
 ## Targets
 
+Figures come from the whole sign-off run `signoff-2` (RTL 4599adb, flow
+07b3307, `runs/signoff-2.rst`) unless the row names another run.
+
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Sample latency, input to output | fixed, at most 780 cycles | 655, every sample | bench `+case=workload` (RTL) |
-| Sub-block end to new matrix at the derotator | at most 160 cycles | 140 | bench `+case=workload` (RTL) |
-| Throughput | 4 samples per cycle | 4.000 | bench `+case=workload` (RTL) |
-| core_clk at SS, 0.63 V, 100 C | 889 ps | placed WNS +5.7 ps, ideal clocks | `place-1` |
-| Sample input, west edge | 578 ps input delay | placed input slack +205 ps | `place-1` |
-| Sample output, east edge | 400 ps output delay | placed output slack +252 ps | `place-1` |
-| Register port, south edge | 2.5 ns in and out | constrained; not yet timed with a clock tree | |
-| Outline | 1.5:1, 54% starting utilization | core 205.20 x 138.24 um, 54.0% | `place-1` |
-| Layers | M1 to M7 signal, M8 and M9 power | set in the flow; not yet routed | |
-| Static IR drop | 3% per rail | not yet run | |
-| Vt mix | SLVT at most 28% of cells | 11.5% at placement | `place-1` |
-| Coefficient and lane-select copies | at most 32 sinks each | not yet measured | |
-| Size | about 52,000 cells | 46,940 synthesized, 49,878 placed | `synth-1`, `place-1` |
+| Sample latency, input to output | fixed, at most 780 cycles | 655, every sample, RTL and final netlist | `signoff-2` bench; own latency check |
+| Sub-block end to new matrix at the derotator | at most 160 cycles | 140, RTL and final netlist | `signoff-2` bench; own latency check |
+| Throughput | 4 samples per cycle | 4.000 | `signoff-2` bench |
+| core_clk at SS, 0.63 V, 100 C; hold also at FF | 889 ps | setup +29.7 ps, hold +9.0 ps, both modes, all corners | `signoff-2` slack |
+| Sample input, west edge | 578 ps input delay | met (slack check, at the mean clock arrival) | `signoff-2` |
+| Sample output, east edge | 400 ps output delay | met | `signoff-2` |
+| Register port, south edge | 2.5 ns in and out | met | `signoff-2` |
+| Outline | 1.5:1, 54% starting utilization | die 202.61 x 138.24 um (28,009 um2), core 198.29 x 133.92 um; 54.0% at the floorplan, 58.0% final | `signoff-2`; own layout check |
+| Layers | M1 to M7 signal, M8 and M9 power | met (routing check) | `signoff-2` |
+| Static IR drop | 3% per rail | 1.63% worst rail | `signoff-2` |
+| Vt mix | SLVT at most 28% of cells | 23.7% | own layout check on the routed layout |
+| Coefficient and lane-select copies | at most 32 sinks each | 29 at most (277 copies of 40 registers); lane selects 5 | own layout check on the routed layout |
+| Size | about 52,000 cells | 40,492 synthesized, 44,763 placed | `signoff-2` |
+
+The design came in below the planned 52,000 cells with `ESTIMATOR_LANES` =
+2, which is still the nearest of the two accepted settings (one lane would
+take about 4,000 cells off). No logic was added to reach a size.
 
 ## Status
 
-Closed:
+The design is not signed off. The last whole run ended SIGNOFF FAIL on one
+check, and one more stands open:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`) and the bit-exact reference model (`model/`).
-- Full RTL, `ESTIMATOR_LANES` = 2, which comes nearest the planned size.
-- The self-checking testbench: twelve runs pass in the sign-off command's
-  bench check, with coverage and the mutant bars met.
-- Constraints for both modes, synthesis, floorplan, power grid, scan swap,
-  placement and scan stitching; placed timing at SS meets 889 ps with ideal
-  clocks.
+- **electrical**: the scan-enable pins of 36 register copies exceed the
+  0.32 ns slew limit, because the copy stage hung them on their originals'
+  scan-enable nets. The fix is in the copy stage.
+- **mutants** (pending): 25 of 30 mutants over all modules are caught
+  against a bar of 26. The survivors and what is known of each are in
+  `doc/verification.rst` and `signoff/pending`.
 
-Open:
+Closed: the specification and review table, the bit-exact model, the RTL,
+the testbench (twelve runs, full line and branch coverage, gate-level runs
+on both netlists), constraints for both modes, the flow from synthesis to a
+routed, filled GDS with the hand-off views, equivalence (synthesized and
+final netlists against each other and the RTL), crossings, timing at every
+corner, clocks, IR drop, placement, routing, DRC and LVS as the command
+runs them for ASAP7, and the project's own checks: scan shift through all
+17 chains, known outputs after reset, the layout targets and both latencies
+on the final netlist.
 
-- The scan chains hold 487 flops each against the 440 of the plan; the
-  flip-flop count is being cut in the derotator and estimator.
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run.
-- Equivalence in CI, and the project's own scripts (scan shift simulation,
-  four-state reset check, measurements on the final layout, latencies on
-  the final netlist).
-
-The design is not signed off.
+RTL freeze: the RTL is frozen at commit 4599adb. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Use
 
-`make` builds synthesis and the layout flow into `build/` (a local folder,
-never committed); each stage is redone when the content of its inputs
-changes. The test command, which CI runs, is:
+`make` builds synthesis, the layout flow and the hand-off views (GDS, LEF,
+Liberty for the slow and fast corners, final netlist, SPEF, SDC) into
+`build/`, a local folder that is never committed. Each stage is redone when
+the content of its inputs changes. `make signoff` runs the whole sign-off
+and the project's own checks.
+
+The test command, which CI runs, is:
 
     make -f ci.mk ci
 
+It runs the model checks, the sign-off command on the RTL (lock, design,
+bench, coverage, mutants), the flow through placement with its constraint,
+floorplan and scan checks, equivalence of the placed netlist with the RTL,
+and the early sign-off on the placed layout, in about ten minutes.
+
 Sign-off is the installed `signoff` command, configured in
-`signoff/curassow_pdm.toml` (which includes the locked limits
-`signoff/curassow_pdm.limits.toml`):
+`signoff/curassow_pdm.toml`, which includes the locked limits
+`signoff/curassow_pdm.limits.toml`:
 
     signoff run signoff/curassow_pdm.toml
 
 Only `SIGNOFF PASS` is signed off. Open items stand in `signoff/pending`.
 
 The tools and their versions, and which one runs each step, are in
-`tools/README.rst`. Run records are in `runs/`.
+`tools/README.rst`. The specification is `doc/plan.rst`, the ports and
+registers `doc/interface.rst`, and run records are in `runs/`.
