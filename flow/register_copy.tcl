@@ -263,6 +263,16 @@ repair_design -case_ports
 repair_timing -setup
 report_register_paths "worst setup slack from the registers and their copies"
 
+# SCAN ENABLE
+# The copies hang on the scan enable nets of their originals, far below
+# the port. Under case analysis those nets get no wire estimate, so repair
+# passes over them. The case is lifted for this repair alone, after the
+# timing repair, which it then leaves as it was.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
