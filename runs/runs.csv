@@ -10,3 +10,4 @@ cts-2,rtl 4599adb flow 90d208b,clock tree and repair,18.5,0.0,10.0,,,15249,
 groute-2,rtl 4599adb flow 90d208b,global route and repair,6.9,0.0,9.0,0,,15273,
 droute-2,rtl 4599adb flow 90d208b,detailed route and repair,9.6,0.0,11.8,0,0,15295,
 eco-2,rtl 4599adb flow 90d208b,fill and eco,9.6,0.0,11.8,0,0,15298,44436
+eco-3,rtl 4599adb flow a91dce7 (register copies; scan enables repaired),fill and eco,19.9,0.0,11.1,0,0,15399,
