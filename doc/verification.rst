@@ -117,10 +117,18 @@ and a freeze shorter than the solver's latency were added to the freeze
 case, and the core reset case now continues on a channel whose normal lies
 along S2.
 
-Not yet run
------------
+Netlists and layout
+-------------------
 
-- Gate-level runs of the bench on the synthesized and final netlists
-  (the sign-off command's gatesim check), equivalence and crossings.
-- The scan shift simulation, the four-state reset check on the netlist,
-  and the latencies on the final netlist.
+In the third whole sign-off run the bench passes on the synthesized and the
+final netlist from three random starts and from all ones (gatesim), the
+final netlist is proved equal to the synthesized one (equiv) and matches the
+RTL (rtl; 705 of 19,702 compare points, the derotator's rounded sums, rest
+on 20,000 random cycles), and every crossing has its scheme. The project's
+own checks (``make -f checks.mk own-checks``) pass on the final layout and
+netlist: a shift through all 17 chains, outputs known after reset in four
+states, the layout targets, and both latencies. Each of them was seen to
+fail once on a deliberately damaged input.
+
+Not run: a test of the scan capture mode (only shift is simulated), and
+dynamic power or drop.
