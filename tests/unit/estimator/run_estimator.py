@@ -3,6 +3,7 @@
 import argparse
 import os
 import random
+import shlex
 import subprocess
 import sys
 
@@ -276,16 +277,20 @@ def build(lanes, simulator, root):
                    "--Mdir", folder, "-o", "tb_estimator"] + sources
         subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
         return [os.path.join(folder, "tb_estimator")]
+    # The four-state simulator's command line stands in the tools' make
+    # include, which passes it here as a template.
+    template = os.environ.get("FOUR_STATE_SIMULATOR")
+    if not template:
+        raise SystemExit("run_estimator: FOUR_STATE_SIMULATOR is not set (make -f tools/checks.mk unit-estimator-four-state)")
     listing = os.path.join(folder, "files.f")
     with open(listing, "w") as stream:
         stream.write("\n".join(sources) + "\n")
-    return ["poppy", "sim", "-f", listing, "--top", "tb_estimator", f"-GESTIMATOR_LANES={lanes}",
-            "--threads", "4"]
+    return shlex.split(template.format(files=listing, top="tb_estimator", lanes=lanes))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--simulator", choices=["verilator", "poppy"], default="verilator")
+    parser.add_argument("--simulator", choices=["verilator", "four-state"], default="verilator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", default=BUILD, help="folder for the simulator builds and logs")
     parser.add_argument("cases", nargs="*", default=CASES)
