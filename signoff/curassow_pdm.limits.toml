@@ -75,3 +75,10 @@ max = 780
 [[goal]]
 figure = "bench_matrix_latency_cycles"
 max = 160
+
+# OUTLINE
+# 54% starting utilization of the frozen RTL on a 1.5:1 die comes to about
+# 28,010 um2; the bound leaves one row step of snapping.
+[[goal]]
+figure = "die_area_um2"
+max = 28100
