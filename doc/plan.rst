@@ -458,11 +458,46 @@ branches start below that gate and lead by 45 to 50 ps.
 Clock gates and scan
 --------------------
 
-- One ``pdm_clock_gate`` serves the estimator (Stokes units and the two
-  accumulators) and is open unless frozen. A second serves the solver and
-  is open while a solve is in flight. Both are open while their domain's
-  reset is asserted, so the synchronous reset reaches every gated flop.
-  Their test enable is ``scan_en``.
+One ``pdm_clock_gate`` serves the estimator (Stokes units and the two
+accumulators), and a second serves the solver. Their test enable is
+``scan_en``. Both are open while the core reset is asserted, so the
+synchronous reset reaches every gated flop. Which edges each gated clock
+passes is part of the specification, not only of the power, and the table
+below gives it for ``scan_en`` low. An edge "of cycle c" is the
+``core_clk`` edge that ends cycle c.
+
+The estimator's clock keeps running through gaps in the traffic, because
+its pipelines and sub-block sums advance in every cycle. It stops only
+when frozen. The solver's
+clock runs from a solve's start to its hand-off. With steady traffic and a
+full window, solve *k* + 1 starts before solve *k* is handed off, so the
+solver clock then runs in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated clock
+     - Passes the edge of cycle c when
+     - Stopped
+   * - ``est_clk`` (``u_est_gate``)
+     - the core reset is asserted in c, freeze is clear in c, or c is the
+       first frozen cycle
+     - from the edge of the second frozen cycle to the edge of the last
+       frozen cycle
+   * - ``sol_clk`` (``u_sol_gate``)
+     - the core reset is asserted in c, a solve starts in c (phase 11 of
+       the sub-block), or a started solve is neither handed off before c
+       nor cancelled before c
+     - after reset until the first solve starts (the window holds 4
+       sub-blocks), from the second frozen cycle on, and after freeze
+       clears or the window restarts until the restarted window holds 4
+       sub-blocks (solves started before a restart still run to their
+       hand-off)
+
+"Frozen" counts the cycles in which the core's freeze bit is set. Freeze
+cancels every solve in the solver, so the solver clock passes at most the
+edge of the first frozen cycle.
+
 - All flip-flops become scan flip-flops after the floorplan. Sixteen
   chains on ``core_clk`` of at most 440 flops each, and one chain (16)
   that holds the whole ``cfg_clk`` domain. No chain mixes clocks or ends on
