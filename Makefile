@@ -153,6 +153,15 @@ routed-picture: $(FINAL_DIR)/$(DESIGN).def
 	  openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
 	convert $(ROUTED_PICTURE) -colors 16 $(ROUTED_PICTURE)
 
+# Cells coloured by unit under the outlined macros, with a legend. The
+# drawing has fewer than sixteen colours, so the reduction keeps them all.
+UNIT_PICTURE := runs/$(DESIGN)_floorplan.png
+.PHONY: unit-picture
+unit-picture: $(FINAL_DIR)/$(DESIGN).def flow/unit_picture.py
+	$(PYTHON) flow/unit_picture.py $< $(UNIT_PICTURE) > $(FLOW_DIR)/unit_picture.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/unit_picture.log; exit 1; }
+	convert $(UNIT_PICTURE) -colors 16 $(UNIT_PICTURE)
+
 versions:
 	@$(TOOL_VERSIONS)
 
