@@ -197,6 +197,15 @@ def moving_channel(rng, rate=2.0e-5):
     return Channel(start, axis, rate)
 
 
+def sign_test_channel():
+    """Normal near [0.17, -0.87, 0.45] turning about S1, category 1 pilots near S1."""
+    # Here g = v . (u x w) turns negative if the middle term of u x w takes -u2
+    # w1 in place of u3 w1, or repeats the last term, so the sign test needs
+    # every operand of that term.
+    start = multiply(pauli_rotation((1.0, 0.0, 0.0), -2.05), pauli_rotation((0.0, 1.0, 0.0), 1.4))
+    return Channel(start, (1.0, 0.0, 0.0), 2.0e-5)
+
+
 # CASES
 
 def case_workload(root, rng):
@@ -290,23 +299,30 @@ def case_reset_core(root, rng):
     # after the reset the normal lies along S2, across the reset normal, so
     # the first solves take their sign from the S2 part of the pilot cross product
     across = Channel(pauli_rotation((0.0, 0.0, 1.0), math.pi / 2), (0.3, 0.2, 1.0), 1.0e-5)
-    second, _ = make_stream(2600, across, rng)
+    second, _ = make_stream(3360, across, rng)
+    third, _ = make_stream(1600, sign_test_channel(), rng)
     freeze_block = 16
     cut_block = 20
     cut = cut_block * 64 + WRITE_PHASE
+    second_cut_block = 52
+    second_cut = second_cut_block * 64 + WRITE_PHASE
     writes = [write_at(freeze_block, 0x0004, control_word(freeze=1))]
-    # the reset follows the acknowledge of the read before it (data bit 31)
+    # the first reset follows the acknowledge of the read before it (data bit 31)
     events = [event_line(freeze_block, OP_WRITE, 0x0004, control_word(freeze=1)),
               event_line(18, OP_RESULTS),
               event_line(19, OP_READ, 0x0004, control_word(freeze=1), 40),
               event_line(cut_block, OP_CORE_RESET, 0, (1 << 31) | (cut << 12) | CORE_RESET_CYCLES, 0),
               event_line(0, OP_READ, 0x0004, 16, 0),
               event_line(12, OP_RESULTS),
-              event_line(20, OP_RESULTS)]
-    segments = [(first[:cut], writes, cut - RESET_GUARD), (second, [], None)]
+              event_line(20, OP_RESULTS),
+              event_line(second_cut_block, OP_CORE_RESET, 0, ((cut + second_cut) << 12) | CORE_RESET_CYCLES),
+              event_line(14, OP_RESULTS)]
+    segments = [(first[:cut], writes, cut - RESET_GUARD), (second[:second_cut], [], second_cut - RESET_GUARD),
+                (third, [], None)]
     write_case(root, "reset_core", segments, events,
                "core reset while frozen, just after a read is acknowledged; the second segment restarts "
-               "at port cycle 0 on a channel whose normal lies along S2")
+               "at port cycle 0 on a channel whose normal lies along S2; a second core reset in mid-traffic "
+               "starts a third segment whose pilot sign test depends on every operand of u x w")
 
 
 def case_reset_cfg(root, rng):

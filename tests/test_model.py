@@ -151,6 +151,17 @@ def test_rotating_channel_is_tracked():
     assert error < 9.0
 
 
+def test_sign_test_channel_needs_the_middle_cross_term():
+    """The third reset_core segment: u3 w1 replaced by -u2 w1 in u x w must flip every sign test."""
+    error, run = recovery_error(gen_cases.sign_test_channel(), 9, cycles=1600)
+    assert error < 9.0
+    assert len(run["results"]) == len(run["record"]) and run["record"]
+    for entry in run["record"]:
+        trace = entry["result"]["trace"]
+        v, u, w = trace["iterates"][-1], trace["u"], trace["w"]
+        assert trace["g"] > 0
+        assert trace["g"] - v[1] * w[0] * (u[1] + u[2]) < 0
+
 def test_retarder_wrap_keeps_the_output_phase():
     """Review case: the matrix sign must not flip when the retarder passes 180 degrees."""
     start = gen_cases.pauli_rotation(gen_cases.unit((0.2, 1.0, 0.4)), 0.9)
