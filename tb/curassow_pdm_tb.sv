@@ -945,6 +945,7 @@ module curassow_pdm_tb;
       previous_a = a_word;
       previous_b = b_word;
     end
+    $display("note: matrix latency from %0d to %0d cycles over the decided boundaries", lowest, highest);
     figure = highest;
     if (decided > 0 && lowest != highest) begin
       $sformat(message, "matrix latency varies from %0d to %0d cycles", lowest, highest);
@@ -1112,6 +1113,8 @@ module curassow_pdm_tb;
     $display("summary: %0d outputs compared, %0d register transfers, %0d register checks, %0d result sets, %0d resets, %0d errors",
              compares, transfers, register_checks, result_sets, resets_seen, errors);
     $display("FIGURE cycles %0d", core_cycles);
+    $display("note: sample latency %0d cycles at %0d samples, %0d samples elsewhere", latency_first, latency_checked,
+             latency_bad);
     if (case_name == "workload" && !own_run) begin
       measure_matrix_latency(figure, decided);
       if (decided < 8) begin
