@@ -1,7 +1,9 @@
 # OUTLINE
 set design curassow_pdm
 set utilization 0.54            ;# cells and macros over the core, at the floorplan
-set aspect 1.5                  ;# core width over height
+set utilization_tolerance 0.005
+set aspect 1.5                  ;# die width over height
+set aspect_tolerance 0.01
 set core_margin 2.16            ;# die edge to core, eight rows
 set strip_density 0.6           ;# planned cell density of the west and east strips
 

@@ -41,10 +41,12 @@ proc unit_area {patterns} {
 }
 
 # OUTLINE
-# The core height is a whole number of eight-row steps and the width of
-# eight-site steps, so that macros flush with a core edge land on the M4
-# pin grid of 48 nm. The width then keeps the utilization, and the aspect
-# ratio comes within a step of its aim.
+# The die, margins included, is the 1.5:1 rectangle. Its core height is a
+# whole number of eight-row steps, so that macros flush with the north and
+# south core edges land on the M4 pin grid of 48 nm, and the width comes in
+# eight-site steps. With the height fixed, the width that gives the exact
+# utilization and the one that gives the exact aspect ratio differ, and the
+# width between them keeps both within their bounds.
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
 }
@@ -53,9 +55,25 @@ set site_width [microns [$site getWidth]]
 set height_step [expr {8 * $row_height}]
 set width_step [expr {8 * $site_width}]
 
+# Of the two heights nearest the aim, the one that meets both bounds
+# with more room is kept.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $width_step) * $width_step}]
+set steps [expr {sqrt($core_area / $aspect) / $height_step}]
+set best ""
+foreach height_steps [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
+  set height [expr {$height_steps * $height_step}]
+  set width_for_utilization [expr {$core_area / $height}]
+  set width_for_aspect [expr {$aspect * ($height + 2 * $core_margin) - 2 * $core_margin}]
+  set width [expr {round(($width_for_utilization + $width_for_aspect) / 2 / $width_step) * $width_step}]
+  set aspect_error [expr {abs(($width + 2 * $core_margin) / ($height + 2 * $core_margin) / $aspect - 1) / $aspect_tolerance}]
+  set utilization_error [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization) / $utilization_tolerance}]
+  set miss [expr {max($aspect_error, $utilization_error)}]
+  if {$best eq "" || $miss < $best} {
+    set best $miss
+    set core_height $height
+    set core_width $width
+  }
+}
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -63,15 +81,22 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin}]
 set die_y1 [expr {$core_y1 + $core_margin}]
 
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($die_x1 / $die_y1 - $aspect) > $aspect_tolerance * $aspect
+    || abs($start_utilization - $utilization) > $utilization_tolerance} {
+  error [format "floorplan: die %.2f x %.2f um at %.1f%% utilization misses the outline" \
+    $die_x1 $die_y1 [expr {100 * $start_utilization}]]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um (%.4f:1, %.0f um2), core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] [expr {$die_x1 * $die_y1}] \
+  $core_width $core_height [expr {100 * $start_utilization}]]
 
 # MACROS
 proc macros_of {master} {

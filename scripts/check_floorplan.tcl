@@ -52,9 +52,14 @@ set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-if {abs($core_width / $core_height - $target_aspect) > 0.02 * $target_aspect} {
-  fail [format "core is %.2f x %.2f um, not %.1f:1 west to east" $core_width $core_height $target_aspect]
+set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+if {abs($die_width / $die_height / $target_aspect - 1) > 0.01} {
+  fail [format "die is %.2f x %.2f um (%.3f:1), not %.1f:1 west to east within 1%%" \
+    $die_width $die_height [expr {$die_width / $die_height}] $target_aspect]
 }
+puts [format "check_floorplan: die %.2f x %.2f um (%.4f:1, %.0f um2)" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 
 set cell_area 0.0
 set macro_area 0.0

@@ -90,6 +90,15 @@ if {$::env(PART) eq "start"} {
   exit 0
 }
 row "utilization final (%)" [format %.1f $utilization] - ok
+
+# OUTLINE
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_aspect [expr {$die_width / $die_height}]
+row "die (um)" [format "%.2f x %.2f" $die_width $die_height] - ok
+row "die aspect ratio, west to east" [format %.4f $die_aspect] "1.5 +-1%" \
+  [expr {abs($die_aspect / 1.5 - 1) <= 0.01 ? "ok" : "MISS"}]
 row "cells" $cells - ok
 row "SLVT share of cells (%)" [format %.1f [expr {100.0 * $slvt_cells / $cells}]] "<= 28" \
   [expr {100.0 * $slvt_cells / $cells <= 28.0 ? "ok" : "MISS"}]
