@@ -115,17 +115,29 @@ check-layout:
 	status=$$?; grep -v -E '^\[(INFO|WARNING)' $(CHECKS_DIR)/layout/final.log; exit $$status
 
 # LATENCIES
-# The workload run of the testbench on the RTL and on the netlist; both
-# figures must agree and stay within the specification's limits.
+# The sustained workload and the cases with gaps and resets run on the RTL
+# and on the netlist. Every latency must be one value, the same as the
+# model's on both, and within the specification's limit. With
+# LATENCY_REPORT set, the report is written to that file as well.
+LATENCY_CASES = workload gaps reset_core reset_cfg
+LATENCY_PLUSARGS = +period_ns=0.889
+LATENCY_REPORT ?=
+
 check-latency: $(CELL_MODELS) $(GATE_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/latency
+	rm -f $(CHECKS_DIR)/latency/*.log
 	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/rtl.f
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/netlist.f
-	$(call check_simulate,$(CHECKS_DIR)/latency/rtl.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/rtl.log,+case=workload +period_ns=0.889) \
-	  || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/rtl.log
-	$(call check_simulate,$(CHECKS_DIR)/latency/netlist.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/netlist.log,$(check_gate_options) +case=workload +period_ns=0.889) \
-	  || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/netlist.log
-	tclsh scripts/signoff/latency_compare.tcl $(CHECKS_DIR)/latency/rtl.log $(CHECKS_DIR)/latency/netlist.log
+	for case in $(LATENCY_CASES); do \
+	  $(call check_simulate,$(CHECKS_DIR)/latency/rtl.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/rtl_$$case.log,+case=$$case $(LATENCY_PLUSARGS)) \
+	    || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/rtl_$$case.log; \
+	  $(call check_simulate,$(CHECKS_DIR)/latency/netlist.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/netlist_$$case.log,$(check_gate_options) +case=$$case $(LATENCY_PLUSARGS)) \
+	    || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/netlist_$$case.log; \
+	done
+	python3 scripts/signoff/latency_report.py $(CHECKS_DIR)/latency --cases $(LATENCY_CASES) \
+	  --plusargs '$(LATENCY_PLUSARGS)' --netlist $(GATE_NETLIST) \
+	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
+	  $(if $(LATENCY_REPORT),--report $(LATENCY_REPORT))
 
 # ALL
 # Each check runs in its own make of this file alone, so one failure stops
