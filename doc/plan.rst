@@ -553,10 +553,25 @@ Main sizes
 
 - Macros: 4 x 16.72 x 84 = 5,618 um^2 and 2 x 33.25 x 46.8 = 3,112 um^2,
   8,730 um^2 in all.
-- With the planned 6,100 um^2 of cells the core is about 27,500 um^2, so
-  about 203 x 135 um. The synthesized cells of the frozen RTL at 54%
-  starting utilization give a core of 198.29 x 133.92 um and a die of
-  202.61 x 138.24 um (28,009 um^2).
+- Cells: the plan estimated about 45,000 cells from the RTL and 52,000
+  after the flow. The frozen RTL at ``ESTIMATOR_LANES`` = 2 synthesizes to
+  40,492 cells (5,621 um^2, 5,854 flip-flops) and places to about 44,800,
+  and these figures replace the estimate. The estimate was high because
+  it counted the derotator's 64 registered products and the estimator's
+  registered window differences. The RTL registers the rounded four-term
+  sums and takes the oldest partial straight from the macro output
+  instead, which took the first synthesis from 46,934 cells and 7,867
+  flip-flops to the figures above.
+- Outline: cells and macros take 14,351 um^2, so 54% asks for a core of
+  26,576 um^2. The die adds a margin of 2.16 um (eight rows) on each side
+  and must be 1.5:1. The core height is a whole number of eight-row steps
+  (2.16 um), so that macros flush with the north and south core edges stay
+  on the 48 nm pin grid. Of the two nearest heights, 133.92 um misses 1.5:1
+  by 1.1% at any width that keeps the utilization within half a point,
+  and 131.76 um gives a core width of 201.54 um for exact utilization and
+  199.80 um for an exact ratio. The width between them, 200.88 um, gives a
+  core of 200.88 x 131.76 um at 54.2% and a die of 205.20 x 136.08 um
+  (1.508:1, 27,924 um^2).
 - The delay buffer needs D_b close to L_d less the stages before the write
   and after the read, about 642 words of 1,024.
 - The valid delay line is L = 655 flip-flops long.
