@@ -9,13 +9,14 @@ def_file, png_file = sys.argv[1:3]
 
 # UNITS
 # The first pattern that matches an instance name gives its colour, so the
-# Stokes units inside the accumulators come out with the ingress.
+# Stokes units inside the accumulators come out with the ingress, and the
+# inverters beside the register copies with the coefficients.
 UNITS = [
     ("ingress and Stokes", 0xE69F00, r"^u_ingress|stokes"),
     ("accumulators", 0x56B4E9, r"moments|pilot_sums"),
     ("window control", 0xF0E442, r"^u_window_ctrl"),
     ("solver", 0x009E73, r"^u_solver"),
-    ("coefficients", 0xD55E00, r"^u_coeff"),
+    ("coefficients", 0xD55E00, r"^u_coeff|^register_copy"),
     ("derotator", 0x0072B2, r"^u_derotator"),
     ("register port", 0xCC79A7, r"^u_reg_port|^u_regs"),
     ("delay buffer", 0x6A3D9A, r"^u_delay_buffer"),
