@@ -90,34 +90,73 @@ $(eval $(call stage,fill,$(FLOW_DIR)/detailed_route/inputs.sum,$(FLOW_DIR)/detai
 $(eval $(call stage,eco,$(FLOW_DIR)/fill/inputs.sum,$(FLOW_DIR)/fill/$(DESIGN).odb,IN_DB))
 
 # HAND-OFF VIEWS
-# The timing views come from constraints without the driving cell, which
-# would count the slow library's buffer into every arc of the fast view.
+# The views go into final/, their logs and the timing model's constraints
+# into views/. The timing views come from constraints without the driving
+# cell, which would count the slow library's buffer into every arc of the
+# fast view. The hand-off constraints keep it, as sign-off reads them.
 FINAL_DIR := $(FLOW_DIR)/final
+VIEW_WORK := $(FLOW_DIR)/views
 ROUTED_DB := $(FLOW_DIR)/eco/$(DESIGN).odb
-VIEW_SDC := $(FINAL_DIR)/views_func.sdc
+MODEL_SDC := $(VIEW_WORK)/model_func.sdc
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-VIEWS := $(foreach corner,slow fast,$(FINAL_DIR)/$(DESIGN).$(corner).lib)
+VIEW_LIST := $(DESIGN).gds:GDS:all $(DESIGN).def:DEF:all $(DESIGN).lef:LEF:all $(DESIGN).v:netlist:all \
+  $(DESIGN).slow.spef:SPEF:SS $(DESIGN).fast.spef:SPEF:FF $(DESIGN).slow.lib:Liberty:SS $(DESIGN).fast.lib:Liberty:FF \
+  $(DESIGN).func.sdc:SDC:func $(DESIGN).shift.sdc:SDC:shift
+VIEWS := $(foreach entry,$(VIEW_LIST),$(FINAL_DIR)/$(firstword $(subst :, ,$(entry))))
+MANIFEST := $(FINAL_DIR)/manifest.txt
 
-$(FINAL_DIR)/views_interface.sdc: constraints/$(DESIGN)_interface.sdc
+$(VIEW_WORK)/model_interface.sdc: constraints/$(DESIGN)_interface.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEW_SDC): $(SDC_FUNC) $(FINAL_DIR)/views_interface.sdc
-	sed 's|constraints/$(DESIGN)_interface.sdc|$(FINAL_DIR)/views_interface.sdc|' $< > $@
+$(MODEL_SDC): $(SDC_FUNC) $(VIEW_WORK)/model_interface.sdc
+	sed 's|constraints/$(DESIGN)_interface.sdc|$(VIEW_WORK)/model_interface.sdc|' $< > $@
+	grep -q 'source $(VIEW_WORK)/model_interface.sdc' $@
 
 $(FINAL_DIR)/$(DESIGN).def: $(ROUTED_DB)
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/eco/$(DESIGN).def $@
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def scripts/stream_gds.py
+	@mkdir -p $(VIEW_WORK)
 	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" ALLOW_EMPTY=fakeram \
-	  $(PYTHON) scripts/stream_gds.py $< $@ $(DESIGN) > $(FINAL_DIR)/gds.log 2>&1 || { tail $(FINAL_DIR)/gds.log; exit 1; }
+	  $(PYTHON) scripts/stream_gds.py $< $@ $(DESIGN) > $(VIEW_WORK)/gds.log 2>&1 || { tail $(VIEW_WORK)/gds.log; exit 1; }
 
-$(FINAL_DIR)/$(DESIGN).%.lib: $(ROUTED_DB) $(VIEW_SDC) flow/views.tcl
-	IN_DB=$(ROUTED_DB) SDC=$(VIEW_SDC) CORNER=$* OUT_DIR=$(FINAL_DIR) \
-	$(call layout,flow/views.tcl,$(FINAL_DIR)/views.$*.log) || { tail -20 $(FINAL_DIR)/views.$*.log; exit 1; }
+# One session a corner, and one a mode for the constraints. A session that
+# fails leaves none of its views behind.
+# $(call view_session,CORNER_OR_MODE,SETTINGS,OUTPUTS)
+define view_session
+@mkdir -p $(FINAL_DIR) $(VIEW_WORK)
+IN_DB=$(ROUTED_DB) OUT_DIR=$(FINAL_DIR) $(2) \
+$(call layout,flow/views.tcl,$(VIEW_WORK)/$(1).log) || { tail -20 $(VIEW_WORK)/$(1).log; rm -f $(3); exit 1; }
+endef
 
-final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(VIEWS)
+SLOW_VIEWS := $(addprefix $(FINAL_DIR)/$(DESIGN).,slow.lib slow.spef v lef)
+$(SLOW_VIEWS) &: $(ROUTED_DB) $(MODEL_SDC) flow/views.tcl flow/config.tcl
+	$(call view_session,slow,SDC=$(MODEL_SDC) CORNER=slow,$(SLOW_VIEWS))
+
+FAST_VIEWS := $(addprefix $(FINAL_DIR)/$(DESIGN).,fast.lib fast.spef)
+$(FAST_VIEWS) &: $(ROUTED_DB) $(MODEL_SDC) flow/views.tcl flow/config.tcl
+	$(call view_session,fast,SDC=$(MODEL_SDC) CORNER=fast,$(FAST_VIEWS))
+
+$(FINAL_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN)_%.sdc $(SDC_FILES) $(FINAL_DIR)/$(DESIGN).slow.spef \
+  $(FINAL_DIR)/$(DESIGN).fast.spef flow/views.tcl flow/config.tcl
+	$(call view_session,$*,SDC=$< MODE=$*,$@)
+
+# The manifest is written at every run, so its commit is the tree's.
+$(MANIFEST): $(VIEWS) FORCE
+	@commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo +dirty); \
+	{ echo "# $(DESIGN) hand-off views at commit $$commit"; \
+	  printf '%-24s %-8s %-6s %10s\n' file view scope bytes; \
+	  for entry in $(VIEW_LIST); do \
+	    file=$${entry%%:*}; scope=$${entry##*:}; view=$${entry#*:}; view=$${view%:*}; \
+	    printf '%-24s %-8s %-6s %10d\n' $$file $$view $$scope $$(stat -c %s $(FINAL_DIR)/$$file); \
+	  done; } > $@.new && mv $@.new $@
+	@cat $@
+
+.PHONY: views
+views: $(VIEWS) $(MANIFEST)
+final: views
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
