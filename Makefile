@@ -154,9 +154,16 @@ $(MANIFEST): $(VIEWS) FORCE
 	  done; } > $@.new && mv $@.new $@
 	@cat $@
 
-.PHONY: views
+.PHONY: views check-views
 views: $(VIEWS) $(MANIFEST)
 final: views
+
+# VIEW CHECKS
+# The views are checked as they stand and not built first, so that a
+# missing one fails.
+check-views:
+	@FINAL_DIR=$(FINAL_DIR) DESIGN=$(DESIGN) VIEWS="$(VIEWS)" MANIFEST=$(MANIFEST) \
+	  python3 scripts/check_views.py
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
