@@ -154,7 +154,7 @@ $(MANIFEST): $(VIEWS) FORCE
 	  done; } > $@.new && mv $@.new $@
 	@cat $@
 
-.PHONY: views check-views
+.PHONY: views check-views interfaces
 views: $(VIEWS) $(MANIFEST)
 final: views
 
@@ -164,6 +164,25 @@ final: views
 check-views:
 	@FINAL_DIR=$(FINAL_DIR) DESIGN=$(DESIGN) VIEWS="$(VIEWS)" MANIFEST=$(MANIFEST) \
 	  python3 scripts/check_views.py
+
+# INTERFACE FIGURES
+# Port slack, clock insertion and the window macros' figures from the
+# routed database with the views' parasitics and constraints, one corner
+# and mode a session.
+INTERFACE_DIR := $(FLOW_DIR)/interfaces
+interfaces: $(ROUTED_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(FINAL_DIR)/$(DESIGN).$(view))
+	@mkdir -p $(INTERFACE_DIR)
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    IN_DB=$(ROUTED_DB) SDC=$(FINAL_DIR)/$(DESIGN).$$mode.sdc SPEF=$(FINAL_DIR)/$(DESIGN).$$corner.spef \
+	    MODE=$$mode CORNER=$$corner PART=$(INTERFACE_DIR)/$$mode.$$corner.txt \
+	    $(call layout,scripts/report_interfaces.tcl,$(INTERFACE_DIR)/$$mode.$$corner.log) \
+	      || { tail -20 $(INTERFACE_DIR)/$$mode.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	PARTS=$(INTERFACE_DIR) TABLE=$(INTERFACE_DIR)/interfaces.txt IN_DB=$(ROUTED_DB) VIEWS_DIR=$(FINAL_DIR) \
+	  tclsh scripts/report_interfaces.tcl
+	@cat $(INTERFACE_DIR)/interfaces.txt
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
