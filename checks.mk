@@ -139,6 +139,34 @@ check-latency: $(CELL_MODELS) $(GATE_NETLIST)
 	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
 	  $(if $(LATENCY_REPORT),--report $(LATENCY_REPORT))
 
+# GATED CLOCKS
+# The gate activity bench counts the edges of both gated clocks on the RTL,
+# the synthesized netlist and the layout netlist. In a netlist the gating
+# cells have escaped names, which a define file ahead of the sources selects.
+.PHONY: check-gates
+check-gates: $(CELL_MODELS) $(GATE_NETLIST) $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/gates
+	rm -f $(CHECKS_DIR)/gates/*.log
+	printf '%s\n' '`define GATES_NETLIST' > $(CHECKS_DIR)/gates/netlist_names.v
+	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/rtl.f
+	printf '%s\n' $(CHECKS_DIR)/gates/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) \
+	  tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/synth.f
+	printf '%s\n' $(CHECKS_DIR)/gates/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) \
+	  tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/layout.f
+	$(call check_simulate,$(CHECKS_DIR)/gates/rtl.f,clock_activity_tb,$(CHECKS_DIR)/gates/rtl.log,) \
+	  || echo "GATES FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/gates/rtl.log
+	$(call check_simulate,$(CHECKS_DIR)/gates/synth.f,clock_activity_tb,$(CHECKS_DIR)/gates/synth.log,$(check_gate_options)) \
+	  || echo "GATES FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/gates/synth.log
+	$(call check_simulate,$(CHECKS_DIR)/gates/layout.f,clock_activity_tb,$(CHECKS_DIR)/gates/layout.log,$(check_gate_options)) \
+	  || echo "GATES FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/gates/layout.log
+	@failed=""; for run in rtl synth layout; do \
+	  grep -h -E '^gates:|GATES' $(CHECKS_DIR)/gates/$$run.log | sed "s/^/$$run: /"; \
+	  grep -q '^GATES PASS' $(CHECKS_DIR)/gates/$$run.log && ! grep -q 'GATES FAIL' $(CHECKS_DIR)/gates/$$run.log \
+	    || failed="$$failed $$run"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "GATES CHECK PASS on rtl, synth and layout"; \
+	else echo "GATES CHECK FAIL on$$failed"; exit 1; fi
+
 # ALL
 # Each check runs in its own make of this file alone, so one failure stops
 # none of the others. The settings go along, whoever made them.
@@ -149,7 +177,7 @@ CHECKS_MAKE = $(MAKE) -s --no-print-directory -f $(CHECKS_FILE) DESIGN=$(DESIGN)
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@passed=0; failed=0; summary=""; \
-	for check in scan known layout latency; do \
+	for check in scan known layout latency gates; do \
 	  echo "== $$check"; \
 	  if $(CHECKS_MAKE) check-$$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
 	    passed=$$((passed + 1)); line="PASS $$check"; \
