@@ -26,6 +26,9 @@ references and against the channel that made the stimulus:
   solve to solve;
 - freeze holds the matrix and restarts the window, and an override pair is
   taken whole;
+- on the channel of the third core reset segment every sign test
+  g = v . (u x w) is positive, and turns negative when the middle term of
+  u x w takes -u2 w1 in place of u3 w1;
 - the committed cases equal a fresh run of their generator.
 
 The retarder check failed on its first version, whose channel never reached
@@ -56,7 +59,9 @@ Bench runs
    * - ``+case=reset_core``
      - core reset while frozen, right after a read acknowledge, and an
        access in the first cycle after it; afterwards the normal lies along
-       S2, across the reset normal
+       S2, across the reset normal; a second core reset in mid-traffic
+       starts a segment whose pilot sign test needs every operand of the
+       middle term of u x w
    * - ``+case=reset_cfg``
      - register port reset alone in mid-traffic, twice, with an access after
        each
@@ -73,49 +78,213 @@ Bench runs
      - the register map on its own: unmapped and read-only addresses,
        clamping, status counters, back-to-back transfers
 
-All twelve runs pass in the sign-off command's bench check, in about 20
-seconds together, and in the four-state simulator.
+All twelve runs pass in the sign-off command's bench check and in the
+four-state simulator. With the cases of commit 8e78f11 the twelve runs
+simulate in 0.35 to 0.51 s together in two bench checks, which take 46 and
+74 s with the build.
+
+The third segment of the core reset case is placed after a second core
+reset at phase 32 of sub-block 52, so the second segment grew to 3,360
+lines and still checks every output it checked before. Its channel keeps
+the normal near [0.17, -0.87, 0.45] and the category 1 pilots near S1 for
+all 30 solves of the segment. There g = v . (u x w) turns into about
+-0.15 g when the first operand of the middle cross-product term takes -u2
+in place of u3, so every matrix of the segment changes.
+
+Gate activity
+-------------
+
+Which edges each gated clock passes is part of the specification, and the
+sign-off bench may not look inside the block, so an own testbench,
+``tests/gate/clock_activity_tb.sv``, counts them. It drives the ports only
+(both resets, timed CONTROL writes through the register handshake, drawn
+samples with a pilot strobe every 8 cycles) and counts the edges at the
+GCLK pin of ``u_est_gate.u_icg`` and ``u_sol_gate.u_icg``. Each count is
+compared with the specification's table. The first frozen cycle and the
+first cycle after a release cannot be known exactly from the ports, so the
+bench takes them from the estimator clock and requires them to lie in the
+window that the register port allows (from the start edge of the transfer
+to one ``cfg_clk`` cycle after it). The solver clock must then stop at the
+same edge as the estimator clock.
+
+``make -f checks.mk check-gates`` runs the bench on the RTL, the
+synthesized netlist and the netlist written from the final DEF. All three
+give the counts below, cycles counted on the port-cycle scale of each
+segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Cycles
+     - est_clk edges
+     - sol_clk edges
+   * - power-up reset
+     - edge 3 to E_r + 1
+     - 78 of 78
+     - 78 of 78
+   * - idle after reset (no valid samples in sub-blocks 1 and 2)
+     - 0 to 266
+     - 267
+     - 0
+   * - first solve start
+     - 267
+     - 1
+     - 1
+   * - sustained traffic (half the cycles valid in sub-blocks 8 and 9)
+     - 267 to 783
+     - 517
+     - 517
+   * - freeze onset (freeze first held in cycle 798, window 796 to 801)
+     - 784 to 798
+     - 15
+     - 15
+   * - frozen
+     - 799 to 1167
+     - 0
+     - 0
+   * - release sub-block (freeze first clear in cycle 1186, window 1184 to
+       1188)
+     - 1168 to 1215
+     - 30
+     - 0
+   * - after release, until the restarted window holds 4 sub-blocks
+     - 1216 to 1482
+     - 267
+     - 0
+   * - sustained after release
+     - 1483 to 1855
+     - 373
+     - 373
+   * - window restart to 8 in sub-block 28
+     - 1856 to 2122
+     - 267
+     - 128 (last edge in cycle 1983)
+   * - sustained after the restart
+     - 2123 to 2447
+     - 325
+     - 325
+   * - second freeze onset (cycle 2467, window 2465 to 2469)
+     - 2448 to 2467
+     - 20
+     - 20
+   * - frozen until a core reset
+     - 2468 to 2721
+     - 0
+     - 0
+   * - core reset while frozen
+     - 60 edges up to E_r + 1
+     - 60
+     - 60
+   * - idle after the second reset
+     - 0 to 266
+     - 267
+     - 0
+   * - sustained after the second reset
+     - 267 to 447
+     - 181
+     - 181
+
+After the window restart the specification fixes only the window of the
+hand-off of solve 28 (cycles 1931 to 1992), so the check accepts a last
+solver clock edge anywhere in it. In the RTL that edge is the one of cycle
+1983, while the result registers load at the edge of cycle 1982. The gate
+stays open one cycle longer because the result pulse flops are part of its
+enable, so read strictly the RTL passes one edge more than the table.
+
+The check was seen to fail on a copy of the RTL whose solver gate has its
+test enable inverted: the RTL run failed 9 of 38 checks, first with 267
+solver clock edges where the idle stretch allows none, and the check ended
+with GATES CHECK FAIL on rtl.
 
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage check passes: over 90% of lines and
+The sign-off command's coverage check passes with 100% of lines and
 branches. Its mutant check draws 30 mutants over all modules and 20 more in
-control logic. The control draw is met. The draw over all modules catches
-25 of 30 against a bar of 26, so the check fails and stands in the pending
-list. Seven mutants survive in all. Each was read against the RTL, and
-for five of them the reason below was found:
+control logic. With the cases of commit 8e78f11 the draw over all modules
+catches 27 of 30 (bar 26) and the control draw 18 of 20 (bar 14). The check
+still reports a failure, only because the pending row for the mutant draw
+no longer covers a failing item and has to be removed.
+
+Mutants 24 and 29 are caught now, both by the third core reset segment. In
+the netlist that the command mutates, each operand of the cross product
+has its own compare and multiplexer, and both mutants take the step-7 arm
+away from the first operand only. That operand then gets -u2 instead of
+u3, so the middle term of u x w becomes -u2 w1 - u1 w3 and g falls by
+v2 w1 (u2 + u3). This is why the whole arm removed by hand failed the
+second core reset segment while these two mutants passed every run. A copy
+of the RTL with that one operand changed fails the new segment at its first
+output (segment 2, port cycle 0) and passes the other eleven runs.
+
+Five mutants survive. Each was read against the RTL and run in a copy of it
+through all twelve runs, which all passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port shows it
-   * - bank 3 write enable of the delay buffer stuck at 1
-     - the extra write lands in the word being read in that cycle, which the
-       macro returns before the write, and the word is written again before
-       its next read
-   * - the estimator gate's test enable inverted on the solver gate
-     - the solver clock then runs every cycle; only power changes
-   * - two mutants of the step-7 arm of the solver's cross-product operand
-       selection
-     - not understood yet: the arm removed by hand in the source fails the
-       solver's unit bench and the core reset run, but the command's form of
-       these mutants passes every run; listed as an open weakness
-   * - bit 0 of the pilot window sums' reset and freeze constant
-     - the restart clear overwrites the sums at the first boundary after a
-       reset or a release, before any solve reads them
-   * - the cancel term of the Jones stage's next-step enable stuck off
-     - the stage's active flag is cleared by the same freeze in the same
-       cycle, so no engine step follows
-   * - the reset of the solver's degenerate pulse lost
-     - the solver gate is open during reset, so the pulse flop takes its
-       normal value, 0, in the first reset cycle
+   * - 17: write enable of delay bank 3 stuck at 1 at the macro
+     - The word of port cycle t is written at the edge of cycle t + 3 into
+       bank t mod 4 and read at the edge of cycle t + 649. With the enable
+       stuck, every read of bank 3 also writes the word then on the write
+       pins, that of port cycle t + 646 going to bank 1, into the word
+       being read. The macro returns the word from before the write, and
+       the next access to that word is the regular write of port cycle
+       t + 1024 at the edge of cycle t + 1027, before its next read at
+       t + 1673. Only the reads made after a core reset and before the read
+       of port cycle 0 (at the edge of cycle 649) can return an extra
+       write, and their outputs leave with out_valid low. The copy made up
+       to 1,751 extra writes a run; the 159 and 72 reads of such words
+       (core reset case and register map run) all came before the valid
+       line was ready.
+   * - 19: test enable inverted at the solver gate
+     - With ``scan_en`` low the gate's SE pin is high, so the solver clock
+       runs in every cycle. The solver's flops with an enable (result and
+       warm-start registers, angles, rounded parts, active flags) hold, and
+       those without one (step counters, operand, product and CORDIC
+       pipelines, the sign bit, the engine's control flops) are loaded
+       again from the start or step decode of the next solve before their
+       first use. Only the clock activity changes. ``check-gates`` fails on
+       it (see Gate activity).
+   * - 25: a constant bit in the reset and freeze branch of the pilot window
+       sums
+     - The mutated bit is the enable of the oldest-partial update of
+       component 8 (category 2, s3) under reset or freeze, so the low 21
+       bits of that sum take window sum minus the idle macro's output
+       instead of 0. The next update cycle with win_keep low clears all
+       sums: phase 3 of sub-block 0 after a reset, and phase 3 of the
+       sub-block after the one in which freeze clears, since a frozen
+       sub-block closes with win_keep low. The solver reads the sums only
+       in a solve's start cycle and the cycle after it, and no solve
+       starts before the restarted window holds 4 sub-blocks (cycle 267
+       after a reset). A solve reading the sums as freeze arrives reads
+       them before the edge that changes them, and is cancelled. In the
+       copy component 8 differed in 124 to 252 cycles a run and no solve
+       read it.
+   * - 104: cancel term of the Jones stage's next-step enable stuck off
+     - next_valid then differs only in the first frozen cycle of a running
+       Jones stage, since freeze clears its active flag at that edge. The
+       control flops it loads (engine load and mode, operand routing, gain
+       select, sign-continuity terms) then keep their value while the
+       solver clock is stopped, and the first edge after that is a reset
+       edge or the start of a new solve, 55 cycles before its Jones stage
+       loads the engine, the gain product and the overlap sum again. The
+       copy changed next_valid in 4, 1 and 1 cycles of the freeze,
+       override and core reset runs.
+   * - 106: reset of the solver's degenerate pulse lost
+     - The pulse flop takes finish && !freeze && degenerate at every edge.
+       The solver gate is open during reset, and the Jones stage's active
+       flag clears at the first reset edge, so the flop is 0 from the
+       second reset edge on. The STATUS counter is held in reset over
+       both edges. With random start states the copy held a 1 at one reset
+       edge in 4 of 8 seeds of the core reset run, and all passed.
 
-Two bench changes came from earlier survivors. A result read while frozen
-and a freeze shorter than the solver's latency were added to the freeze
-case, and the core reset case now continues on a channel whose normal lies
-along S2.
+Three bench changes came from survivors. A result read while frozen and a
+freeze shorter than the solver's latency were added to the freeze case, the
+core reset case continues on a channel whose normal lies along S2, and it
+ends with the segment for the cross-product operands.
 
 Netlists and layout
 -------------------
@@ -128,7 +297,11 @@ on 20,000 random cycles), and every crossing has its scheme. The project's
 own checks (``make -f checks.mk own-checks``) pass on the final layout and
 netlist: a shift through all 17 chains, outputs known after reset in four
 states, the layout targets, and both latencies. Each of them was seen to
-fail once on a deliberately damaged input.
+fail once on a deliberately damaged input. With the cases of commit
+8e78f11 the sign-off command's gatesim check passes again, all twelve runs
+on both netlists from three random starts and from all ones. The gate
+activity check, added since, passes on the RTL and both netlists.
 
-Not run: a test of the scan capture mode (only shift is simulated), and
-dynamic power or drop.
+Not run: a test of the scan capture mode (only shift is simulated),
+dynamic power or drop, and the own checks as a whole since the gate
+activity check joined them (only that check was run, on its own).
