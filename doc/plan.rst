@@ -486,8 +486,9 @@ solver clock then runs in every cycle.
        frozen cycle
    * - ``sol_clk`` (``u_sol_gate``)
      - the core reset is asserted in c, a solve starts in c (phase 11 of
-       the sub-block), or a started solve is neither handed off before c
-       nor cancelled before c
+       the sub-block), or a started solve is not cancelled before c and
+       is handed off in c - 1 or later (the hand-off pulse keeps the gate
+       open for one cycle after the hand-off)
      - after reset until the first solve starts (the window holds 4
        sub-blocks), from the second frozen cycle on, and after freeze
        clears or the window restarts until the restarted window holds 4
