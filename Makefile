@@ -235,7 +235,8 @@ clean:
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final
-# layout and netlist. Each part reports; the target fails if either does.
+# layout and netlist, the check of the hand-off views and the interface
+# figures. Each part reports; the target fails if any does.
 include checks.mk
 
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
@@ -247,4 +248,6 @@ signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -f checks.mk own-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory interfaces || status=1; \
 	exit $$status
