@@ -235,7 +235,15 @@ define_pdn_grid -name core_grid -voltage_domains Core -pins {M8 M9}
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# The M6 pairs are centred on the core height, so that the rows at the
+# north and south edges each have a pair within half a pitch. With a fixed
+# offset the last pair can fall up to a pitch below the north edge, and
+# the M5 straps then carry the delay buffer's north rows alone.
+set m6_pitch 10.8
+set m6_pair [expr {2 * 0.288 + 0.096}]
+set m6_spare [expr {fmod($core_height - $m6_pair, $m6_pitch)}]
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
+  -offset [format %.3f [expr {$m6_spare / 2}]]
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 10.8
 # Wide straps on M8 and M9 need 1.0 um to a neighbour along a long run.
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 5.4
