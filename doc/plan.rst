@@ -452,8 +452,35 @@ need 63 ps of hold (50 ps from the macro view, its 10% typical-view
 derate, and 8 ps of uncertainty), which would otherwise take about a
 thousand hold buffers in the channels. The read path gains the lead, and
 the write setup gives it up, which the write registers beside the pins can
-afford. The two window macros stay on the estimator's gated clock, so their
-branches start below that gate and lead by 45 to 50 ps.
+afford.
+
+The two window macros stay on the estimator's gated clock, so their
+branches start below that gate, and the gate's own delay leaves room for
+one buffer beside each macro. Their aim is a lead of at least 40 ps at SS
+instead of 60. Hold at their inputs at FF is what limits a smaller lead,
+and the accumulator flops that drive those inputs sit beside the pins,
+where the few hold buffers that the smaller lead needs fit. The routed
+layout of the 1.5:1 outline has the following figures (``make
+interfaces``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window macro
+     - Lead at SS (ps)
+     - Lead at FF (ps)
+     - Read path setup at SS (ps)
+     - Input hold at FF (ps)
+   * - moments
+     - 43.3
+     - 26.2
+     - +45.5
+     - +21.2
+   * - pilots
+     - 48.6
+     - 31.4
+     - +116.2
+     - +20.6
 
 Clock gates and scan
 --------------------
