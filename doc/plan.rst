@@ -458,9 +458,8 @@ The two window macros stay on the estimator's gated clock, so their
 branches start below that gate, and the gate's own delay leaves room for
 one buffer beside each macro. Their aim is a lead of at least 40 ps at SS
 instead of 60. Hold at their inputs at FF is what limits a smaller lead,
-and the accumulator flops that drive those inputs sit beside the pins,
-where the few hold buffers that the smaller lead needs fit. The routed
-layout of the 1.5:1 outline has the following figures (``make
+and the read paths, which gain the lead, keep their setup slack. The
+routed layout of the 1.5:1 outline has the following figures (``make
 interfaces``).
 
 .. list-table::
