@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. A second reading of the plan added four cases.
+requirements and the plan. A second reading of the plan added four cases,
+and a reading of the routed design for hand-off added three more.
 Each finding below was worked through the plan, and the plan was fixed where
 the case held. The last column names the bench run (``+case=NAME``), model
 check (``tests/test_model.py``) or flow run that shows the fix.
@@ -139,3 +140,40 @@ Second reading
      - Override takes priority over freeze, and disabling it while frozen
        returns to the solver matrix held in its own register.
      - bench ``override`` (both orders)
+
+Hand-off reading
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The floorplan aimed the core at 1.5:1 and then added the 2.16 um
+       margins, so the die came out 202.61 x 138.24 um (1.466:1), 2.3%
+       off the outline. The floorplan check held only the core, within 2%.
+     - serious
+     - The die is aimed at 1.5:1 with the core height in eight-row steps
+       (205.20 x 136.08 um, 1.508:1, 54.2%), and both the floorplan check
+       and the layout targets check hold the die within 1%. Both fail on
+       the old outline.
+     - floorplan check in CI; layout targets check in ``make signoff``;
+       the sign-off goal on the die area
+   * - Whether a clock gate stops its clock was not specified, so a
+       solver gate whose test enable is inverted (always open) passed
+       every bench run and survived the mutant draw.
+     - minor
+     - The specification gives the edges that each gated clock passes,
+       and an own testbench counts them on the RTL and both netlists.
+     - ``make -f checks.mk check-gates`` (fails with the inverted test
+       enable)
+   * - The window macros led the registers by 45 to 50 ps against the
+       plan's 60, since their branches start below the estimator's gate.
+     - minor
+     - The window macros get their own aim of at least 40 ps at SS, with
+       hold at their inputs at FF as the limit.
+     - ``make interfaces`` (lead, read setup and input hold of each
+       window macro)
