@@ -11,3 +11,8 @@ groute-2,rtl 4599adb flow 90d208b,global route and repair,6.9,0.0,9.0,0,,15273,
 droute-2,rtl 4599adb flow 90d208b,detailed route and repair,9.6,0.0,11.8,0,0,15295,
 eco-2,rtl 4599adb flow 90d208b,fill and eco,9.6,0.0,11.8,0,0,15298,44436
 eco-3,rtl 4599adb flow a91dce7 (register copies; scan enables repaired),fill and eco,19.9,0.0,11.1,0,0,15399,
+eco-4,rtl 4599adb flow 66c047a (die 1.5:1),fill and eco,20.5,0.0,12.4,0,0,,
+cts-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),clock tree and repair,22.1,0.0,10.0,,,15332,
+groute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),global route and repair,5.3,0.0,8.8,0,,15342,
+droute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),detailed route and repair,12.3,0.0,12.2,0,0,15360,
+eco-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),fill and eco,12.3,0.0,12.2,0,0,15363,44438
