@@ -31,6 +31,7 @@ FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan/$(DESIGN).def
 SPEF ?=
 SCAN_NETLIST ?= $(CHECKS_DIR)/layout.v
 GATE_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 KNOWN_NETLIST ?= $(GATE_NETLIST)
 
 CHECK_OPENROAD = openroad -no_splash -exit
@@ -141,15 +142,17 @@ check-latency: $(CELL_MODELS) $(GATE_NETLIST)
 
 # GATED CLOCKS
 # The gate activity bench counts the edges of both gated clocks on the RTL,
-# the synthesized netlist and the layout netlist. In a netlist the gating
-# cells have escaped names, which a define file ahead of the sources selects.
+# the synthesized netlist and the layout netlist. The synthesized one is
+# read from synthesis even where the other checks get the final netlist.
+# In a netlist the gating cells have escaped names, which a define file
+# ahead of the sources selects.
 .PHONY: check-gates
-check-gates: $(CELL_MODELS) $(GATE_NETLIST) $(SCAN_NETLIST)
+check-gates: $(CELL_MODELS) $(SYNTH_NETLIST) $(SCAN_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/gates
 	rm -f $(CHECKS_DIR)/gates/*.log
 	printf '%s\n' '`define GATES_NETLIST' > $(CHECKS_DIR)/gates/netlist_names.v
 	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/rtl.f
-	printf '%s\n' $(CHECKS_DIR)/gates/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) \
+	printf '%s\n' $(CHECKS_DIR)/gates/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST) \
 	  tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/synth.f
 	printf '%s\n' $(CHECKS_DIR)/gates/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) \
 	  tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/layout.f
