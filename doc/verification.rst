@@ -190,7 +190,9 @@ hand-off of solve 28 (cycles 1931 to 1992), so the check accepts a last
 solver clock edge anywhere in it. In the RTL that edge is the one of cycle
 1983, while the result registers load at the edge of cycle 1982. The gate
 stays open one cycle longer because the result pulse flops are part of its
-enable, so read strictly the RTL passes one edge more than the table.
+enable. The first version of the specification's table ended the solver
+clock at the hand-off itself, one edge short; the table now gives the
+cycle after the hand-off.
 
 The check was seen to fail on a copy of the RTL whose solver gate has its
 test enable inverted: the RTL run failed 9 of 38 checks, first with 267
@@ -203,9 +205,8 @@ Coverage and mutants
 The sign-off command's coverage check passes with 100% of lines and
 branches. Its mutant check draws 30 mutants over all modules and 20 more in
 control logic. With the cases of commit 8e78f11 the draw over all modules
-catches 27 of 30 (bar 26) and the control draw 18 of 20 (bar 14). The check
-still reports a failure, only because the pending row for the mutant draw
-no longer covers a failing item and has to be removed.
+catches 27 of 30 (bar 26) and the control draw 18 of 20 (bar 14), and the
+mutant check passes in the fourth whole sign-off run.
 
 Mutants 24 and 29 are caught now, both by the third core reset segment. In
 the netlist that the command mutates, each operand of the cross product
@@ -289,19 +290,20 @@ ends with the segment for the cross-product operands.
 Netlists and layout
 -------------------
 
-In the third whole sign-off run the bench passes on the synthesized and the
-final netlist from three random starts and from all ones (gatesim), the
-final netlist is proved equal to the synthesized one (equiv) and matches the
-RTL (rtl; 705 of 19,702 compare points, the derotator's rounded sums, rest
-on 20,000 random cycles), and every crossing has its scheme. The project's
+In the fourth whole sign-off run, on the 1.5:1 layout, the bench passes on
+the synthesized and the final netlist from three random starts and from
+all ones (gatesim), the final netlist is proved equal to the synthesized
+one (equiv) and matches the RTL (rtl; 706 of 19,702 compare points, the
+derotator's rounded sums, rest on 20,000 random cycles), and every
+crossing has its scheme. The project's
 own checks (``make -f checks.mk own-checks``) pass on the final layout and
 netlist: a shift through all 17 chains, outputs known after reset in four
 states, the layout targets, and both latencies. Each of them was seen to
 fail once on a deliberately damaged input. With the cases of commit
 8e78f11 the sign-off command's gatesim check passes again, all twelve runs
-on both netlists from three random starts and from all ones. The gate
-activity check, added since, passes on the RTL and both netlists.
+on both netlists from three random starts and from all ones. The own
+checks as a whole, the gate activity check among them, pass on the final
+layout of the fourth run.
 
-Not run: a test of the scan capture mode (only shift is simulated),
-dynamic power or drop, and the own checks as a whole since the gate
-activity check joined them (only that check was run, on its own).
+Not run: a test of the scan capture mode (only shift is simulated), and
+dynamic power or drop.
