@@ -66,9 +66,10 @@ if {$corner eq "slow"} {
 
 # HAND-OFF CONSTRAINTS
 # The mode's constraints are copied with the files they source written in
-# place. The port budgets' reference pins, which the sign-off helper picks
-# from the clock arrivals, are written out as pins, so the copy reads
-# without the helper. The pins are chosen with both corners loaded.
+# place. The port budgets' reference pins, which the sign-off command's
+# constraint procedures pick from the clock arrivals, are written out as
+# pins, so the copy reads without those procedures. The pins are chosen
+# with both corners loaded.
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
   define_corners slow fast
