@@ -113,10 +113,11 @@ reason from a report, a review or a failing test, written in its commit.
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. Its build inputs are those of commit
-439fabc, whose clean-checkout `make signoff` is run `signoff-6`; the
-commits after it up to the tag change only documents and run records. Signed off:
-every check of the sign-off command and every own script, on the flat
-block at its targets. Listed, not closed: the three surviving mutants, the
-rtl check's random cycles on 706 compare points, DRC on 59 of 294 windows,
-and the items not run above.
+Release 1.0 is the tag `v1.0`. It was signed off by run `signoff-6`, a
+clean-checkout `make signoff` of commit 439fabc. The commits after it up
+to the tag change only documents, run records and one comment in the view
+script, and a clean-checkout `make signoff` of the tag itself is recorded
+after it in `runs/`. Signed off: every check of the sign-off command and
+every own script, on the flat block at its targets. Listed, not closed:
+the three surviving mutants, the rtl check's random cycles on 706 compare
+points, DRC on the drawn windows only, and the items not run above.
