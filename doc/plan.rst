@@ -223,7 +223,7 @@ categories c = 0 to 3. Every step below is exact integer arithmetic.
    to the normal.
 
 2. Normalization, used in several steps. For a vector w, let L be the
-   position of the highest set bit of |w1| OR |w2| OR |w3|. With s = L - 13,
+   position of the highest set bit of ``|w1| OR |w2| OR |w3|``. With s = L - 13,
    norm(w)_i = w_i >>> s for s >= 0 and w_i << -s for s < 0. A zero vector
    stays zero. The result is 16-bit signed with its largest magnitude in
    [2^13, 2^14].
