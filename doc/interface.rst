@@ -302,6 +302,16 @@ Reserved bits read 0. Signed fields are two's complement.
      - RO
      - 0
      - b real [9:0], b imaginary [25:16]
+   * - 0x0034
+     - CLIP_COUNT
+     - RO
+     - 0
+     - count of clipped output samples [31:0]; stops at 0xFFFF_FFFF
+   * - 0x0038
+     - CLIP_CONTROL
+     - RW
+     - 0
+     - clear [0], self-clearing: a write of 1 empties CLIP_COUNT; reads 0
 
 CONTROL
   A written window length below 4 is stored as 4, and above 64 as 64. A
@@ -329,6 +339,30 @@ Result registers (0x0020 to 0x0030)
   solves. The snapshot holds the reset values until the first NORMAL_XY
   read.
 
+CLIP_COUNT, CLIP_CONTROL
+  An output sample (one lane of one cycle with ``out_valid`` high) is
+  clipped when the derotator saturated at least one of its four parts,
+  x real, x imaginary, y real or y imaginary: when the rounded sum lay
+  outside [-128, 127] (see Coefficients and derotator in the
+  specification). A rounded sum of exactly -128 or 127 is not clipped.
+  Each ``core_clk`` cycle adds the clipped samples that are on
+  ``out_data`` in that cycle, 0 to 4, to a 32-bit count that stops at
+  0xFFFF_FFFF and never wraps. A read of CLIP_COUNT that samples the core
+  register in cycle *c* (see Transfers) returns the count of cycle *c*:
+  every clipped sample on ``out_data`` from the last clear or core reset up
+  to and including cycle *c*. The value is captured in one ``core_clk``
+  cycle and held in ``core_clk`` flops while it crosses to ``cfg_clk``,
+  so a read never mixes the counts of two cycles.
+
+  A write to CLIP_CONTROL with bit [0] set clears the count; the bit is
+  not stored and reads 0, and a write with bit [0] clear changes nothing.
+  A clear that reaches the core in cycle *c* drops the samples of cycles
+  up to *c*; the samples on ``out_data`` from cycle *c* + 1 on are
+  counted. A core reset clears the count. Freeze and override do not act
+  on it: the count follows the matrix in use, whichever it is. A
+  ``cfg_rst_n`` alone leaves the count; a clear in flight across it may
+  or may not take effect, as any write.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -340,3 +374,7 @@ Requests that meet
   the pending set from before the write.
 - A freeze and a solver hand-off in one cycle: the solve is cancelled.
 - Counters that would pass 255 in one cycle stop at 255.
+- A clear and an increment in one cycle: the samples that reach
+  ``out_data`` at the edge that ends the clear's cycle are counted after
+  the clear, so the count becomes their number of clipped samples, 0 to
+  4. A CLIP_COUNT that would pass 0xFFFF_FFFF stops there.

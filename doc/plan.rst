@@ -123,6 +123,9 @@ Data flow and units
    * - ``pdm_reg_port``, ``pdm_regs``
      - ``cfg_clk`` handshake, ``core_clk`` register file and readback
        snapshot
+   * - ``pdm_clip_count``
+     - count of clipped output samples, stops at all ones, cleared by
+       CLIP_CONTROL
    * - wrappers
      - ``pdm_sync``, ``pdm_reset_sync``, ``pdm_clock_gate``,
        ``pdm_sram_256x128`` (fakeram_256x128), ``pdm_sram_64x256``
@@ -337,6 +340,29 @@ For each lane, with a = a_r + j a_i and b = b_r + j b_i:
   (p + 128) >>> 8 and saturated to [-128, 127].
 
 ``out_data`` is zero whenever ``out_valid`` is low.
+
+Clip count
+~~~~~~~~~~
+
+The system's gain control reads how often the derotator clips. A lane's
+output sample is clipped when at least one of its four rounded sums lies
+outside [-128, 127], so that saturation changed it; a sum of exactly -128
+or 127 is not clipped. The derotator keeps one clip flag a lane beside
+each part value and passes the flags, qualified by the output valid, with
+the samples to ``out_data``. ``pdm_clip_count`` adds the flags of each
+cycle, 0 to 4, to a count of ``CLIP_WIDTH`` = 32 bits that stops at all
+ones. The count changes at the edge that loads ``out_data``, so in the
+cycle in which a sample is on ``out_data`` the count includes it. At that
+edge the count becomes
+
+    min(2^32 - 1, (clear ? 0 : count) + flags of the samples loaded)
+
+where clear is the CLIP_CONTROL write in the cycle that this edge ends.
+The count is one register in ``core_clk``: a read copies it into the read
+data flops in one cycle, which then cross to ``cfg_clk`` as all read data
+does, so no read mixes two cycles. Core reset clears it; freeze and
+override do not act on it. The register map gives the addresses
+(CLIP_COUNT 0x0034, CLIP_CONTROL 0x0038, clear [0]).
 
 Timing schedule
 ---------------
@@ -609,6 +635,13 @@ RTL freeze
 The RTL is frozen at commit 4599adb. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
 
+Release 1.1 changes the RTL once after the freeze, for a change of this
+specification: the clip count (Clip count, above, and the register map).
+Only the derotator's clip flags, ``pdm_clip_count`` and the register
+file's decode and read multiplexer change; the release lays them into the
+1.0 layout as a functional ECO (Layout of release 1.1, in the integration
+notes).
+
 Verification plan
 -----------------
 
@@ -621,7 +654,11 @@ Verification plan
   freeze and release, override, register readback, each reset alone in
   mid-traffic with an access in the first cycle after it, the swap
   channel, the retarder wrap, full-scale inputs, missing pilots and valid
-  gaps.
+  gaps, and the clip count (clips in known lanes at known times, reads
+  and clears timed to known cycles, each read compared exactly with the
+  model).
+- A unit bench of ``pdm_clip_count`` at a small width shows the stop at
+  all ones; the block uses the width 32.
 - Own scripts cover the scan shift simulation through every chain, the
   four-state reset check, utilization, Vt mix, fanout per copy, pin sides,
   and the latencies on the final netlist.
