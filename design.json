@@ -1,6 +1,7 @@
 {
   "top": "curassow_pdm",
   "files": [
+    "rtl/pdm_clip_count.sv",
     "rtl/pdm_clock_gate.sv",
     "rtl/pdm_coeff.sv",
     "rtl/pdm_cordic.sv",
