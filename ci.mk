@@ -4,12 +4,12 @@ include tools/equivalence.mk
 # CONTINUOUS INTEGRATION
 # Each step runs in a make of its own on at most CI_CORES cores, so one
 # failure stops none of the others. The last line counts the steps.
-CI_STEPS := model signoff place equivalence early
+CI_STEPS := model signoff place equivalence early start
 CI_CORES ?= 8
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 EARLY_DIR := $(BUILD)/signoff/early
 
-.PHONY: ci ci-model ci-signoff ci-equivalence ci-early
+.PHONY: ci ci-model ci-signoff ci-equivalence ci-early ci-start
 
 ci:
 	@mkdir -p $(BUILD)
@@ -53,3 +53,8 @@ ci-equivalence: equivalence
 # EARLY SIGN-OFF ON THE PLACED DEF
 ci-early: early
 	@test -s $(EARLY_DIR)/report.json || { echo "ci: the early run wrote no report"; exit 1; }
+
+# RELEASE 1.0 START
+# The 1.0 layout rebuilt from its committed source, with its views
+# compared to the release run's.
+ci-start: start
