@@ -32,6 +32,7 @@ ci:
 # pytest ends with 5 when it finds no test, which fails here too.
 ci-model:
 	python3 -m pytest -q tests/
+	tests/unit/clipcount/run.sh
 
 # SIGN-OFF ON THE RTL
 # With --only the best verdict is SIGNOFF PARTIAL, and it exits 0.

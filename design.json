@@ -69,8 +69,8 @@
       "+case=reset_cfg",
       "+case=swap",
       "+case=retarder",
-      "+case=fullscale",
       "+case=gaps",
+      "+case=clips",
       "+case=fullscale +registers"
     ]
   },

@@ -377,8 +377,204 @@ def case_gaps(root, rng):
                "valid gaps, categories 0 and 2 missing, pilot strobes closer than 8 cycles, no valid samples for 20 sub-blocks")
 
 
+def set_part(samples, t, lane, index, value):
+    valid, pilot, pilot_lane, category, data = samples[t]
+    shift = 32 * lane + 8 * index
+    data = (data & ~(0xFF << shift)) | ((value & 0xFF) << shift)
+    samples[t] = (valid, pilot, pilot_lane, category, data)
+
+
+def set_lane(samples, t, lane, parts):
+    for index, value in enumerate(parts):
+        set_part(samples, t, lane, index, value)
+
+
+def sub_block_cycles(sub_block, first_phase, last_phase):
+    return range(64 * sub_block + first_phase, 64 * sub_block + last_phase + 1)
+
+
+def large_part(rng):
+    return rng.choice((-1, 1)) * rng.randint(64, 127)
+
+
+def clip_events(run, plan):
+    """Events of one segment; reads of CLIP_COUNT take their value from the model, guard asserted."""
+    events = []
+    for k, op, address, data in plan:
+        cycle = 64 * k + WRITE_PHASE
+        if op == OP_READ and address == 0x0034:
+            data = model.read_clip_count(run, cycle)
+        elif op == OP_WRITE and address == 0x0038 and data & 1:
+            model.read_clip_count(run, cycle)
+        events.append(event_line(k, op, address, data))
+    return events
+
+
+def clipped_set(run):
+    return {(t, lane) for t, flags in enumerate(run["clip_flags"]) for lane in range(4) if flags >> lane & 1}
+
+
+def case_clips(root, rng):
+    # BASE STREAM
+    # Amplitude 30 keeps every part within 68, so neither a unitary matrix
+    # nor the overrides below clip the stream itself.
+    reset_block = 66
+    first_length = 64 * reset_block + WRITE_PHASE
+    channel = moving_channel(rng)
+    first, _ = make_stream(first_length, channel, rng, amplitude=30.0, noise=2.0)
+    second, _ = make_stream(1600, channel, rng, amplitude=30.0, noise=2.0)
+    exact = set()
+    quiet = set()
+    bursts = []
+
+    # SOLVER MATRIX BURSTS
+    def burst(samples, segment, sub_block, first_phase, last_phase, lanes):
+        cells = set()
+        for t in sub_block_cycles(sub_block, first_phase, last_phase):
+            for lane in lanes:
+                set_lane(samples, t, lane, [large_part(rng) for _ in range(4)])
+                cells.add((t, lane))
+        bursts.append((segment, sub_block, cells))
+
+    burst(first, 0, 4, 40, 47, (3,))
+    burst(first, 0, 6, 36, 41, (0, 2))
+
+    # IDENTITY OVERRIDE, SUB-BLOCKS 12 TO 15
+    # Full-scale parts give rounded sums of exactly -128 and 127.
+    for sub_block in (13, 14):
+        for t in sub_block_cycles(sub_block, 36, 60):
+            for lane in range(4):
+                set_lane(first, t, lane, [rng.choice((-128, 127)) for _ in range(4)])
+                quiet.add((t, lane))
+
+    # OVERRIDE a = 258, SUB-BLOCKS 16 TO 23
+    # A part of 127 or -128 clips on its own; 126 and -127 round to 127 and -128.
+    for t in sub_block_cycles(16, 40, 43):
+        set_part(first, t, 0, 0, 127)
+        exact.add((t, 0))
+    for t in sub_block_cycles(16, 48, 50):
+        set_part(first, t, 1, 1, -128)
+        exact.add((t, 1))
+    for t in sub_block_cycles(17, 36, 37):
+        set_part(first, t, 2, 2, 127)
+        exact.add((t, 2))
+    set_part(first, 64 * 17 + 56, 3, 3, -128)
+    exact.add((64 * 17 + 56, 3))
+    for t in sub_block_cycles(17, 44, 47):
+        set_part(first, t, 0, 0, 126)
+        set_part(first, t, 1, 1, -127)
+        quiet.update({(t, 0), (t, 1)})
+    for t in sub_block_cycles(18, 36, 60):
+        for lane in range(4):
+            set_lane(first, t, lane, [rng.choice((-127, 126)) for _ in range(4)])
+            quiet.add((t, lane))
+    for t in sub_block_cycles(19, 40, 47):
+        for lane in range(4):
+            set_part(first, t, lane, 0, 127)
+            exact.add((t, lane))
+    set_lane(first, 64 * 19 + 52, 0, (127, -128, 127, -128))
+    exact.add((64 * 19 + 52, 0))
+    set_part(first, 64 * 19 + 53, 3, 3, 127)
+    set_part(first, 64 * 19 + 53, 2, 1, -128)
+    exact.update({(64 * 19 + 53, 3), (64 * 19 + 53, 2)})
+
+    # SAMPLES WITHOUT IN_VALID
+    # They are never clipped, whatever their data.
+    for t in sub_block_cycles(22, 36, 60):
+        valid, pilot, pilot_lane, category, data = first[t]
+        first[t] = (0, 0, pilot_lane, category, data)
+        for lane in range(4):
+            set_lane(first, t, lane, (127, -128, 127, -128))
+            quiet.add((t, lane))
+
+    # OVERRIDE a = b = 181, SUB-BLOCKS 24 TO 30
+    # x' real is 181 (x_i + y_i) before rounding: 90 + 90 gives 127 and
+    # -91 - 90 gives -128, both unclipped, while 91 + 91 and 100 + 100 clip.
+    sums = [((40, 45), 1, (100, 0, 100, 0), True), ((40, 45), 2, (100, 0, 0, 0), False),
+            ((40, 45), 3, (90, 0, 90, 0), False), ((50, 51), 0, (91, 0, 91, 0), True),
+            ((54, 57), 3, (-91, 0, -90, 0), False), ((58, 58), 2, (-91, 0, -91, 0), True)]
+    for (first_phase, last_phase), lane, parts, clips in sums:
+        for t in sub_block_cycles(25, first_phase, last_phase):
+            set_lane(first, t, lane, parts)
+            (exact if clips else quiet).add((t, lane))
+
+    # SOLVER MATRIX AGAIN, AFTER THE RELEASE
+    burst(first, 0, 33, 40, 47, (1,))
+    burst(first, 0, 40, 36, 43, (0, 3))
+
+    # every lane for three sub-blocks
+    heavy = set()
+    for t in range(64 * 48 + 36, 64 * 51 + 61):
+        for lane in range(4):
+            set_lane(first, t, lane, [large_part(rng) for _ in range(4)])
+            heavy.add((t, lane))
+    bursts.append((0, 48, heavy))
+
+    # SECOND SEGMENT, AFTER A CORE RESET
+    burst(second, 1, 5, 40, 47, (2,))
+    burst(second, 1, 6, 36, 39, (0,))
+
+    # REGISTER EVENTS
+    count, clip_control = 0x0034, 0x0038
+    first_plan = [
+        (1, OP_READ, count, 0), (2, OP_READ, clip_control, 0), (13, OP_READ, count, 0),
+        (15, OP_READ, count, 0), (17, OP_READ, count, 0),
+        (18, OP_WRITE, clip_control, 0xFFFF_FFFE), (19, OP_READ, clip_control, 0), (20, OP_READ, count, 0),
+        (21, OP_WRITE, 0x0004, control_word(freeze=1, override=1)),
+        (22, OP_WRITE, 0x0008, coefficient_word((258, 0))),
+        (25, OP_WRITE, 0x000C, coefficient_word((0, 0))),
+        (26, OP_READ, count, 0), (27, OP_READ, count, 0),
+        (28, OP_WRITE, clip_control, 1), (29, OP_READ, count, 0), (30, OP_READ, count, 0),
+        (31, OP_WRITE, clip_control, 3),
+        (32, OP_WRITE, 0x0008, coefficient_word((181, 0))),
+        (33, OP_WRITE, 0x000C, coefficient_word((181, 0))),
+        (34, OP_READ, count, 0), (36, OP_READ, count, 0),
+        (37, OP_WRITE, clip_control, 0xFFFF_FFFF), (38, OP_READ, clip_control, 0), (39, OP_READ, count, 0),
+        (40, OP_WRITE, 0x0004, control_word()),
+        (45, OP_READ, count, 0), (47, OP_WRITE, count, 0xFFFF_FFFF), (52, OP_READ, count, 0),
+        (63, OP_READ, count, 0),
+    ]
+    second_plan = [(2, OP_READ, count, 0), (14, OP_READ, count, 0), (17, OP_READ, count, 0),
+                   (18, OP_READ, clip_control, 0)]
+    first_writes = [write_at(k, address, data) for k, op, address, data in first_plan if op == OP_WRITE]
+    first_run = model.run_block(first, first_writes)
+    second_run = model.run_block(second, [])
+
+    # The override stretches clip exactly as planned, and a solver matrix
+    # clips only inside its bursts.
+    burst_cells = [set(), set()]
+    for segment, sub_block, cells in bursts:
+        burst_cells[segment] |= cells
+    first_clipped = clipped_set(first_run)
+    assert exact <= first_clipped, sorted(exact - first_clipped)
+    assert not quiet & first_clipped, sorted(quiet & first_clipped)
+    assert first_clipped <= exact | burst_cells[0], sorted(first_clipped - exact - burst_cells[0])
+    assert clipped_set(second_run) <= burst_cells[1]
+    for segment, sub_block, cells in bursts:
+        assert cells & clipped_set((first_run, second_run)[segment]), (segment, sub_block)
+
+    events = clip_events(first_run, first_plan)
+    events.append(event_line(reset_block, OP_CORE_RESET, 0, (first_length << 12) | CORE_RESET_CYCLES))
+    events += clip_events(second_run, second_plan)
+    segments = [(first, first_writes, first_length - RESET_GUARD), (second, [], None)]
+    write_case(root, "clips", segments, events,
+               "clip count: clips in known lanes at known times under solver and override matrices, "
+               "rounded sums of exactly -128 and 127, CLIP_COUNT reads and clears timed away from clipped "
+               "samples, CLIP_CONTROL writes with bit 0 clear and set, a core reset")
+    with open(os.path.join(root, "clips", "info.txt"), "a") as handle:
+        for index, run in enumerate((first_run, second_run)):
+            handle.write(f"segment {index}: clipped samples {sum(bin(flags).count('1') for flags in run['clip_flags'])}\n")
+        for segment, sub_block, cells in bursts:
+            clipped = cells & clipped_set((first_run, second_run)[segment])
+            handle.write(f"segment {segment} burst at sub-block {sub_block}: {len(clipped)} of {len(cells)} samples clipped\n")
+        for index, (run, plan) in enumerate(((first_run, first_plan), (second_run, second_plan))):
+            for k, op, address, data in plan:
+                if address == count and op == OP_READ:
+                    handle.write(f"segment {index} sub-block {k}: CLIP_COUNT {model.read_clip_count(run, 64 * k + WRITE_PHASE)}\n")
+
+
 CASES = [case_workload, case_window, case_freeze, case_override, case_readback, case_reset_core,
-         case_reset_cfg, case_swap, case_retarder, case_fullscale, case_gaps]
+         case_reset_cfg, case_swap, case_retarder, case_fullscale, case_gaps, case_clips]
 
 
 def main():

@@ -213,3 +213,135 @@ def test_generated_cases_are_current(tmp_path):
             with open(os.path.join(tmp_path, name, file_name)) as fresh:
                 with open(os.path.join(committed, name, file_name)) as kept:
                     assert fresh.read() == kept.read(), f"{name}/{file_name} is stale"
+
+
+# CLIP COUNT
+
+def reference_clipped(lane_bits, a, b):
+    x_i, x_q, y_i, y_q = model.unpack_lane(lane_bits, 0)
+    x = complex(x_i, x_q)
+    y = complex(y_i, y_q)
+    ca = complex(*a)
+    cb = complex(*b)
+    rotated = (ca * x + cb * y, -cb.conjugate() * x + ca.conjugate() * y)
+    sums = [math.floor((part + 128) / 256) for value in rotated for part in (value.real, value.imag)]
+    return any(value < -128 or value > 127 for value in sums), sums
+
+
+def test_clip_flags_follow_the_rounded_sums():
+    rng = random.Random(11)
+    cases = []
+    for _ in range(20000):
+        a = (rng.randint(-512, 511), rng.randint(-512, 511)) if rng.random() < 0.5 else (rng.randint(150, 300), 0)
+        b = (rng.randint(-512, 511), rng.randint(-512, 511)) if rng.random() < 0.5 else (0, 0)
+        parts = [rng.randint(-128, 127) for _ in range(4)]
+        cases.append((model.pack_lane(*parts), a, b))
+    # rounded sums of exactly 127 and -128 next to the first clipping ones
+    for values, a, b in (((127, -128, 126, -127), (257, 0), (0, 0)), ((127, 0, 0, 0), (258, 0), (0, 0)),
+                         ((0, -128, 0, 0), (258, 0), (0, 0)), ((126, -127, 126, -127), (258, 0), (0, 0)),
+                         ((90, 0, 90, 0), (181, 0), (181, 0)), ((91, 0, 91, 0), (181, 0), (181, 0)),
+                         ((-91, 0, -90, 0), (181, 0), (181, 0)), ((-91, 0, -91, 0), (181, 0), (181, 0))):
+        cases.append((model.pack_lane(*values), a, b))
+    seen = {"clipped": 0, "kept": 0, "edge": 0}
+    for lane_bits, a, b in cases:
+        clipped, sums = reference_clipped(lane_bits, a, b)
+        assert model.lane_clipped(lane_bits, a, b) == clipped, (hex(lane_bits), a, b, sums)
+        assert model.rounded_sums(lane_bits, a, b) == sums
+        seen["clipped" if clipped else "kept"] += 1
+        if not clipped and (127 in sums or -128 in sums):
+            seen["edge"] += 1
+    assert min(seen.values()) > 50, seen
+    expected = [False, True, True, False, False, True, False, True]
+    assert [model.lane_clipped(*case) for case in cases[-8:]] == expected
+
+
+def test_clip_lanes_take_one_bit_per_lane():
+    rng = random.Random(12)
+    for _ in range(2000):
+        word = rng.getrandbits(128)
+        a = (rng.randint(-512, 511), rng.randint(-512, 511))
+        b = (rng.randint(-512, 511), rng.randint(-512, 511))
+        flags = model.clip_lanes(word, a, b)
+        for lane in range(4):
+            clipped, _ = reference_clipped((word >> (32 * lane)) & 0xFFFFFFFF, a, b)
+            assert (flags >> lane) & 1 == clipped
+
+
+def test_clip_count_stops_at_all_ones():
+    for width in (4, 5):
+        counter = model.ClipCounter(width)
+        values = [counter.step(0xF) for _ in range(12)]
+        limit = (1 << width) - 1
+        assert values == [min(limit, 4 * (i + 1)) for i in range(12)]
+    rng = random.Random(13)
+    counter = model.ClipCounter(5)
+    total = 0
+    for _ in range(500):
+        flags = rng.randrange(16)
+        total += bin(flags).count("1")
+        assert counter.step(flags) == min(31, total)
+    assert model.ClipCounter().limit == 0xFFFF_FFFF
+
+
+def test_clear_keeps_the_samples_of_its_edge():
+    for flags in range(16):
+        counter = model.ClipCounter(5)
+        for _ in range(3):
+            counter.step(0b0111)
+        assert counter.count == 9
+        assert counter.step(flags, clear=True) == bin(flags).count("1")
+        assert counter.step(0) == bin(flags).count("1")
+    counter = model.ClipCounter(4)
+    for _ in range(5):
+        counter.step(0xF)
+    assert counter.count == 15
+    assert counter.step(0xF, clear=True) == 4
+    assert counter.step(0xF, reset=True) == 0
+
+
+def clip_block_run(extra_writes=()):
+    """Override a = 258 from output sub-block 0, so a part of 127 clips and 126 does not."""
+    rng = random.Random(14)
+    samples, _ = gen_cases.make_stream(1600, gen_cases.moving_channel(rng), rng, amplitude=30.0, noise=2.0)
+    planned = {300: 0b0001, 301: 0b1010, 302: 0b1111, 640: 0b0100, 641: 0b0110, 900: 0b1000}
+    for t, flags in planned.items():
+        for lane in range(4):
+            gen_cases.set_part(samples, t, lane, lane, 127 if flags >> lane & 1 else 126)
+    writes = [model.Write(64 + 32, 0x0008, 0x0000_0102), model.Write(64 * 2 + 32, 0x0004, 0x210)]
+    writes += [model.Write(641 + model.SAMPLE_LATENCY - 1, 0x0038, 1), model.Write(1500, 0x0038, 0xFFFF_FFFE)]
+    return model.run_block(samples, writes + list(extra_writes)), planned
+
+
+def test_clip_count_of_a_block_run():
+    run, planned = clip_block_run()
+    flags_at = {t: flags for t, flags in enumerate(run["clip_flags"]) if flags}
+    assert flags_at == planned
+    counts = run["clip_count"]
+    on_data = {t + model.SAMPLE_LATENCY: bin(flags).count("1") for t, flags in planned.items()}
+    assert set(counts[:955]) == {0} and counts[955] == 1 and counts[956] == 3 and counts[957] == 7
+    # the clear of cycle 1295 drops the sample on out_data then and keeps the next one
+    assert counts[1295] == 8 and counts[1296] == 2 and counts[1554] == 2 and counts[1555] == 3
+    assert counts[-1] == 3 and run["clears"] == [1295]
+    for cycle in range(len(counts)):
+        since = 1296 if cycle > 1295 else 0
+        assert counts[cycle] == sum(n for when, n in on_data.items() if since <= when <= cycle)
+
+
+def test_freeze_and_override_leave_the_count():
+    run, _ = clip_block_run()
+    writes = [model.Write(64 * 16 + 32, 0x0004, 0x310), model.Write(64 * 18 + 32, 0x000C, 0),
+              model.Write(64 * 24 + 32, 0x0004, 0x210)]
+    other, _ = clip_block_run(writes)
+    assert other["clip_count"] == run["clip_count"]
+
+
+def test_clip_reads_need_the_guard():
+    run, _ = clip_block_run()
+    for cycle in (955 - model.CLIP_GUARD, 1296, 1555 + model.CLIP_GUARD):
+        try:
+            model.read_clip_count(run, cycle)
+        except ValueError:
+            continue
+        raise AssertionError(f"read at cycle {cycle} passed the guard")
+    assert model.read_clip_count(run, 955 - model.CLIP_GUARD - 1) == 0
+    assert model.read_clip_count(run, 1400) == 2
