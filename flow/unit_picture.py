@@ -10,7 +10,9 @@ def_file, png_file = sys.argv[1:3]
 # UNITS
 # The first pattern that matches an instance name gives its colour, so the
 # Stokes units inside the accumulators come out with the ingress, and the
-# inverters beside the register copies with the coefficients.
+# inverters beside the register copies with the coefficients. Spare cells
+# are drawn above the units with a heavy outline, so that a cluster of a
+# few small cells still shows.
 UNITS = [
     ("ingress and Stokes", 0xE69F00, r"^u_ingress|stokes"),
     ("accumulators", 0x56B4E9, r"moments|pilot_sums"),
@@ -20,6 +22,7 @@ UNITS = [
     ("derotator", 0x0072B2, r"^u_derotator"),
     ("register port", 0xCC79A7, r"^u_reg_port|^u_regs"),
     ("delay buffer", 0x6A3D9A, r"^u_delay_buffer"),
+    ("spare cells", 0xFF0000, r"^spare_"),
     ("clock tree, repair, other", 0xB4B4B4, r""),
 ]
 patterns = [re.compile(pattern) for _, _, pattern in UNITS]
@@ -123,6 +126,7 @@ top.shapes(die_layer).insert(die_box)
 # LEGEND
 # Three columns below the die, one swatch and name per unit.
 swatch = 4.0
+legend_rows = (len(UNITS) + 2) // 3
 column_width = die_box.width() / 3
 legend_top = die_box.bottom - 4.0
 for index, (unit_name, _, _) in enumerate(UNITS):
@@ -133,7 +137,7 @@ for index, (unit_name, _, _) in enumerate(UNITS):
     shape = font.text(unit_name.upper(), layout.dbu, swatch * 0.8)
     top.shapes(label_layer).insert(shape.moved(round((x + swatch * 1.5) / layout.dbu),
                                                round((y + swatch * 0.1) / layout.dbu)))
-legend_bottom = legend_top - 3 * swatch * 1.8 - 2.0
+legend_bottom = legend_top - legend_rows * swatch * 1.8 - 2.0
 
 # DRAWING
 # Layers later in the list are drawn on top: cells, then the die, the
@@ -156,8 +160,10 @@ def show(layer, fill, frame, width=0, filled=True):
     view.insert_layer(view.end_layers(), node)
 
 
-for layer, (_, colour, _) in zip(cell_layers, UNITS):
-    show(layer, colour, colour)
+spare = [unit_name for unit_name, _, _ in UNITS].index("spare cells")
+for index in [index for index in range(len(UNITS)) if index != spare] + [spare]:
+    colour = UNITS[index][1]
+    show(cell_layers[index], colour, colour, 3 if index == spare else 0)
 show(die_layer, 0x000000, 0x404040, 1, filled=False)
 show(macro_layer, 0xF2F2F2, 0x000000, 2)
 show(label_layer, 0x000000, 0x000000)

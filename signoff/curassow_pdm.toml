@@ -1,4 +1,4 @@
-include = "signoff/curassow_pdm.limits.toml"
+include = ["signoff/curassow_pdm.limits.toml", "signoff/curassow_pdm.frozen.toml"]
 design = "design.json"
 patience = 3
 
