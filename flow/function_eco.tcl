@@ -156,7 +156,7 @@ note "sweep: [llength $swept] gates of the old cones went dead and were removed"
 foreach line $swept { puts $eco_report "  removed $line" }
 
 # SPARES
-if {[file exists flow/spare_cells.tcl]} { source flow/spare_cells.tcl }
+source flow/spare_cells.tcl
 
 # ROUGH PLACES
 # New cells start at the mean of the fixed pins that they connect to, and
