@@ -69,12 +69,21 @@ proc reference_net {reference} {
       return $net
     }
     cell {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { error "function_eco: no cell $name" }
-      return [output_net $inst $pin]
+      return [output_net [find_cell $name] $pin]
     }
   }
   error "function_eco: unknown reference $reference"
+}
+
+# The database keeps the brackets of a flattened name escaped, as the
+# netlist reader stored every other cell, so new cells are named alike.
+proc database_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+proc find_cell {name} {
+  set inst [$::block findInst [database_name $name]]
+  if {$inst eq "NULL"} { error "function_eco: no cell $name" }
+  return $inst
 }
 
 set new_registers {}
@@ -83,22 +92,21 @@ set swept_nets {}
 proc eco_register {name master} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} { error "function_eco: no master $master" }
-  lappend ::new_registers [odb::dbInst_create $::block $cell $name]
+  lappend ::new_registers [odb::dbInst_create $::block $cell [database_name $name]]
 }
 proc eco_gate {name master} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} { error "function_eco: no master $master" }
-  lappend ::new_gates [odb::dbInst_create $::block $cell $name]
+  lappend ::new_gates [odb::dbInst_create $::block $cell [database_name $name]]
 }
 proc eco_connect {name pin reference} {
-  set inst [$::block findInst $name]
-  [$inst findITerm $pin] connect [reference_net $reference]
+  [[find_cell $name] findITerm $pin] connect [reference_net $reference]
 }
 proc eco_output {name pin} {
-  output_net [$::block findInst $name] $pin
+  output_net [find_cell $name] $pin
 }
 proc eco_reconnect {name pin reference} {
-  set iterm [[$::block findInst $name] findITerm $pin]
+  set iterm [[find_cell $name] findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} { lappend ::swept_nets $old }
   $iterm disconnect
@@ -231,7 +239,8 @@ set new_names [lmap inst $new_registers { $inst getName }]
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $gated $name] || $name in $new_names} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $gated [string map {\\ ""} $name]]
+      || $name in $new_names} continue
   if {[string match spare* $name]} continue
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL" || ![string match clknet_* [$clock getName]]} continue
