@@ -39,7 +39,7 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap global_place scan_stitch place register_copy cts global_route detailed_route fill eco final ci-place early picture routed-picture versions clean FORCE
+.PHONY: all synth floorplan scan_swap global_place scan_stitch place register_copy cts global_route detailed_route fill eco eco_shift final ci-place early picture routed-picture versions clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -88,6 +88,18 @@ $(eval $(call stage,global_route,$(FLOW_DIR)/cts/inputs.sum,$(FLOW_DIR)/cts/$(DE
 $(eval $(call stage,detailed_route,$(FLOW_DIR)/global_route/inputs.sum,$(FLOW_DIR)/global_route/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,fill,$(FLOW_DIR)/detailed_route/inputs.sum,$(FLOW_DIR)/detailed_route/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,eco,$(FLOW_DIR)/fill/inputs.sum,$(FLOW_DIR)/fill/$(DESIGN).odb,IN_DB))
+
+# Hold in shift mode, in a session of its own, since a session times one
+# mode.
+$(FLOW_DIR)/eco_shift/inputs.sum: $(FLOW_DIR)/eco/inputs.sum FORCE
+	$(call stamp,$(FLOW_DIR)/eco/inputs.sum flow/eco_shift.tcl $(FLOW_COMMON),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
+
+$(FLOW_DIR)/eco_shift/$(DESIGN).odb: $(FLOW_DIR)/eco_shift/inputs.sum | $(FLOW_DIR)/eco/$(DESIGN).odb
+	IN_DB=$(FLOW_DIR)/eco/$(DESIGN).odb SDC=$(SDC_SHIFT) REPORTS=$(FLOW_DIR)/reports \
+	OUT_DB=$@ OUT_DEF=$(FLOW_DIR)/eco_shift/$(DESIGN).def \
+	$(call layout,flow/eco_shift.tcl,$(FLOW_DIR)/eco_shift/eco_shift.log) || { tail -20 $(FLOW_DIR)/eco_shift/eco_shift.log; exit 1; }
+
+eco_shift: $(FLOW_DIR)/eco_shift/$(DESIGN).odb
 
 # HAND-OFF VIEWS
 # The views go into final/, their logs and the timing model's constraints
@@ -240,13 +252,15 @@ clean:
 include checks.mk
 
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
+# A release is judged at the release bars; --record renews runs/signoff.csv.
+SIGNOFF_ARGS ?= --release
 FINAL_CHECKS = LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def FLOORPLAN_DEF=$(START_BUILD)/flow/floorplan/$(DESIGN).def SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
   GATE_NETLIST=$(FINAL_DIR)/$(DESIGN).v SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -f checks.mk own-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory interfaces || status=1; \

@@ -177,3 +177,39 @@ Hand-off reading
        hold at their inputs at FF as the limit.
      - ``make interfaces`` (lead, read setup and input hold of each
        window macro)
+
+Release 1.0 reading
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The release sign-off of 1.0 ran without ``--release``, so the
+       release bars were never applied to it.
+     - serious
+     - ``make signoff`` runs the sign-off command with ``--release``
+       (``SIGNOFF_ARGS``), and release runs are made that way from a
+       clean checkout.
+     - the release 1.1 run, whose report gives the release verdict
+   * - The last layout stage named one shift-mode hold buffer by hand
+       (on the first stage of the ``cfg_rst_n`` synchronizer), because
+       the flow repaired hold only in functional mode.
+     - minor
+     - Hold is repaired in a shift-mode session of its own, after the
+       functional one, in the release 1.1 ECO and in the layout flow
+       from scratch; no instance is named by hand.
+     - the frozen check and the slack check of the release 1.1 run;
+       the flow from scratch through ``eco_shift``
+   * - The 1.0 layout held no spare cells, so no later change could be
+       made in metal alone.
+     - minor
+     - Release 1.1 adds 22 clusters of spare gates and flops (about 1% of
+       the logic cells), inputs tied and outputs open, most of them
+       beside the register port, the derotator and the solver.
+     - the spare list in the integration notes and the floorplan
+       picture

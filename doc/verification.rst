@@ -29,6 +29,14 @@ references and against the channel that made the stimulus:
 - on the channel of the third core reset segment every sign test
   g = v . (u x w) is positive, and turns negative when the middle term of
   u x w takes -u2 w1 in place of u3 w1;
+- the clip flags equal an independent complex product of the rounded
+  sums, with sums of exactly 127 and -128 beside 128 and -129; each lane
+  sets its own bit;
+- the clip count stops at all ones at widths 4 and 5, a clear with 0 to 4
+  samples on its edge keeps those samples, a whole block run gives the
+  count of every cycle (655 cycles after the samples, clears, bit 0
+  only), freeze and override leave it, and a read inside the 16-cycle
+  guard of a clipped sample is refused;
 - the committed cases equal a fresh run of their generator.
 
 The retarder check failed on its first version, whose channel never reached
@@ -69,19 +77,49 @@ Bench runs
      - X/Y swap channel, normal near -[1, 0, 0]
    * - ``+case=retarder``
      - residual retarder passing 180 degrees
-   * - ``+case=fullscale``
-     - inputs clipped at the converter range
    * - ``+case=gaps``
      - valid gaps, categories 0 and 2 missing, pilot strobes closer than 8
        cycles, 20 sub-blocks without a valid sample (degenerate solves)
+   * - ``+case=clips``
+     - the clip count: clips in chosen lanes of chosen sub-blocks under
+       solver and override matrices, sums of exactly -128 and 127 that do
+       not clip, 126 and -127 parts, clipping data without ``in_valid``,
+       reads of CLIP_COUNT and CLIP_CONTROL and clears (bit 0 set, and a
+       write with bit 0 clear that must not clear) timed to known cycles,
+       each read equal to the model's count, and a core reset
    * - ``+case=fullscale +registers``
-     - the register map on its own: unmapped and read-only addresses,
-       clamping, status counters, back-to-back transfers
+     - inputs clipped at the converter range, every output line compared,
+       and the register map on top: unmapped and read-only addresses,
+       clamping, status counters, back-to-back transfers, the clip
+       registers' reset values and CLIP_CONTROL reading 0
 
 All twelve runs pass in the sign-off command's bench check and in the
 four-state simulator. With the cases of commit 8e78f11 the twelve runs
 simulate in 0.35 to 0.51 s together in two bench checks, which take 46 and
 74 s with the build.
+
+The bench holds at most twelve runs. Release 1.1 added ``+case=clips``,
+so the plain ``+case=fullscale`` run was dropped; the full-scale inputs
+still run under ``+registers``, which compares every output line of the
+case. Only the ``cfg_clk`` phase that the plain run drew is lost.
+
+The clips case keeps every clipped sample at least 16 cycles away from
+the cycle in which a read or clear reaches the core, and the bench fails
+an access that arrives outside that window, so each read has one value.
+A clip flag that is late or early by less than the guard is not seen
+there; the derotator's unit bench does not check the flags either.
+
+Clip count unit bench
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/clipcount/run.sh`` runs ``pdm_clip_count`` in Verilator at
+widths 4 and 5 for 20,000 cycles each, long enough to reach all ones and
+stay there for thousands of edges, with clears, resets and random
+increments of 0 to 4 compared with a reference in the bench. At the
+block's width of 32 all ones is out of reach, so that run (400 random
+cycles) covers the clear rule and the increments. A wrapping counter, one
+that holds only when already full, a clear that drops its own edge and a
+missing reset each fail it. CI runs it after the model checks.
 
 The third segment of the core reset case is placed after a second core
 reset at phase 32 of sub-block 52, so the second segment grew to 3,360
