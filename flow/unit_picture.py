@@ -20,7 +20,7 @@ UNITS = [
     ("solver", 0x009E73, r"^u_solver"),
     ("coefficients", 0xD55E00, r"^u_coeff|^register_copy"),
     ("derotator", 0x0072B2, r"^u_derotator"),
-    ("register port", 0xCC79A7, r"^u_reg_port|^u_regs"),
+    ("registers, clip count", 0xCC79A7, r"^u_reg_port|^u_regs|^u_clip_count"),
     ("delay buffer", 0x6A3D9A, r"^u_delay_buffer"),
     ("spare cells", 0xFF0000, r"^spare_"),
     ("clock tree, repair, other", 0xB4B4B4, r""),
