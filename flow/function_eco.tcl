@@ -24,6 +24,10 @@ set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [$inst getPlacementStatus]
 }
+set start_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} { dict set start_nets [$net getName] 1 }
+}
 remove_fillers
 foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
@@ -286,10 +290,13 @@ foreach inst $new_registers {
 note "clock: [llength $new_registers] registers joined [dict size $changed_leaves] leaf nets"
 
 # REPAIR
-# Only new cells may change: the start's cells are kept as they are, and
-# only new nets and the nets of changed pins get buffers.
+# Only new cells and nets may change: the start's cells keep their masters
+# and the start's nets their pins, so that repairs buffer new nets only.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 1 }
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -312,7 +319,10 @@ report_worst_slack -min -digits 1
 # them back once its repairs are placed.
 set states [open $::env(START_STATES) w]
 dict for {name state} $start_cells {
-  puts $states [list $name $state]
+  puts $states [list cell $name $state]
+}
+dict for {name _} $start_nets {
+  puts $states [list net $name]
 }
 close $states
 

@@ -11,13 +11,22 @@ set reports $::env(REPORTS)
 # The functional session left every cell of the start locked; they keep
 # their masters here too.
 set start_states {}
+set start_nets {}
 set states [open $::env(START_STATES)]
 while {[gets $states line] >= 0} {
-  dict set start_states [lindex $line 0] [lindex $line 1]
+  if {[lindex $line 0] eq "cell"} {
+    dict set start_states [lindex $line 1] [lindex $line 2]
+  } else {
+    dict set start_nets [lindex $line 1] 1
+  }
 }
 close $states
+if {![dict size $start_states] || ![dict size $start_nets]} { error "function_eco: no start cells or nets in $::env(START_STATES)" }
 foreach inst [$block getInsts] {
   if {[dict exists $start_states [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 1 }
 }
 
 # SHIFT-MODE HOLD
@@ -39,6 +48,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $start_states [$inst getName]]
     $inst setDoNotTouch 0
   }
+}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 0 }
 }
 filler_placement $filler_cells
 global_connect
