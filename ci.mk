@@ -55,7 +55,7 @@ ci-equivalence: equivalence
 ci-early: early
 	@test -s $(EARLY_DIR)/report.json || { echo "ci: the early run wrote no report"; exit 1; }
 
-# RELEASE 1.0 START
+# RELEASE 1.0 START AND THE ECO
 # The 1.0 layout rebuilt from its committed source, with its views
-# compared to the release run's.
-ci-start: start
+# compared to the release run's, and the release 1.1 ECO laid into it.
+ci-start: function_eco
