@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lyp", help="layer properties that name the layers")
     parser.add_argument("--fillers", default="FILLER", help="prefix of the filler cells")
+    parser.add_argument("--cell-suffix", default="_ASAP7_75t_", help="part of every library cell's name")
     arguments = parser.parse_args()
     names = layer_names(arguments.lyp)
 
@@ -82,9 +83,18 @@ def main():
             for key in layers_of[name]:
                 table.setdefault(key, [0, 0, 0, 0])[column] += count
 
+    # Library cells carry the kit's suffix; the stream makes the other
+    # instances from the DEF's vias.
     def tally(changes):
-        fillers = sum(count for (name, _), count in changes.items() if name.startswith(arguments.fillers))
-        return f"{sum(changes.values()) - fillers} cells and vias, {fillers} fillers"
+        kinds = Counter()
+        for (name, _), count in changes.items():
+            if name.startswith(arguments.fillers):
+                kinds["fillers"] += count
+            elif arguments.cell_suffix in name:
+                kinds["cells"] += count
+            else:
+                kinds["vias"] += count
+        return f"{kinds['cells']} cells, {kinds['fillers']} fillers, {kinds['vias']} vias"
 
     print(f"instances added: {tally(added_instances)}")
     print(f"instances removed: {tally(removed_instances)}")
