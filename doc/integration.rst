@@ -5,7 +5,7 @@ Curassow-PDM is delivered as a flat hard macro for ASAP7, placed sixteen
 times on the die, once per subcarrier. These notes are for the engineers
 who place, connect and time it at the chip level. Ports, registers and
 their behaviour are in the interface specification. Every figure below
-comes from the release sign-off run ``signoff-6`` unless a row names
+comes from the release 1.1 sign-off run ``signoff-9`` unless a row names
 another source, and rests on the SRAMs' typical-only views with a 10%
 derate, so figures on macro paths are estimates.
 
@@ -72,32 +72,32 @@ other. Both enter on their own north and south pins and are buffered inside.
      - Mean (ps)
      - Skew (ps)
    * - ``core_clk``, SS
-     - 6,058 registers
-     - 164.6
-     - 184.6
-     - 173.0
+     - 6,098 registers
+     - 164.7
+     - 184.7
+     - 173.3
      - 20.0
    * - ``core_clk``, SS
      - 6 SRAM clock pins
-     - 110.3
+     - 110.4
      - 129.7
-     - 119.3
+     - 119.4
      - 19.3
    * - ``core_clk``, FF
-     - 6,058 registers
-     - 105.5
-     - 120.0
-     - 110.9
+     - 6,098 registers
+     - 105.6
+     - 120.1
+     - 111.2
      - 14.5
    * - ``core_clk``, FF
      - 6 SRAM clock pins
-     - 68.1
+     - 68.2
      - 84.8
      - 75.7
      - 16.6
    * - ``cfg_clk``, SS
      - 73 registers
-     - 48.1
+     - 48.0
      - 48.8
      - 48.5
      - 0.8
@@ -106,7 +106,7 @@ other. Both enter on their own north and south pins and are buffered inside.
      - 30.6
      - 31.4
      - 31.1
-     - 0.7
+     - 0.8
 
 - Two clock gates sit in the ``core_clk`` tree. ``u_est_gate`` feeds the
   Stokes units, the accumulators and the two window macros, and stops only
@@ -134,27 +134,27 @@ other. Both enter on their own north and south pins and are buffered inside.
      - shift hold, FF (ps)
    * - sample input
      - input delay 578 ps
-     - +74.2
-     - +26.8
-     - +5,763.2
-     - +26.8
+     - +74.0
+     - +26.9
+     - +5,763.0
+     - +26.9
    * - sample output
      - output delay 400 ps
-     - +261.7
-     - +41.6
-     - +5,772.7
-     - +41.6
+     - +261.5
+     - +41.4
+     - +5,772.5
+     - +41.4
    * - register port inputs
      - 2.5 ns against ``cfg_clk``
-     - +2,018.7
+     - +2,018.9
      - +14.1
-     - +5,342.9
+     - +5,341.3
      - +10.5
    * - register port outputs
      - 2.5 ns against ``cfg_clk``
-     - +2,168.3
+     - +2,167.7
      - +53.9
-     - +5,668.3
+     - +5,667.7
      - +53.9
 
 The samples cross the channelizer from timing recovery with no flop stage,
@@ -188,6 +188,13 @@ interface specification. A write takes effect in the core at a sub-block
 boundary, so writes should reach the core between phases 16 and 55 of a
 sub-block for one defined outcome.
 
+Release 1.1 adds CLIP_COUNT (0x0034), the number of clipped output
+samples since the last clear or core reset, and CLIP_CONTROL (0x0038),
+whose bit 0 clears it. A read returns the count of one ``core_clk``
+cycle. The gain control that reads it should clear it by a CLIP_CONTROL
+write and read it at the pace of its own loop; the count stops at
+0xFFFF_FFFF.
+
 Scan
 ----
 
@@ -199,7 +206,7 @@ Scan
      - Flops per chain
    * - 0 to 15
      - ``core_clk``
-     - 378 or 379
+     - 378 to 399 (9: 399, 10: 392, 11 and 12: 381, 14: 380)
    * - 16
      - ``cfg_clk``
      - 73
@@ -221,16 +228,99 @@ Power
    * - Figure
      - Value
    * - power on the workload, TT
-     - 57.0 mW
+     - 57.1 mW
    * - SRAM power assumed for the drop
      - 2.5 mW each 256x128, 1.2 mW each 64x256
    * - static drop inside the block, worst rail
-     - 1.72% (VSS), 1.68% (VDD)
+     - 1.73% (VSS), 1.68% (VDD)
    * - share of the die-level 3% per rail
-     - 57%, leaving 1.28% for the chip grid and bumps
+     - 58%, leaving 1.27% for the chip grid and bumps
 
 The drop is solved with the block's M9 straps as ideal sources. The chip
 grid's own drop adds to it.
+
+Layout of release 1.1
+---------------------
+
+Release 1.1 is the 1.0 layout with the clip count laid in as a
+functional ECO. The 1.0 database is rebuilt from its committed source and
+must equal the release run's views. Then only the clip flags, the count,
+the read multiplexer and their repairs are placed and routed, and every
+1.0 cell keeps its place, master and connections, but for the 140 gates
+of the old read multiplexer, which were removed. The outline, the pins
+and the port order are those of 1.0, so a parent that placed 1.0 places
+1.1 unchanged. The run record is ``runs/eco-1.1.rst``.
+
+- The 40 new flops (the count and two clip flags a lane) hang on 11 leaf
+  nets of the free-running ``core_clk`` tree, beside the flops they were
+  placed near. Their leaves keep 2.1 ps of skew at SS and 2.3 ps at FF,
+  and the block's skew stays 20.0 ps at SS.
+- They are stitched into chains 9 to 14, which now hold 379 to 399 flops.
+- Every base layer, M1 to M7 and V0 to V6 hold new shapes; M8, M9 and the
+  pin shapes are those of 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+For a later metal-only change the block holds 22 clusters of spare cells,
+440 gates and 44 tie cells, about 1% of the logic cells. Each cluster has
+the same mix. Every input is tied to the cluster's TIELO, the flops' clock
+and scan pins included, and every output is open. The gates and ties are
+dont_touch. The flops are not, so that tree tools accept them, and they
+are on no scan chain. A change that uses a flop must give it a clock
+leaf. The library has no 2:1 mux, so AO22x1 with one of the cluster's
+inverters stands in for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (RVT)
+     - Per cluster
+     - Total
+   * - SDFHx1
+     - 3
+     - 66
+   * - INVx2, INVx4
+     - 3, 1
+     - 66, 22
+   * - BUFx2, BUFx4
+     - 2, 1
+     - 44, 22
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 44 each
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - 22 each
+   * - AO22x1 (as a 2:1 mux), XOR2x1
+     - 1 each
+     - 22 each
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 22 each
+
+Cells are named ``spare_<cluster>_<cell>``, for example
+``spare_c01_nand2x1_1``. The places are the clusters' points before
+legalization, which moved each cell a few microns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Serves
+     - Clusters at (x, y) in um
+   * - register port and file
+     - c01 (118.4, 24.1), c02 (136.4, 16.6), c03 (119.9, 6.5),
+       c04 (134.1, 29.4)
+   * - derotator
+     - c05 (153.3, 6.9), c06 (188.0, 49.5), c07 (179.4, 32.4),
+       c08 (153.4, 32.5), c09 (179.6, 15.4)
+   * - solver
+     - c10 (93.1, 14.8), c11 (101.2, 41.3), c12 (32.8, 59.1),
+       c13 (75.2, 24.1), c14 (84.2, 32.4)
+   * - the rest of the core
+     - c15 (58.4, 75.4), c16 (17.5, 92.7), c17 (15.2, 41.2),
+       c18 (15.2, 15.2), c19 (14.5, 67.2), c20 (41.1, 75.5),
+       c21 (49.9, 58.6), c22 (187.2, 64.6)
 
 Not checked
 -----------

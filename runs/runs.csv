@@ -16,3 +16,5 @@ cts-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),clock tree and repa
 groute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),global route and repair,5.3,0.0,8.8,0,,15342,
 droute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),detailed route and repair,12.3,0.0,12.2,0,0,15360,
 eco-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),fill and eco,12.3,0.0,12.2,0,0,15363,44438
+eco11-1,rtl ade13c2 on the 1.0 layout (clip count; 22 spare clusters),functional ECO and repair,12.1,0.0,9.6,0,0,15472,45344
+eco11-2,rtl ade13c2 on the 1.0 layout (clip count; 22 spare clusters),shift-mode hold and fill,12.1,0.0,12.2,0,0,15472,45344
