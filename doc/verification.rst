@@ -246,6 +246,12 @@ control logic. With the cases of commit 8e78f11 the draw over all modules
 catches 27 of 30 (bar 26) and the control draw 18 of 20 (bar 14), and the
 mutant check passes in the fourth whole sign-off run.
 
+Release 1.1 added the clip count and its case, and the release run
+``signoff-9`` drew again: 27 of 30 and 18 of 20. Its one mutant in the
+new logic (``u_clip_count.clear`` stuck at 1) was caught by
+``+case=clips``. Its survivors are the five below, the all-modules ones
+numbered 18, 20 and 26 in that draw and the control ones 104 and 106.
+
 Mutants 24 and 29 are caught now, both by the third core reset segment. In
 the netlist that the command mutates, each operand of the cross product
 has its own compare and multiplexer, and both mutants take the step-7 arm
