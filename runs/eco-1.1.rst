@@ -4,8 +4,8 @@ Release 1.1 ECO
 Release 1.1 adds the clip count (specification, Clip count) to the
 signed-off 1.0 layout as a functional ECO, and spare cells for a later
 metal-only change. The figures below come from ``make views`` and the
-sign-off run ``signoff-8`` of commit 4c413b8, whose layout is the one
-that the release run rebuilt (see ``runs/signoff-9.rst``).
+sign-off run ``signoff-8`` of commit 4c413b8, whose layout the release
+run ``signoff-9`` rebuilt view for view (``runs/signoff-9.rst``).
 
 Start
 -----
@@ -117,6 +117,18 @@ functional mode):
    * - clip flags
      - +427.6
      - +35.3
+
+The worst read-data path runs from an address flop through the decode
+and the new multiplexer into a read data flop::
+
+       0.0    0.0 ^ u_reg_port.acc_addr[15]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      99.8   99.8 ^ u_reg_port.acc_addr[15]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+      37.2  136.9 ^ eco__2411_/Y (AND4x1_ASAP7_75t_SL)
+     ...
+      57.3  751.3 ^ u_reg_port.eco__0468_/Y (AO32x1_ASAP7_75t_R)
+       0.7  752.0 ^ u_reg_port.core_rdata[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+     889.0  889.0   max_delay
+     -36.9  852.1   library setup time
 
 Sign-off reads setup +18.9 ps and hold +10.5 ps for the whole block, both
 on paths of the 1.0 layout (1.0: +19.1 and +10.5 ps).
