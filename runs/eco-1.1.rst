@@ -4,7 +4,7 @@ Release 1.1 ECO
 Release 1.1 adds the clip count (specification, Clip count) to the
 signed-off 1.0 layout as a functional ECO, and spare cells for a later
 metal-only change. The figures below come from ``make views`` and the
-sign-off run ``signoff-8`` of commit 4c413b8, whose layout the release
+sign-off run ``signoff-8`` of commit b1b284d, whose layout the release
 run ``signoff-9`` rebuilt view for view (``runs/signoff-9.rst``).
 
 Start

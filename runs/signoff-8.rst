@@ -2,7 +2,7 @@ Record run of release 1.1
 =========================
 
 Run ``signoff-8`` is ``make signoff SIGNOFF_ARGS=--record`` in the
-working checkout at commit 4c413b8, on the release 1.1 layout: the 1.0
+working checkout at commit b1b284d, on the release 1.1 layout: the 1.0
 database rebuilt from commit 439fabc with the clip count laid in as a
 functional ECO (``runs/eco-1.1.rst``). The sign-off command wrote its
 figures to ``runs/signoff.csv``, which the release run compares with. A
