@@ -27,8 +27,9 @@ record run cannot be a release run, so the release bars were applied in
     5 passed, 0 failed
     check_views: passed
 
-The first sign-off of the ECO (at 3ba2f53) failed parasitics on 135 nets
-and stopped in power: the new registers were named without the escaped
+The first sign-off of the ECO, on the working tree that became 3ba2f53,
+failed parasitics on 135 nets and stopped in power: the new registers
+were named without the escaped
 brackets that the database holds for every other flattened name, so the
 netlist and SPEF readers did not find them. The second named the new
 cells like the rest; its own checks then showed that the shift-mode
@@ -37,7 +38,8 @@ rose from 2 to 10), so the start's nets are now held as well as its cells.
 
 The mutant draw put one mutant into the new logic
 (``u_clip_count.clear`` stuck at 1); ``+case=clips`` caught it. The
-survivors are the three of 1.0, numbered 18, 20 and 26 in this draw.
+survivors are the five of 1.0, the all-modules ones numbered 18, 20 and
+26 in this draw.
 
 What was not run: scan capture, dynamic drop, current density, and DRC
 outside the 59 drawn windows.
