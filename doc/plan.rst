@@ -600,6 +600,10 @@ the core area, 54%, in a 1.5:1 rectangle with the long axis west to east.
   straps, and M8 (horizontal) and M9 (vertical) straps as the block's
   supply pins. M6 and M8 run the same way, so the M7 straps join them.
   Signals route on M2 to M7.
+- Release 1.1 keeps this floorplan. Its clip count lies between the
+  register file and the derotator, and 22 clusters of spare cells stand
+  over the core, 14 of them beside the register port, the derotator and
+  the solver (integration notes, Spare cells).
 
 Main sizes
 ----------
