@@ -103,6 +103,5 @@ registers went into the layout, and the equiv check proved the layout
 equal to it.
 
 What was not run: scan capture, dynamic drop, current density, and DRC
-outside the drawn windows. The 1.0 commit's own ``make signoff`` was not
-repeated in this session; its layout was rebuilt and compared view by
-view.
+outside the drawn windows. The 1.0 commit's own ``make signoff`` was run
+again after this run (``runs/signoff-10.rst``) and passed.
