@@ -17,7 +17,13 @@ checksums in ``runs/release-1.0-views.sha256``::
     view_checksums: PASS, 10 of 10 views equal to runs/release-1.0-views.sha256
 
 A clone without history takes the same 60 files from the committed copy
-of the 1.0 source, checked against ``runs/release-1.0-tree.sha256``.
+of the 1.0 source, checked against ``runs/release-1.0-tree.sha256``. In a
+clone of depth 1 (``git clone --depth 1``) ``make start`` did so and
+rebuilt the start in 3.1 minutes::
+
+    start: 439fabc is not in this checkout's history, 1.0 source from release/curassow_pdm-1.0-source.tar.gz
+    start: 60 files equal to runs/release-1.0-tree.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-1.0-views.sha256
 
 Patch
 -----
