@@ -176,9 +176,15 @@ Masks
 Every base layer (well, fin, gate, active, implants, threshold layers,
 local interconnect, V0 and M1) holds new shapes, from the new cells and
 the fill laid again, and so do M2 to M7 and V1 to V6 from the new
-wiring. M8 and M9 and every pin shape are unchanged. The script counts
-GDS instances of library cells, which are 21 more than the command's
-cells_added and one fewer removed; the two figures were not reconciled.
+wiring. M8 and M9 and every pin shape are unchanged.
+
+The DEF holds 1,030 new cells (451 gates and 40 registers of the patch,
+484 spare and tie cells, 55 cells from the repairs) and lacks 140. The frozen
+check's 1,008 is 22 fewer, the number of TIEHI cells, which connect to
+nothing; that it leaves out unconnected cells is read from the counts,
+not from the command. The GDS count of 1,029 added and 139 removed is one
+fewer each because one new OA332x1 stands exactly where a removed one
+stood.
 
 Not run
 -------
