@@ -33,6 +33,7 @@ ci:
 ci-model:
 	python3 -m pytest -q tests/
 	tests/unit/clipcount/run.sh
+	tests/unit/samplepath/run.sh
 
 # SIGN-OFF ON THE RTL
 # With --only the best verdict is SIGNOFF PARTIAL, and it exits 0.

@@ -107,7 +107,16 @@ The clips case keeps every clipped sample at least 16 cycles away from
 the cycle in which a read or clear reaches the core, and the bench fails
 an access that arrives outside that window, so each read has one value.
 A clip flag that is late or early by less than the guard is not seen
-there; the derotator's unit bench does not check the flags either.
+there. The derotator's unit bench (``tests/unit/samplepath/run.sh``)
+therefore checks ``clip_lanes`` in every cycle against flags that its
+generator computes from the rounded sums: 24,019 cycles, 4,000 of them
+from vectors at the edges (sums of 127, 128, -128, -129 and the half-up
+rounding of -128.5), with all-lane and single-lane clips and valid gaps.
+Copies of the derotator whose flag is one cycle early, one cycle late,
+not qualified by valid, or set at -128 and 127 each fail it, while their
+``out_data`` checks pass. Its sample-path bench had stopped compiling
+when the derotator gained its new port, unnoticed because no run took it;
+CI now runs this unit bench after the model checks.
 
 Clip count unit bench
 ~~~~~~~~~~~~~~~~~~~~~

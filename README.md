@@ -90,8 +90,9 @@ Listed weaknesses and items not run:
 - The rtl check rests on 20,000 random cycles for 708 of 19,822 compare
   points (the derotator's rounded sums); it is not a full proof there.
 - DRC ran on 59 of the die's 294 windows, as the command draws them.
-- The clips case keeps clipped samples 16 cycles away from every read, so
-  a clip flag misaligned by fewer cycles would not be seen there.
+- The clips case keeps clipped samples 16 cycles away from every read;
+  the flags' cycle is checked by the derotator's unit bench instead, and
+  the count's stop at all ones by its unit bench at widths 4 and 5 only.
 - The plain `+case=fullscale` run gave way to `+case=clips` under the
   bench's limit of twelve runs; the full-scale inputs still run, with
   every output compared, under `+registers`.
@@ -118,7 +119,8 @@ The test command, which CI runs, is:
 
     make -f ci.mk ci
 
-It runs the model checks and the clip count's unit bench, the sign-off
+It runs the model checks, the clip count's and the derotator's unit
+benches, the sign-off
 command on the RTL (lock, design, bench, coverage, mutants), the flow from
 scratch through placement with its constraint, floorplan and scan checks,
 equivalence of the placed netlist with the RTL, the early sign-off on the
