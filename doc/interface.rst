@@ -311,7 +311,8 @@ Reserved bits read 0. Signed fields are two's complement.
      - CLIP_CONTROL
      - RW
      - 0
-     - clear [0], self-clearing: a write of 1 empties CLIP_COUNT; reads 0
+     - clear [0], self-clearing: a write of 1 empties CLIP_COUNT; reads 0.
+       READ_CLEAR [1]: while 1, each read of CLIP_COUNT also empties it
 
 CONTROL
   A written window length below 4 is stored as 4, and above 64 as 64. A
@@ -363,6 +364,30 @@ CLIP_COUNT, CLIP_CONTROL
   ``cfg_rst_n`` alone leaves the count; a clear in flight across it may
   or may not take effect, as any write.
 
+  READ_CLEAR, CLIP_CONTROL bit [1], lets software take the count in
+  parts without losing any clipped sample between a read and a clear. It
+  is stored, reads back as written, and is 0 after a core reset; a
+  ``cfg_rst_n`` alone leaves it. While READ_CLEAR is 1, a read of
+  CLIP_COUNT that samples the core register in cycle *c* returns the
+  count of cycle *c* and clears the count in that same cycle, with the
+  rule of a clear in cycle *c*: the samples on ``out_data`` from cycle
+  *c* + 1 on are counted. A series of such reads therefore returns every
+  clipped sample exactly once, and their sum with the count that is left
+  equals the number of clipped samples since the series began. While
+  READ_CLEAR is 0, a read leaves the count, as in release 1.1. Reads of
+  other registers never clear it.
+
+  A write to CLIP_CONTROL sets READ_CLEAR to its bit [1] and, if bit [0]
+  is set, clears the count in the write's cycle. A write that sets both
+  bits clears the count and sets READ_CLEAR, so the next read of
+  CLIP_COUNT returns the samples from that write on. The clear bit acts
+  whatever the value of READ_CLEAR, and a write of 0 ends read-and-clear
+  without clearing. Freeze and override act on neither bit. A read of
+  CLIP_CONTROL returns READ_CLEAR in bit [1] and 0 in every other bit.
+  A read-and-clear takes effect when the core samples the count, so a
+  ``cfg_rst_n`` that abandons the transfer after that cycle loses the
+  value that it cleared.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -377,4 +402,6 @@ Requests that meet
 - A clear and an increment in one cycle: the samples that reach
   ``out_data`` at the edge that ends the clear's cycle are counted after
   the clear, so the count becomes their number of clipped samples, 0 to
-  4. A CLIP_COUNT that would pass 0xFFFF_FFFF stops there.
+  4. A CLIP_COUNT that would pass 0xFFFF_FFFF stops there. A read of
+  CLIP_COUNT with READ_CLEAR set is a clear in its sampling cycle, with
+  the same rule.

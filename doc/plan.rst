@@ -362,7 +362,20 @@ The count is one register in ``core_clk``: a read copies it into the read
 data flops in one cycle, which then cross to ``cfg_clk`` as all read data
 does, so no read mixes two cycles. Core reset clears it; freeze and
 override do not act on it. The register map gives the addresses
-(CLIP_COUNT 0x0034, CLIP_CONTROL 0x0038, clear [0]).
+(CLIP_COUNT 0x0034, CLIP_CONTROL 0x0038, clear [0], READ_CLEAR [1]).
+
+Release 1.2 adds read-and-clear. READ_CLEAR is a core_clk register in
+``pdm_regs``, written from CLIP_CONTROL bit [1] and cleared by core reset.
+The clear above becomes
+
+    clear = (CLIP_CONTROL write with bit [0]) or (READ_CLEAR and a read of CLIP_COUNT)
+
+in the cycle in which the read data flops take the count, so a read
+returns the count of its cycle and the next read starts from the samples
+of the following cycle. Gain control that reads with READ_CLEAR set loses
+no clipped sample and counts none twice; with read-then-clear, every clip
+between the read's cycle and the clear's cycle, two ``cfg_clk`` transfers
+later, was lost.
 
 Timing schedule
 ---------------
