@@ -39,8 +39,8 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap global_place scan_stitch place register_copy cts global_route detailed_route fill eco eco_shift final ci-place early picture routed-picture versions clean FORCE
-all: final
+.PHONY: all synth floorplan scan_swap global_place scan_stitch place register_copy cts global_route detailed_route fill eco final ci-place early picture routed-picture versions clean FORCE
+all: final eco-views
 
 # CONTENT STAMPS
 # A result is rebuilt when the sum of its inputs changes, not their dates:
@@ -89,82 +89,77 @@ $(eval $(call stage,detailed_route,$(FLOW_DIR)/global_route/inputs.sum,$(FLOW_DI
 $(eval $(call stage,fill,$(FLOW_DIR)/detailed_route/inputs.sum,$(FLOW_DIR)/detailed_route/$(DESIGN).odb,IN_DB))
 $(eval $(call stage,eco,$(FLOW_DIR)/fill/inputs.sum,$(FLOW_DIR)/fill/$(DESIGN).odb,IN_DB))
 
-# Hold in shift mode, in a session of its own, since a session times one
-# mode.
-$(FLOW_DIR)/eco_shift/inputs.sum: $(FLOW_DIR)/eco/inputs.sum FORCE
-	$(call stamp,$(FLOW_DIR)/eco/inputs.sum flow/eco_shift.tcl $(FLOW_COMMON),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
-
-$(FLOW_DIR)/eco_shift/$(DESIGN).odb: $(FLOW_DIR)/eco_shift/inputs.sum | $(FLOW_DIR)/eco/$(DESIGN).odb
-	IN_DB=$(FLOW_DIR)/eco/$(DESIGN).odb SDC=$(SDC_SHIFT) REPORTS=$(FLOW_DIR)/reports \
-	OUT_DB=$@ OUT_DEF=$(FLOW_DIR)/eco_shift/$(DESIGN).def \
-	$(call layout,flow/eco_shift.tcl,$(FLOW_DIR)/eco_shift/eco_shift.log) || { tail -20 $(FLOW_DIR)/eco_shift/eco_shift.log; exit 1; }
-
-eco_shift: $(FLOW_DIR)/eco_shift/$(DESIGN).odb
 
 # HAND-OFF VIEWS
-# The views go into final/, their logs and the timing model's constraints
-# into views/. The timing views come from constraints without the driving
-# cell, which would count the slow library's buffer into every arc of the
-# fast view. The hand-off constraints keep it, as sign-off reads them.
-FINAL_DIR := $(FLOW_DIR)/final
-VIEW_WORK := $(FLOW_DIR)/views
-ROUTED_DB := $(FLOW_DIR)/function_eco/$(DESIGN).odb
-MODEL_SDC := $(VIEW_WORK)/model_func.sdc
+# The views go into a final folder, their logs and the timing model's
+# constraints into a views folder beside it. The timing views come from
+# constraints without the driving cell, which would count the slow
+# library's buffer into every arc of the fast view. The hand-off
+# constraints keep it, as sign-off reads them. Each release has its own
+# routed database and folders, and one set of these rules.
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 VIEW_LIST := $(DESIGN).gds:GDS:all $(DESIGN).def:DEF:all $(DESIGN).lef:LEF:all $(DESIGN).v:netlist:all \
   $(DESIGN).slow.spef:SPEF:SS $(DESIGN).fast.spef:SPEF:FF $(DESIGN).slow.lib:Liberty:SS $(DESIGN).fast.lib:Liberty:FF \
   $(DESIGN).func.sdc:SDC:func $(DESIGN).shift.sdc:SDC:shift
-VIEWS := $(foreach entry,$(VIEW_LIST),$(FINAL_DIR)/$(firstword $(subst :, ,$(entry))))
-MANIFEST := $(FINAL_DIR)/manifest.txt
-
-$(VIEW_WORK)/model_interface.sdc: constraints/$(DESIGN)_interface.sdc
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-
-$(MODEL_SDC): $(SDC_FUNC) $(VIEW_WORK)/model_interface.sdc
-	sed 's|constraints/$(DESIGN)_interface.sdc|$(VIEW_WORK)/model_interface.sdc|' $< > $@
-	grep -q 'source $(VIEW_WORK)/model_interface.sdc' $@
-
-$(FINAL_DIR)/$(DESIGN).def: $(ROUTED_DB)
-	@mkdir -p $(@D)
-	cp $(ROUTED_DB:.odb=.def) $@
-
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def scripts/stream_gds.py
-	@mkdir -p $(VIEW_WORK)
-	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" ALLOW_EMPTY=fakeram \
-	  $(PYTHON) scripts/stream_gds.py $< $@ $(DESIGN) > $(VIEW_WORK)/gds.log 2>&1 || { tail $(VIEW_WORK)/gds.log; exit 1; }
+view_files = $(foreach entry,$(VIEW_LIST),$(1)/$(firstword $(subst :, ,$(entry))))
 
 # One session a corner, and one a mode for the constraints. A session that
 # fails leaves none of its views behind.
-# $(call view_session,CORNER_OR_MODE,SETTINGS,OUTPUTS)
+# $(call view_session,ROUTED_DB,FINAL_DIR,VIEW_WORK,CORNER_OR_MODE,SETTINGS,OUTPUTS)
 define view_session
-@mkdir -p $(FINAL_DIR) $(VIEW_WORK)
-IN_DB=$(ROUTED_DB) OUT_DIR=$(FINAL_DIR) $(2) \
-$(call layout,flow/views.tcl,$(VIEW_WORK)/$(1).log) || { tail -20 $(VIEW_WORK)/$(1).log; rm -f $(3); exit 1; }
+@mkdir -p $(2) $(3)
+IN_DB=$(1) OUT_DIR=$(2) $(5) \
+$(call layout,flow/views.tcl,$(3)/$(4).log) || { tail -20 $(3)/$(4).log; rm -f $(6); exit 1; }
 endef
 
-SLOW_VIEWS := $(addprefix $(FINAL_DIR)/$(DESIGN).,slow.lib slow.spef v lef)
-$(SLOW_VIEWS) &: $(ROUTED_DB) $(MODEL_SDC) flow/views.tcl flow/config.tcl
-	$(call view_session,slow,SDC=$(MODEL_SDC) CORNER=slow,$(SLOW_VIEWS))
+# $(call hand_off_views,RELEASE,ROUTED_DB,ROUTED_DEF,FINAL_DIR,VIEW_WORK)
+define hand_off_views
+$(5)/model_interface.sdc: constraints/$(DESIGN)_interface.sdc
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
 
-FAST_VIEWS := $(addprefix $(FINAL_DIR)/$(DESIGN).,fast.lib fast.spef)
-$(FAST_VIEWS) &: $(ROUTED_DB) $(MODEL_SDC) flow/views.tcl flow/config.tcl
-	$(call view_session,fast,SDC=$(MODEL_SDC) CORNER=fast,$(FAST_VIEWS))
+$(5)/model_func.sdc: $(SDC_FUNC) $(5)/model_interface.sdc
+	sed 's|constraints/$(DESIGN)_interface.sdc|$(5)/model_interface.sdc|' $$< > $$@
+	grep -q 'source $(5)/model_interface.sdc' $$@
 
-$(FINAL_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN)_%.sdc $(SDC_FILES) $(FINAL_DIR)/$(DESIGN).slow.spef \
-  $(FINAL_DIR)/$(DESIGN).fast.spef flow/views.tcl flow/config.tcl
-	$(call view_session,$*,SDC=$< MODE=$*,$@)
+$(4)/$(DESIGN).def: $(2)
+	@mkdir -p $$(@D)
+	cp $(3) $$@
+
+$(4)/$(DESIGN).gds: $(4)/$(DESIGN).def scripts/stream_gds.py
+	@mkdir -p $(5)
+	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" ALLOW_EMPTY=fakeram \
+	  $(PYTHON) scripts/stream_gds.py $$< $$@ $(DESIGN) > $(5)/gds.log 2>&1 || { tail $(5)/gds.log; exit 1; }
+
+$(addprefix $(4)/$(DESIGN).,slow.lib slow.spef v lef) &: $(2) $(5)/model_func.sdc flow/views.tcl flow/config.tcl
+	$$(call view_session,$(2),$(4),$(5),slow,SDC=$(5)/model_func.sdc CORNER=slow,$(addprefix $(4)/$(DESIGN).,slow.lib slow.spef v lef))
+
+$(addprefix $(4)/$(DESIGN).,fast.lib fast.spef) &: $(2) $(5)/model_func.sdc flow/views.tcl flow/config.tcl
+	$$(call view_session,$(2),$(4),$(5),fast,SDC=$(5)/model_func.sdc CORNER=fast,$(addprefix $(4)/$(DESIGN).,fast.lib fast.spef))
+
+$(4)/$(DESIGN).%.sdc: constraints/$(DESIGN)_%.sdc $(SDC_FILES) $(4)/$(DESIGN).slow.spef \
+  $(4)/$(DESIGN).fast.spef flow/views.tcl flow/config.tcl
+	$$(call view_session,$(2),$(4),$(5),$$*,SDC=$$< MODE=$$*,$$@)
 
 # The manifest is written at every run, so its commit is the tree's.
-$(MANIFEST): $(VIEWS) FORCE
-	@commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo +dirty); \
-	{ echo "# $(DESIGN) hand-off views at commit $$commit"; \
+$(4)/manifest.txt: $(call view_files,$(4)) FORCE
+	@commit=$$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- || echo +dirty); \
+	{ echo "# $(DESIGN) release $(1) hand-off views at commit $$$$commit"; \
 	  printf '%-24s %-8s %-6s %10s\n' file view scope bytes; \
 	  for entry in $(VIEW_LIST); do \
-	    file=$${entry%%:*}; scope=$${entry##*:}; view=$${entry#*:}; view=$${view%:*}; \
-	    printf '%-24s %-8s %-6s %10d\n' $$file $$view $$scope $$(stat -c %s $(FINAL_DIR)/$$file); \
-	  done; } > $@.new && mv $@.new $@
-	@cat $@
+	    file=$$$${entry%%:*}; scope=$$$${entry##*:}; view=$$$${entry#*:}; view=$$$${view%:*}; \
+	    printf '%-24s %-8s %-6s %10d\n' $$$$file $$$$view $$$$scope $$$$(stat -c %s $(4)/$$$$file); \
+	  done; } > $$@.new && mv $$@.new $$@
+	@cat $$@
+endef
+
+# Release 1.0, the frozen design
+FINAL_DIR := $(FLOW_DIR)/final
+VIEW_WORK := $(FLOW_DIR)/views
+ROUTED_DB := $(FLOW_DIR)/eco/$(DESIGN).odb
+VIEWS := $(call view_files,$(FINAL_DIR))
+MANIFEST := $(FINAL_DIR)/manifest.txt
+$(eval $(call hand_off_views,1.0,$(ROUTED_DB),$(FLOW_DIR)/eco/$(DESIGN).def,$(FINAL_DIR),$(VIEW_WORK)))
 
 .PHONY: views check-views interfaces
 views: $(VIEWS) $(MANIFEST)
@@ -173,28 +168,42 @@ final: views
 # VIEW CHECKS
 # The views are checked as they stand and not built first, so that a
 # missing one fails.
+# $(call check_views,FINAL_DIR)
+check_views = FINAL_DIR=$(1) DESIGN=$(DESIGN) VIEWS="$(call view_files,$(1))" MANIFEST=$(1)/manifest.txt \
+  python3 scripts/check_views.py
+
 check-views:
-	@FINAL_DIR=$(FINAL_DIR) DESIGN=$(DESIGN) VIEWS="$(VIEWS)" MANIFEST=$(MANIFEST) \
-	  python3 scripts/check_views.py
+	@$(call check_views,$(FINAL_DIR))
 
 # INTERFACE FIGURES
 # Port slack, clock insertion and the window macros' figures from the
 # routed database with the views' parasitics and constraints, one corner
 # and mode a session.
+# $(call interface_figures,ROUTED_DB,FINAL_DIR,INTERFACE_DIR)
+define interface_figures
+mkdir -p $(3)
+for mode in func shift; do \
+  for corner in slow fast; do \
+    IN_DB=$(1) SDC=$(2)/$(DESIGN).$$mode.sdc SPEF=$(2)/$(DESIGN).$$corner.spef \
+    MODE=$$mode CORNER=$$corner PART=$(3)/$$mode.$$corner.txt \
+    $(call layout,scripts/report_interfaces.tcl,$(3)/$$mode.$$corner.log) \
+      || { tail -20 $(3)/$$mode.$$corner.log; exit 1; }; \
+  done; \
+done
+PARTS=$(3) TABLE=$(3)/interfaces.txt IN_DB=$(1) VIEWS_DIR=$(2) \
+  tclsh scripts/report_interfaces.tcl
+cat $(3)/interfaces.txt
+endef
+
 INTERFACE_DIR := $(FLOW_DIR)/interfaces
 interfaces: $(ROUTED_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(FINAL_DIR)/$(DESIGN).$(view))
-	@mkdir -p $(INTERFACE_DIR)
-	@for mode in func shift; do \
-	  for corner in slow fast; do \
-	    IN_DB=$(ROUTED_DB) SDC=$(FINAL_DIR)/$(DESIGN).$$mode.sdc SPEF=$(FINAL_DIR)/$(DESIGN).$$corner.spef \
-	    MODE=$$mode CORNER=$$corner PART=$(INTERFACE_DIR)/$$mode.$$corner.txt \
-	    $(call layout,scripts/report_interfaces.tcl,$(INTERFACE_DIR)/$$mode.$$corner.log) \
-	      || { tail -20 $(INTERFACE_DIR)/$$mode.$$corner.log; exit 1; }; \
-	  done; \
-	done
-	PARTS=$(INTERFACE_DIR) TABLE=$(INTERFACE_DIR)/interfaces.txt IN_DB=$(ROUTED_DB) VIEWS_DIR=$(FINAL_DIR) \
-	  tclsh scripts/report_interfaces.tcl
-	@cat $(INTERFACE_DIR)/interfaces.txt
+	@$(call interface_figures,$(ROUTED_DB),$(FINAL_DIR),$(INTERFACE_DIR))
+
+# LATER RELEASES
+include eco.mk
+
+.PHONY: eco-views
+eco-views: views-1.1
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -234,7 +243,7 @@ routed-picture: $(FINAL_DIR)/$(DESIGN).def
 # drawing has fewer than sixteen colours, so the reduction keeps them all.
 UNIT_PICTURE := runs/$(DESIGN)_floorplan.png
 .PHONY: unit-picture
-unit-picture: $(FINAL_DIR)/$(DESIGN).def flow/unit_picture.py
+unit-picture: $(LAST_FINAL)/$(DESIGN).def flow/unit_picture.py
 	$(PYTHON) flow/unit_picture.py $< $(UNIT_PICTURE) > $(FLOW_DIR)/unit_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/unit_picture.log; exit 1; }
 	convert $(UNIT_PICTURE) -colors 16 $(UNIT_PICTURE)
@@ -243,160 +252,37 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_BUILD)
+
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks on the final
-# layout and netlist, the check of the hand-off views and the interface
-# figures. Each part reports; the target fails if any does.
+# Each release's whole sign-off run, then the project's own checks on its
+# final layout and netlist, the check of its hand-off views and its
+# interface figures. Each part reports; a target fails if any does.
 include checks.mk
 
-SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 # A release is judged at the release bars; --record renews runs/signoff.csv.
 SIGNOFF_ARGS ?= --release
-FINAL_CHECKS = LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def FLOORPLAN_DEF=$(START_BUILD)/flow/floorplan/$(DESIGN).def SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
-  GATE_NETLIST=$(FINAL_DIR)/$(DESIGN).v SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef
+FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/$(DESIGN).def
 
-.PHONY: signoff
-signoff: final
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory -f checks.mk own-checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory interfaces || status=1; \
-	exit $$status
+# $(call release_signoff,CONFIG,NAME,FINAL_DIR,SYNTH_DIR,SOURCE_DIR,CHECKS_DIR,RELEASE)
+define release_signoff
+@status=0; \
+signoff run $(1) $(SIGNOFF_ARGS) -j $(THREADS) --out $(BUILD)/signoff/$(2) || status=1; \
+$(MAKE) --no-print-directory -f checks.mk own-checks SOURCE_DIR=$(5) CHECKS_DIR=$(6) SYNTH_DIR=$(4) \
+  LAYOUT_DEF=$(3)/$(DESIGN).def FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_NETLIST=$(3)/$(DESIGN).v \
+  GATE_NETLIST=$(3)/$(DESIGN).v SPEF=$(3)/$(DESIGN).slow.spef || status=1; \
+$(MAKE) --no-print-directory check-views$(7) || status=1; \
+$(MAKE) --no-print-directory interfaces$(7) || status=1; \
+exit $$status
+endef
 
-# RELEASE 1.0 START
-# Release 1.1 starts from the 1.0 database rebuilt from committed files.
-# The 1.0 source comes from git when its commit is in the history, and
-# otherwise from the committed copy, because CI clones are shallow. The
-# tree must equal its table, and the rebuilt views the release run's.
-RELEASE_COMMIT := 439fabc
-RELEASE_NAME := $(DESIGN)-1.0
-RELEASE_PATHS := Makefile checks.mk design.json constraints flow rtl scripts tools
-RELEASE_SOURCE := release/$(RELEASE_NAME)-source.tar.gz
-RELEASE_TREE_SUMS := runs/release-1.0-tree.sha256
-RELEASE_VIEW_SUMS := runs/release-1.0-views.sha256
-START_DIR := $(BUILD)/start
-START_SOURCE := $(START_DIR)/source
-START_TREE := $(START_SOURCE)/$(RELEASE_NAME)
-START_BUILD := $(START_DIR)/build
-START_DB := $(START_BUILD)/flow/eco/$(DESIGN).odb
-START_DEF := $(START_BUILD)/flow/final/$(DESIGN).def
-# A layout run repeats exactly only at the thread count it was made with.
-START_THREADS := 8
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff: signoff-1.0 signoff-1.1
 
-# sha256 of every file below the current folder
-tree_sums = find . ! -type d -printf '%P\n' | LC_ALL=C sort | xargs -r -d '\n' sha256sum
+signoff-1.0: views
+	$(call release_signoff,signoff/$(DESIGN).toml,$(DESIGN),$(FINAL_DIR),$(SYNTH_DIR),.,$(BUILD)/checks,)
 
-.PHONY: release-source start-source start
+signoff-1.1: views-1.1
+	$(call release_signoff,eco/1.1/$(DESIGN).toml,$(DESIGN)-1.1,$(E11_FINAL),$(E11)/synth,$(E11_SOURCE),$(E11)/checks,-1.1)
 
-# Source copy
-# The archive is written in the build folder and moved, because git
-# archive empties its output file when the commit is missing.
-release-source:
-	@mkdir -p $(dir $(RELEASE_SOURCE)) $(BUILD)
-	git archive --format=tar.gz --prefix=$(RELEASE_NAME)/ -o $(BUILD)/release-source.tar.gz $(RELEASE_COMMIT) $(RELEASE_PATHS)
-	rm -rf $(BUILD)/release-source && mkdir -p $(BUILD)/release-source
-	tar -xzf $(BUILD)/release-source.tar.gz -C $(BUILD)/release-source
-	{ echo "# Generated by make release-source from git archive $(RELEASE_COMMIT), the sha256 of every file of the release 1.0 source"; \
-	  cd $(BUILD)/release-source && $(tree_sums); } > $(RELEASE_TREE_SUMS).new
-	mv $(BUILD)/release-source.tar.gz $(RELEASE_SOURCE)
-	mv $(RELEASE_TREE_SUMS).new $(RELEASE_TREE_SUMS)
-
-# Source tree
-# A new tree also clears the start's build folder, so that a change of
-# source is rebuilt from empty, as the release run was.
-$(START_DIR)/inputs.sum: FORCE
-	$(call stamp,$(RELEASE_SOURCE) $(RELEASE_TREE_SUMS) $(RELEASE_VIEW_SUMS),$(RELEASE_COMMIT) $(RELEASE_PATHS) $(START_THREADS))
-
-$(START_DIR)/tree.sha256: $(START_DIR)/inputs.sum
-	rm -rf $(START_SOURCE) $(START_BUILD) $@ && mkdir -p $(START_SOURCE)
-	@if git merge-base --is-ancestor $(RELEASE_COMMIT) HEAD 2>/dev/null; then \
-	  echo "start: 1.0 source from git archive $(RELEASE_COMMIT)"; \
-	  git archive --prefix=$(RELEASE_NAME)/ -o $(START_DIR)/source.tar $(RELEASE_COMMIT) $(RELEASE_PATHS) \
-	    && tar -xf $(START_DIR)/source.tar -C $(START_SOURCE); \
-	else \
-	  echo "start: $(RELEASE_COMMIT) is not in this checkout's history, 1.0 source from $(RELEASE_SOURCE)"; \
-	  tar -xzf $(RELEASE_SOURCE) -C $(START_SOURCE); \
-	fi
-	@cd $(START_SOURCE) && $(tree_sums) > $(abspath $@).new
-	@test -s $@.new || { echo "start: the 1.0 source tree is empty"; exit 1; }
-	@grep -v '^#' $(RELEASE_TREE_SUMS) | diff - $@.new > $(START_DIR)/tree.diff \
-	  || { echo "start: the 1.0 tree differs from $(RELEASE_TREE_SUMS) (<: table only, >: tree only)"; \
-	       cat $(START_DIR)/tree.diff; exit 1; }
-	@mv $@.new $@
-	@echo "start: $$(wc -l < $@) files equal to $(RELEASE_TREE_SUMS)"
-
-start-source: $(START_DIR)/tree.sha256
-
-# Rebuild and compare
-# The 1.0 Makefile names the commit in its manifest from git, so the
-# enclosing checkout is hidden from it. The manifest is not compared.
-start: $(START_DIR)/tree.sha256
-	GIT_CEILING_DIRECTORIES=$$(cd $(START_SOURCE) && pwd -P) \
-	  $(MAKE) -C $(START_TREE) views BUILD=$(abspath $(START_BUILD)) THREADS=$(START_THREADS) \
-	  > $(START_DIR)/views.log 2>&1 || { tail -20 $(START_DIR)/views.log; exit 1; }
-	python3 scripts/view_checksums.py compare $(START_BUILD)/flow/final $(RELEASE_VIEW_SUMS)
-
-# RELEASE 1.1 ECO
-# The clip count goes into the 1.0 layout as a functional ECO. The patch
-# holds the cones of the new and changed registers from the new netlist.
-# The functional session lays it in with the spares and repairs it, the
-# shift-mode session repairs hold of the new scan connections and fills,
-# and a last session reports the functional timing of the new logic.
-ECO_DIR := $(FLOW_DIR)/function_eco
-ECO_SCRIPTS := flow/eco_patch.py flow/function_eco.tcl flow/function_eco_shift.tcl flow/function_eco_report.tcl flow/spare_cells.tcl
-ECO_REPORTS := $(FLOW_DIR)/reports
-
-$(ECO_DIR)/inputs.sum: $(SYNTH_DIR)/$(DESIGN).v start FORCE
-	$(call stamp,$(START_DEF) $(SYNTH_DIR)/$(DESIGN).v $(ECO_SCRIPTS) $(FLOW_COMMON),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
-
-$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sum
-	@mkdir -p $(ECO_REPORTS)
-	python3 flow/eco_patch.py --synth $(SYNTH_DIR)/$(DESIGN).v --layout $(START_BUILD)/flow/final/$(DESIGN).v \
-	  --lef $(LEF_FILES) --out $(ECO_DIR)/patch.tcl > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
-	IN_DB=$(START_DB) SDC=$(SDC_FUNC) ECO_PATCH=$(ECO_DIR)/patch.tcl REPORTS=$(ECO_REPORTS) \
-	  OUT_DB=$(ECO_DIR)/function.odb START_STATES=$(ECO_DIR)/start_states.txt \
-	  $(call layout,flow/function_eco.tcl,$(ECO_DIR)/function_eco.log) || { tail -20 $(ECO_DIR)/function_eco.log; exit 1; }
-	IN_DB=$(ECO_DIR)/function.odb SDC=$(SDC_SHIFT) REPORTS=$(ECO_REPORTS) START_STATES=$(ECO_DIR)/start_states.txt \
-	  OUT_DB=$@.new OUT_DEF=$(ECO_DIR)/$(DESIGN).def \
-	  $(call layout,flow/function_eco_shift.tcl,$(ECO_DIR)/function_eco_shift.log) || { tail -20 $(ECO_DIR)/function_eco_shift.log; exit 1; }
-	IN_DB=$@.new SDC=$(SDC_FUNC) REPORTS=$(ECO_REPORTS) \
-	  $(call layout,flow/function_eco_report.tcl,$(ECO_DIR)/function_eco_report.log) || { tail -20 $(ECO_DIR)/function_eco_report.log; exit 1; }
-	mv $@.new $@
-	@grep -h '^function_eco:' $(ECO_DIR)/*.log
-
-.PHONY: function_eco
-function_eco: $(ECO_DIR)/$(DESIGN).odb
-
-# FROZEN CHECK
-# The sign-off's frozen check lists, under except, the cells that the ECO
-# removed from the 1.0 layout, which it reads from the ECO's report. The
-# file is committed and written again only by this target.
-FROZEN_CONFIG := signoff/$(DESIGN).frozen.toml
-.PHONY: frozen-config
-frozen-config: $(ECO_DIR)/$(DESIGN).odb
-	@removed=$$(awk '$$1 == "removed" { printf "  \"%s\",\n", $$2 }' $(ECO_REPORTS)/function_eco.txt); \
-	test -n "$$removed" || { echo "frozen-config: the ECO report lists no removed cells"; exit 1; }; \
-	{ echo "# Generated by make frozen-config from the function ECO's report; do not edit."; \
-	  echo "[frozen]"; \
-	  echo "start = \"$(START_DEF)\""; \
-	  echo "keep = [\"placement\", \"pins\", \"pin_order\", \"outline\", \"ports\", \"clock_tree\"]"; \
-	  echo "except = ["; \
-	  echo "  \"u_clip_count.count*\","; \
-	  echo "  \"u_derotator.g_lane*clip*\","; \
-	  echo "  \"spare_c*_sdfhx1_*\","; \
-	  printf '%s\n' "$$removed"; \
-	  echo "]"; \
-	  echo "reason = \"release 1.1 lays the clip count into the 1.0 layout: the new count and clip flag registers and the spare flops join the clock tree, and the gates of the old read multiplexer that went dead were removed\""; \
-	} > $(FROZEN_CONFIG)
-	@echo "frozen-config: $$(grep -c '^  "' $(FROZEN_CONFIG)) names under except in $(FROZEN_CONFIG)"
-
-# MASKS
-# The layers on which the ECO's GDS differs from the 1.0 start's.
-.PHONY: eco-masks
-eco-masks: $(FINAL_DIR)/$(DESIGN).gds
-	$(PYTHON) flow/mask_changes.py $(START_BUILD)/flow/final/$(DESIGN).gds $< --top $(DESIGN) \
-	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp > $(ECO_DIR)/masks.txt 2>&1 || { tail -5 $(ECO_DIR)/masks.txt; exit 1; }
-	@grep '^mask_changes\|^instances' $(ECO_DIR)/masks.txt

@@ -34,10 +34,21 @@ GATE_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 KNOWN_NETLIST ?= $(GATE_NETLIST)
 
+# A release after 1.0 is checked on its patched copy of the sources,
+# whose benches find their cases through PDM_CASES.
+SOURCE_DIR ?= .
 CHECK_OPENROAD = openroad -no_splash -exit
-RTL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SRAM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
-RTL_MODELS = tb/models/ICGx2_ASAP7_75t_R.v $(SRAM_MODELS)
+RTL_SOURCES = $(addprefix $(SOURCE_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SOURCE_DIR)/design.json"))["files"]))'))
+SRAM_MODELS = $(SOURCE_DIR)/tb/models/fakeram_256x128.sv $(SOURCE_DIR)/tb/models/fakeram7_64x256.sv
+RTL_MODELS = $(SOURCE_DIR)/tb/models/ICGx2_ASAP7_75t_R.v $(SRAM_MODELS)
+CASE_DEFINES = $(if $(filter-out .,$(SOURCE_DIR)),$(CHECKS_DIR)/cases.v)
+
+$(CHECKS_DIR)/cases.v: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' '`define PDM_CASES "$(SOURCE_DIR)/tests/cases"' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
 
 .PHONY: own-checks check-scan check-known check-layout check-latency
 
@@ -74,7 +85,7 @@ check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
 	NETLIST=$(SCAN_NETLIST) CHAINS_OUT=$(CHECKS_DIR)/scan/chains.txt LEF_FILES="$(LEF_FILES)" \
 	  $(CHECK_OPENROAD) scripts/signoff/scan_chains.tcl > $(CHECKS_DIR)/scan/chains.log 2>&1 \
 	  || { grep -E 'FAIL|Error' $(CHECKS_DIR)/scan/chains.log; exit 1; }
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/files.f
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) $(SOURCE_DIR)/tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/files.f
 	cycles=$$(awk '$$4 > longest { longest = $$4 } END { print longest + 300 }' $(CHECKS_DIR)/scan/chains.txt); \
 	$(call check_simulate,$(CHECKS_DIR)/scan/files.f,scan_shift_tb,$(CHECKS_DIR)/scan/shift.log,$(check_gate_options) +cycles=$$cycles) \
 	  || echo "SCAN FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/scan/shift.log
@@ -85,13 +96,13 @@ check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
 # The RTL always runs; the netlist too unless KNOWN_NETLIST is empty.
 check-known: $(CELL_MODELS) $(KNOWN_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/known
-	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tests/gate/known_outputs_tb.sv > $(CHECKS_DIR)/known/rtl.f
+	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) $(SOURCE_DIR)/tests/gate/known_outputs_tb.sv > $(CHECKS_DIR)/known/rtl.f
 	$(call check_simulate,$(CHECKS_DIR)/known/rtl.f,known_outputs_tb,$(CHECKS_DIR)/known/rtl.log,) \
 	  || echo "KNOWN FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/known/rtl.log
 	grep -h -E '^known:|KNOWN' $(CHECKS_DIR)/known/rtl.log | sed 's/^/rtl: /'
 	grep -q '^KNOWN PASS' $(CHECKS_DIR)/known/rtl.log && ! grep -q 'KNOWN FAIL' $(CHECKS_DIR)/known/rtl.log
 ifneq ($(KNOWN_NETLIST),)
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(KNOWN_NETLIST) tests/gate/known_outputs_tb.sv > $(CHECKS_DIR)/known/netlist.f
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(KNOWN_NETLIST) $(SOURCE_DIR)/tests/gate/known_outputs_tb.sv > $(CHECKS_DIR)/known/netlist.f
 	$(call check_simulate,$(CHECKS_DIR)/known/netlist.f,known_outputs_tb,$(CHECKS_DIR)/known/netlist.log,$(check_gate_options) +netlist) \
 	  || echo "KNOWN FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/known/netlist.log
 	grep -h -E '^known:|KNOWN' $(CHECKS_DIR)/known/netlist.log | sed 's/^/netlist: /'
@@ -124,11 +135,11 @@ LATENCY_CASES = workload gaps reset_core reset_cfg
 LATENCY_PLUSARGS = +period_ns=0.889
 LATENCY_REPORT ?=
 
-check-latency: $(CELL_MODELS) $(GATE_NETLIST)
+check-latency: $(CELL_MODELS) $(GATE_NETLIST) $(CASE_DEFINES)
 	@mkdir -p $(CHECKS_DIR)/latency
 	rm -f $(CHECKS_DIR)/latency/*.log
-	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/rtl.f
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/netlist.f
+	printf '%s\n' $(CASE_DEFINES) $(RTL_SOURCES) $(RTL_MODELS) $(SOURCE_DIR)/tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/rtl.f
+	printf '%s\n' $(CASE_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) $(SOURCE_DIR)/tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/netlist.f
 	for case in $(LATENCY_CASES); do \
 	  $(call check_simulate,$(CHECKS_DIR)/latency/rtl.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/rtl_$$case.log,+case=$$case $(LATENCY_PLUSARGS)) \
 	    || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/rtl_$$case.log; \
@@ -137,7 +148,7 @@ check-latency: $(CELL_MODELS) $(GATE_NETLIST)
 	done
 	python3 scripts/signoff/latency_report.py $(CHECKS_DIR)/latency --cases $(LATENCY_CASES) \
 	  --plusargs '$(LATENCY_PLUSARGS)' --netlist $(GATE_NETLIST) \
-	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
+	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(filter-out .,$(SOURCE_DIR)), SOURCE_DIR=$(SOURCE_DIR) CHECKS_DIR=$(CHECKS_DIR))$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
 	  $(if $(LATENCY_REPORT),--report $(LATENCY_REPORT))
 
 # GATED CLOCKS
@@ -151,11 +162,11 @@ check-gates: $(CELL_MODELS) $(SYNTH_NETLIST) $(SCAN_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/gates
 	rm -f $(CHECKS_DIR)/gates/*.log
 	printf '%s\n' '`define GATES_NETLIST' > $(CHECKS_DIR)/gates/netlist_names.v
-	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/rtl.f
+	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) $(SOURCE_DIR)/tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/rtl.f
 	printf '%s\n' $(CHECKS_DIR)/gates/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST) \
-	  tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/synth.f
+	  $(SOURCE_DIR)/tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/synth.f
 	printf '%s\n' $(CHECKS_DIR)/gates/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) \
-	  tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/layout.f
+	  $(SOURCE_DIR)/tests/gate/clock_activity_tb.sv > $(CHECKS_DIR)/gates/layout.f
 	$(call check_simulate,$(CHECKS_DIR)/gates/rtl.f,clock_activity_tb,$(CHECKS_DIR)/gates/rtl.log,) \
 	  || echo "GATES FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/gates/rtl.log
 	$(call check_simulate,$(CHECKS_DIR)/gates/synth.f,clock_activity_tb,$(CHECKS_DIR)/gates/synth.log,$(check_gate_options)) \
@@ -174,7 +185,7 @@ check-gates: $(CELL_MODELS) $(SYNTH_NETLIST) $(SCAN_NETLIST)
 # Each check runs in its own make of this file alone, so one failure stops
 # none of the others. The settings go along, whoever made them.
 CHECKS_MAKE = $(MAKE) -s --no-print-directory -f $(CHECKS_FILE) DESIGN=$(DESIGN) BUILD=$(BUILD) \
-  SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SOURCE_DIR=$(SOURCE_DIR) \
   LIB_FILES="$(LIB_FILES)" LEF_FILES="$(LEF_FILES)" SDC_FUNC=$(SDC_FUNC)
 
 own-checks:

@@ -4,12 +4,13 @@ include tools/equivalence.mk
 # CONTINUOUS INTEGRATION
 # Each step runs in a make of its own on at most CI_CORES cores, so one
 # failure stops none of the others. The last line counts the steps.
-CI_STEPS := model signoff place equivalence early start
+CI_STEPS := model signoff place equivalence early releases
 CI_CORES ?= 8
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 EARLY_DIR := $(BUILD)/signoff/early
+ECO_RELEASES := 1.1
 
-.PHONY: ci ci-model ci-signoff ci-equivalence ci-early ci-start
+.PHONY: ci ci-model ci-signoff ci-equivalence ci-early ci-releases
 
 ci:
 	@mkdir -p $(BUILD)
@@ -29,23 +30,42 @@ ci:
 	test $$failed -eq 0
 
 # MODEL CHECKS
-# pytest ends with 5 when it finds no test, which fails here too.
-ci-model:
+# The frozen design's model checks and unit benches, then each release's
+# on its patched copy. pytest ends with 5 when it finds no test, which
+# fails here too.
+ci-model: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.json)
 	python3 -m pytest -q tests/
-	tests/unit/clipcount/run.sh
 	tests/unit/samplepath/run.sh
+	@for release in $(ECO_RELEASES); do \
+	  echo "== model checks of release $$release"; \
+	  ( cd $(ECO_BUILD)/$$release/src && python3 -m pytest -q tests/ && \
+	    for bench in tests/unit/*/run.sh; do \
+	      case $$bench in */control/*|*/estimator/*|*/solver/*) continue ;; esac; \
+	      $$bench || exit 1; \
+	    done ) || exit 1; \
+	done
 
 # SIGN-OFF ON THE RTL
-# With --only the best verdict is SIGNOFF PARTIAL, and it exits 0.
-ci-signoff:
+# The frozen design with coverage and mutants, and the bench of each
+# release on its patched copy. With --only the best verdict is SIGNOFF
+# PARTIAL, and it exits 0.
+# $(call ci_signoff,CONFIG,CHECKS,OUT)
+define ci_signoff
+signoff run $(1) --only $(2) -j $(CI_CORES) --out $(3) > $(3).log 2>&1; status=$$?; \
+cat $(3).log; \
+if [ $$status -ne 0 ]; then echo "ci: sign-off of $(1) ended with exit $$status"; exit 1; fi; \
+tail -1 $(3).log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\) ' || { echo "ci: sign-off of $(1) gave no verdict"; exit 1; }; \
+test -s $(3)/report.json || { echo "ci: sign-off of $(1) wrote no report"; exit 1; }
+endef
+
+ci-signoff: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.json)
 	@mkdir -p $(BUILD)
-	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-	  --out $(SIGNOFF_CI_DIR) > $(BUILD)/signoff_ci.log 2>&1; status=$$?; \
-	cat $(BUILD)/signoff_ci.log; \
-	if [ $$status -ne 0 ]; then echo "ci: sign-off ended with exit $$status"; exit 1; fi; \
-	tail -1 $(BUILD)/signoff_ci.log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\) ' \
-	  || { echo "ci: sign-off gave no verdict"; exit 1; }; \
-	test -s $(SIGNOFF_CI_DIR)/report.json || { echo "ci: sign-off wrote no report"; exit 1; }
+	@$(call ci_signoff,signoff/$(DESIGN).toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(SIGNOFF_CI_DIR))
+	@for release in $(ECO_RELEASES); do \
+	  $(call ci_signoff,eco/$$release/$(DESIGN).toml,design$(comma)bench,$(SIGNOFF_CI_DIR)-$$release); \
+	done
+
+comma := ,
 
 # The flow through placement with its constraint, floorplan and scan checks
 # is the Makefile's ci-place.
@@ -56,7 +76,8 @@ ci-equivalence: equivalence
 ci-early: early
 	@test -s $(EARLY_DIR)/report.json || { echo "ci: the early run wrote no report"; exit 1; }
 
-# RELEASE 1.0 START AND THE ECO
-# The 1.0 layout rebuilt from its committed source, with its views
-# compared to the release run's, and the release 1.1 ECO laid into it.
-ci-start: function_eco
+# THE RELEASES
+# The frozen design to its views, compared with the 1.0 release run's, and
+# each ECO on the database of the release before it, compared where the
+# release has its checksums.
+ci-releases: release-1.0 release-1.1

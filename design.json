@@ -1,7 +1,6 @@
 {
   "top": "curassow_pdm",
   "files": [
-    "rtl/pdm_clip_count.sv",
     "rtl/pdm_clock_gate.sv",
     "rtl/pdm_coeff.sv",
     "rtl/pdm_cordic.sv",
@@ -69,8 +68,8 @@
       "+case=reset_cfg",
       "+case=swap",
       "+case=retarder",
+      "+case=fullscale",
       "+case=gaps",
-      "+case=clips",
       "+case=fullscale +registers"
     ]
   },

@@ -12,8 +12,6 @@ WARM_START_DELAY = 70
 BOUNDARY_OFFSET = 7
 SUB_BLOCK = 64
 PILOT_SPACING = 8
-CLIP_WIDTH = 32
-CLIP_GUARD = 16
 
 # CORDIC
 CORDIC_STEPS = 14
@@ -293,7 +291,7 @@ RESET_WORDS = result_words({"normal": RESET_NORMAL, "delta": 0, "turn": 0, "a": 
 
 # DEROTATOR
 
-def rounded_sums(lane_bits, a, b):
+def derotate_lane(lane_bits, a, b):
     x_i, x_q, y_i, y_q = unpack_lane(lane_bits, 0)
     a_r, a_i = a
     b_r, b_i = b
@@ -301,15 +299,8 @@ def rounded_sums(lane_bits, a, b):
     xo_q = a_r * x_q + a_i * x_i + b_r * y_q + b_i * y_i
     yo_i = -b_r * x_i - b_i * x_q + a_r * y_i + a_i * y_q
     yo_q = -b_r * x_q + b_i * x_i + a_r * y_q - a_i * y_i
-    return [(value + 128) >> 8 for value in (xo_i, xo_q, yo_i, yo_q)]
-
-
-def derotate_lane(lane_bits, a, b):
-    return pack_lane(*[saturate(value, 8) for value in rounded_sums(lane_bits, a, b)])
-
-
-def lane_clipped(lane_bits, a, b):
-    return any(value != saturate(value, 8) for value in rounded_sums(lane_bits, a, b))
+    parts = [saturate((value + 128) >> 8, 8) for value in (xo_i, xo_q, yo_i, yo_q)]
+    return pack_lane(*parts)
 
 
 def derotate(word128, a, b):
@@ -317,64 +308,6 @@ def derotate(word128, a, b):
     for lane in range(4):
         out |= derotate_lane((word128 >> (32 * lane)) & 0xFFFFFFFF, a, b) << (32 * lane)
     return out
-
-
-def clip_lanes(word128, a, b):
-    flags = 0
-    for lane in range(4):
-        if lane_clipped((word128 >> (32 * lane)) & 0xFFFFFFFF, a, b):
-            flags |= 1 << lane
-    return flags
-
-
-# CLIP COUNT
-
-class ClipCounter:
-    """CLIP_COUNT register, one step per core_clk edge."""
-
-    def __init__(self, width=CLIP_WIDTH):
-        self.limit = (1 << width) - 1
-        self.count = 0
-
-    def step(self, flags, clear=False, reset=False):
-        if reset:
-            self.count = 0
-        else:
-            start = 0 if clear else self.count
-            self.count = min(self.limit, start + bin(flags & 0xF).count("1"))
-        return self.count
-
-
-def clip_counts(clip_flags, clears, width=CLIP_WIDTH):
-    """Count in every cycle c from 0 to the last output; a clear in cycle c drops cycles up to c."""
-    clear_cycles = set(clears)
-    counter = ClipCounter(width)
-    counts = [counter.count]
-    last = max([len(clip_flags) + SAMPLE_LATENCY] + [cycle + 1 for cycle in clear_cycles])
-    for cycle in range(1, last + 1):
-        t = cycle - SAMPLE_LATENCY
-        flags = clip_flags[t] if 0 <= t < len(clip_flags) else 0
-        counts.append(counter.step(flags, clear=cycle - 1 in clear_cycles))
-    return counts
-
-
-def clipped_near(run, cycle, guard=CLIP_GUARD):
-    """Cycles within the guard of 'cycle' that carry a clipped sample on out_data."""
-    near = []
-    for on_data in range(cycle - guard, cycle + guard + 1):
-        t = on_data - SAMPLE_LATENCY
-        if 0 <= t < len(run["clip_flags"]) and run["clip_flags"][t]:
-            near.append(on_data)
-    return near
-
-
-def read_clip_count(run, cycle, guard=CLIP_GUARD):
-    """CLIP_COUNT read or clear timed to 'cycle'; the guard makes it exact under the crossing."""
-    near = clipped_near(run, cycle, guard)
-    if near:
-        raise ValueError(f"clipped samples on out_data in cycles {near}, within {guard} of cycle {cycle}")
-    counts = run["clip_count"]
-    return counts[min(max(cycle, 0), len(counts) - 1)]
 
 
 # BLOCK
@@ -397,8 +330,7 @@ def run_block(samples, writes=(), estimator_lanes=2):
 
     samples: list of (valid, pilot, lane, category, data128), one per port cycle.
     writes: Write objects, each reaching the core at a phase 16..55 of a sub-block.
-    Returns a dict with outputs, clip flags and count, results, applied matrices
-    and status figures.
+    Returns a dict with outputs, results, applied matrices and status figures.
     """
     # The block runs on after the stream ends, so the matrices of the last
     # output sub-blocks come from windows closed on idle cycles.
@@ -416,7 +348,6 @@ def run_block(samples, writes=(), estimator_lanes=2):
     freeze_sets = []
     freeze_intervals = []
     pending_changes = []
-    clears = []
     frozen_since = None
     window_at = []
     for item in writes:
@@ -445,8 +376,6 @@ def run_block(samples, writes=(), estimator_lanes=2):
             override_b = (signed(item.data, 10), signed(item.data >> 16, 10))
             pending = (control["override"], override_a, override_b)
             pending_changes.append((item.cycle, pending))
-        elif word == 0x0038 and item.data & 1:
-            clears.append(item.cycle)
     if frozen_since is not None:
         freeze_intervals.append((frozen_since, None))
 
@@ -563,22 +492,16 @@ def run_block(samples, writes=(), estimator_lanes=2):
             applied[j] = (use[1], use[2]) if use[0] else solver_current
 
     outputs = []
-    clip_flags = []
     for t in range(cycles):
         valid, pilot, lane, category, data = samples[t]
         if valid:
             a, b = applied[t // SUB_BLOCK]
             outputs.append((1, derotate(data, a, b)))
-            clip_flags.append(clip_lanes(data, a, b))
         else:
             outputs.append((0, 0))
-            clip_flags.append(0)
 
     return {
         "outputs": outputs,
-        "clip_flags": clip_flags,
-        "clip_count": clip_counts(clip_flags, clears),
-        "clears": clears,
         "results": results,
         "record": record,
         "applied": applied,

@@ -107,8 +107,6 @@ module curassow_pdm #(
   logic         result_turn;
   logic [19:0]  result_a;
   logic [19:0]  result_b;
-  logic         clip_clear;
-  logic [31:0]  clip_count;
 
   pdm_reg_port u_reg_port (
     .cfg_clk    (cfg_clk),
@@ -151,9 +149,7 @@ module curassow_pdm #(
     .restart_req       (restart_req),
     .ovr_en            (ovr_en),
     .ovr_a             (ovr_a),
-    .ovr_b             (ovr_b),
-    .clip_clear        (clip_clear),
-    .clip_count        (clip_count)
+    .ovr_b             (ovr_b)
   );
 
   // ESTIMATOR
@@ -293,29 +289,15 @@ module curassow_pdm #(
     .coef_b       (coef_b)
   );
 
-  logic [3:0] clip_lanes;
-
   pdm_derotator u_derotator (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .der_valid  (der_valid),
-    .der_data   (der_data),
-    .coef_a     (coef_a),
-    .coef_b     (coef_b),
-    .out_valid  (out_valid),
-    .out_data   (out_data),
-    .clip_lanes (clip_lanes)
-  );
-
-  // CLIP COUNT
-  pdm_clip_count #(
-    .CLIP_WIDTH (32)
-  ) u_clip_count (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .clip_lanes (clip_lanes),
-    .clear      (clip_clear),
-    .count      (clip_count)
+    .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
+    .der_valid (der_valid),
+    .der_data  (der_data),
+    .coef_a    (coef_a),
+    .coef_b    (coef_b),
+    .out_valid (out_valid),
+    .out_data  (out_data)
   );
 
   // SCAN

@@ -7,8 +7,7 @@ module pdm_derotator (
   input  logic [19:0]  coef_a,
   input  logic [19:0]  coef_b,
   output logic         out_valid,
-  output logic [127:0] out_data,
-  output logic [3:0]   clip_lanes
+  output logic [127:0] out_data
 );
 
   logic signed [9:0] a_real;
@@ -51,10 +50,6 @@ module pdm_derotator (
     return value[7:0];
   endfunction
 
-  function automatic logic clipped(input logic signed [11:0] value);
-    return value[11] ? (value[10:7] != 4'b1111) : (value[10:7] != 4'b0000);
-  endfunction
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic signed [7:0]  x_real;
     logic signed [7:0]  x_imag;
@@ -64,8 +59,6 @@ module pdm_derotator (
     logic signed [11:0] rounded [4];
     logic [7:0]         part [4];
     logic [7:0]         held [4];
-    logic               part_clip;
-    logic               held_clip;
 
     assign x_real = der_data[32*lane+7:32*lane];
     assign x_imag = der_data[32*lane+15:32*lane+8];
@@ -92,20 +85,11 @@ module pdm_derotator (
       end
     end
 
-    // CLIP FLAG
-    always_ff @(posedge clk) begin
-      part_clip <= clipped(rounded[0]) | clipped(rounded[1]) | clipped(rounded[2]) | clipped(rounded[3]);
-    end
-
     // The parts are ready one stage early and wait here, so the sample
     // latency and the cycle of the coefficient switch stay as scheduled.
     always_ff @(posedge clk) begin
       held <= part;
-      held_clip <= part_clip;
     end
-
-    // The flag goes with the sample that the next edge loads.
-    assign clip_lanes[lane] = held_valid & held_clip;
 
     // OUTPUT
     always_ff @(posedge clk) begin

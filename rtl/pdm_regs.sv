@@ -22,9 +22,7 @@ module pdm_regs (
   output logic        restart_req,
   output logic        ovr_en,
   output logic [19:0] ovr_a,
-  output logic [19:0] ovr_b,
-  output logic        clip_clear,
-  input  logic [31:0] clip_count
+  output logic [19:0] ovr_b
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5044_4D01;
@@ -39,8 +37,6 @@ module pdm_regs (
   localparam logic [13:0] WORD_RETARDER = 14'h0A;
   localparam logic [13:0] WORD_MATRIX_A = 14'h0B;
   localparam logic [13:0] WORD_MATRIX_B = 14'h0C;
-  localparam logic [13:0] WORD_CLIP_COUNT = 14'h0D;
-  localparam logic [13:0] WORD_CLIP_CONTROL = 14'h0E;
 
   localparam logic [19:0] UNITY = 20'h00100;  // a = 256 + j0
 
@@ -77,7 +73,6 @@ module pdm_regs (
   assign write_override_a = acc_valid & acc_write & (word == WORD_OVERRIDE_A);
   assign write_override_b = acc_valid & acc_write & (word == WORD_OVERRIDE_B);
   assign read_normal_xy = acc_valid & ~acc_write & (word == WORD_NORMAL_XY);
-  assign clip_clear = acc_valid & acc_write & (word == WORD_CLIP_CONTROL) & acc_wdata[0];
 
   // Window length clamp
   always_comb begin
@@ -202,7 +197,6 @@ module pdm_regs (
       WORD_RETARDER:   acc_rdata = {15'd0, snap_turn, snap_delta};
       WORD_MATRIX_A:   acc_rdata = {6'd0, snap_a[19:10], 6'd0, snap_a[9:0]};
       WORD_MATRIX_B:   acc_rdata = {6'd0, snap_b[19:10], 6'd0, snap_b[9:0]};
-      WORD_CLIP_COUNT: acc_rdata = clip_count;
       default:         acc_rdata = 32'd0;
     endcase
   end

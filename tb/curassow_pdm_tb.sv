@@ -15,7 +15,6 @@ module curassow_pdm_tb;
   localparam int IDLE_GAP = 6;                     // cfg_clk cycles from reg_ack to a timed start
   localparam real CFG_PERIOD = 5.0;
   localparam real EDGE_GUARD = 0.3;
-  localparam int CLIP_GUARD = 16;                  // cycles around a CLIP_COUNT read or clear without clipped samples
   localparam logic [31:0] ID_VALUE = 32'h5044_4D01;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -28,8 +27,6 @@ module curassow_pdm_tb;
   localparam logic [15:0] ADDR_RETARDER = 16'h0028;
   localparam logic [15:0] ADDR_MATRIX_A = 16'h002C;
   localparam logic [15:0] ADDR_MATRIX_B = 16'h0030;
-  localparam logic [15:0] ADDR_CLIP_COUNT = 16'h0034;
-  localparam logic [15:0] ADDR_CLIP_CONTROL = 16'h0038;
 
   localparam logic [7:0] OP_WRITE = 8'd1;
   localparam logic [7:0] OP_READ = 8'd2;
@@ -462,16 +459,13 @@ module curassow_pdm_tb;
   // A write reaches the core within one cfg_clk cycle after the edge that starts it. The start edge is
   // put about half a cycle ahead of phase P and kept inside the phases 16 to 55 of the sub-block. A read
   // samples the core at the same point, and at least one cycle before reg_ack, which bounds it even
-  // when the port was still returning to idle. first and last give that window in port cycles. A
-  // CLIP_COUNT read waits for an idle port as a write does, so its window is one cfg_clk cycle too.
+  // when the port was still returning to idle. first and last give that window in port cycles.
   task automatic timed_transfer(input bit write, input int sub_block, input int phase, input logic [15:0] address,
                                 input logic [31:0] data, output logic [31:0] read_data, output real first,
                                 output real last);
     real target;
     real start_edge;
-    bit count_read;
     string message;
-    count_read = !write && address == ADDR_CLIP_COUNT;
     wait_segment();
     target = port_time(64 * sub_block + phase) - CFG_PERIOD;
     if (write) begin
@@ -480,7 +474,7 @@ module curassow_pdm_tb;
         target = port_time(64 * sub_block + 55) - 2.0 * CFG_PERIOD;
       end
     end
-    wait_start(target, write || count_read);
+    wait_start(target, write);
     start_edge = $realtime + CFG_PERIOD / 2.0;
     first = port_cycle_at(start_edge);
     if (write) begin
@@ -496,19 +490,6 @@ module curassow_pdm_tb;
     end
     transfer(write, address, data, read_data);
     if (!write) last = port_cycle_at(ack_time - CFG_PERIOD);
-    if (count_read && port_cycle_at(start_edge + CFG_PERIOD) < last) last = port_cycle_at(start_edge + CFG_PERIOD);
-  endtask
-
-  // The case keeps clipped samples off out_data for CLIP_GUARD cycles either side of 64K + P, so a read
-  // or clear that reaches the core inside that window has one defined value.
-  task automatic check_clip_timing(input int sub_block, input int phase, input logic [15:0] address, input real first,
-                                   input real last);
-    string message;
-    if (first < 64.0 * sub_block + phase - CLIP_GUARD || last > 64.0 * sub_block + phase + CLIP_GUARD) begin
-      $sformat(message, "access to %04h for sub-block %0d phase %0d reached the core between cycles %0.1f and %0.1f, outside the %0d-cycle guard",
-               address, sub_block, phase, first, last, CLIP_GUARD);
-      report_failure(message);
-    end
   endtask
 
   // RESULT READBACK
@@ -623,7 +604,6 @@ module curassow_pdm_tb;
       case (operation)
         OP_WRITE: begin
           timed_transfer(1'b1, sub_block, phase, address, data, value, first, last);
-          if (address == ADDR_CLIP_CONTROL && data[0]) check_clip_timing(sub_block, phase, address, first, last);
         end
         OP_CHAINED: begin
           start_edge = $realtime + CFG_PERIOD / 2.0;
@@ -639,7 +619,6 @@ module curassow_pdm_tb;
         end
         OP_READ: begin
           timed_transfer(1'b0, sub_block, phase, address, '0, value, first, last);
-          if (address == ADDR_CLIP_COUNT) check_clip_timing(sub_block, phase, address, first, last);
           register_checks++;
           if (value !== data) begin
             $sformat(message, "read of %04h in sub-block %0d returned %08h, expected %08h", address, sub_block, value,
@@ -733,7 +712,7 @@ module curassow_pdm_tb;
     logic [15:0] unmapped [6];
     unmapped[0] = 16'h0014;
     unmapped[1] = 16'h001C;
-    unmapped[2] = 16'h003C;
+    unmapped[2] = 16'h0034;
     unmapped[3] = 16'h0040;
     unmapped[4] = 16'h8000;
     unmapped[5] = 16'hFFFC;
@@ -743,11 +722,6 @@ module curassow_pdm_tb;
     timed_transfer(1'b0, 2, 32, ADDR_CONTROL, '0, value, first, last);
     if (value !== 32'h0000_0010) report_failure("CONTROL does not read its reset value 0x10");
     register_checks++;
-    // nothing reaches out_data before cycle 655, so the count is still at its reset value
-    chained_reads(ADDR_CLIP_COUNT, '0, "CLIP_COUNT reset value");
-    chained_reads(ADDR_CLIP_CONTROL, '0, "CLIP_CONTROL reset value");
-    transfer(1'b1, ADDR_CLIP_CONTROL, 32'hFFFF_FFFF, value);
-    chained_reads(ADDR_CLIP_CONTROL, '0, "CLIP_CONTROL after a clear");
     chained_reads(ADDR_OVERRIDE_A, 32'h0000_0100, "OVERRIDE_A reset value");
     chained_reads(ADDR_OVERRIDE_B, 32'h0000_0000, "OVERRIDE_B reset value");
     for (int i = 0; i < 6; i++) chained_reads(unmapped[i], '0, "unmapped address");
@@ -785,8 +759,6 @@ module curassow_pdm_tb;
     chained_reads(ADDR_OVERRIDE_B, 32'h01A5_01A5, "OVERRIDE_B reserved bits");
     transfer(1'b1, ADDR_CONTROL, 32'hFFFF_FC90, value);
     chained_reads(ADDR_CONTROL, 32'h0000_0010, "CONTROL reserved bits");
-    transfer(1'b1, ADDR_CLIP_CONTROL, 32'hFFFF_FFFE, value);
-    chained_reads(ADDR_CLIP_CONTROL, '0, "CLIP_CONTROL after a write with bit 0 clear");
 
     // cfg reset in the middle of a read, request held across it
     wait_port_cycle(64 * 34 + 32);
@@ -869,9 +841,6 @@ module curassow_pdm_tb;
     if (ack_time < released) report_failure("read was acknowledged while the core was in reset");
     read_id("access after a core reset");
     timed_status(5, "STATUS after a core reset");
-    timed_transfer(1'b0, 6, 32, ADDR_CLIP_COUNT, '0, value, first, last);
-    if (value !== '0) report_failure("CLIP_COUNT is not at its reset value after a core reset");
-    register_checks++;
     timed_transfer(1'b0, 8, 32, ADDR_MATRIX_A, '0, value, first, last);
     if (value !== 32'h0000_0100) report_failure("MATRIX_A snapshot is not at its reset value after a core reset");
     register_checks++;

@@ -20,10 +20,6 @@ def pack_coef(real, imag):
     return ((imag & 0x3FF) << 10) | (real & 0x3FF)
 
 
-def unpack_matrix(coef_a, coef_b):
-    return signed(coef_a, 10), signed(coef_a >> 10, 10), signed(coef_b, 10), signed(coef_b >> 10, 10)
-
-
 # DEROTATOR FORMULA
 
 def round_saturate(value):
@@ -31,7 +27,7 @@ def round_saturate(value):
     return max(-128, min(127, value))
 
 
-def lane_sums(bits, a_r, a_i, b_r, b_i):
+def derotate_lane(bits, a_r, a_i, b_r, b_i):
     x_i = signed(bits, 8)
     x_q = signed(bits >> 8, 8)
     y_i = signed(bits >> 16, 8)
@@ -41,11 +37,7 @@ def lane_sums(bits, a_r, a_i, b_r, b_i):
     x_out_q = a_r * x_q + a_i * x_i + b_r * y_q + b_i * y_i
     y_out_i = -(b_r * x_i + b_i * x_q) + a_r * y_i + a_i * y_q
     y_out_q = -(b_r * x_q - b_i * x_i) + a_r * y_q - a_i * y_i
-    return x_out_i, x_out_q, y_out_i, y_out_q
-
-
-def derotate_lane(bits, a_r, a_i, b_r, b_i):
-    parts = [round_saturate(v) for v in lane_sums(bits, a_r, a_i, b_r, b_i)]
+    parts = [round_saturate(v) for v in (x_out_i, x_out_q, y_out_i, y_out_q)]
     word = 0
     for index, part in enumerate(parts):
         word |= (part & 0xFF) << (8 * index)
@@ -57,33 +49,6 @@ def derotate(word, matrix):
     for lane in range(4):
         out |= derotate_lane((word >> (32 * lane)) & 0xFFFFFFFF, *matrix) << (32 * lane)
     return out
-
-
-# CLIP FLAGS
-
-def rounded_range(bits, matrix):
-    rounded = [(v + 128) >> 8 for v in lane_sums(bits, *matrix)]
-    return min(rounded), max(rounded)
-
-
-def lane_clipped(bits, matrix):
-    low, high = rounded_range(bits, matrix)
-    return low < -128 or high > 127
-
-
-def lane_on_edge(bits, matrix):
-    low, high = rounded_range(bits, matrix)
-    return not lane_clipped(bits, matrix) and (low == -128 or high == 127)
-
-
-def clip_word(data, matrix):
-    """Clip flags in [3:0] and unclipped lanes that reach -128 or 127 in [7:4]."""
-    word = 0
-    for lane in range(4):
-        bits = (data >> (32 * lane)) & 0xFFFFFFFF
-        word |= lane_clipped(bits, matrix) << lane
-        word |= lane_on_edge(bits, matrix) << (4 + lane)
-    return word
 
 
 # RANDOM VALUES
@@ -112,85 +77,6 @@ def derotator_vectors(rng, count):
         stimulus.append((pack_coef(matrix[0], matrix[1]), pack_coef(matrix[2], matrix[3]), data))
         expected.append(derotate(data, matrix))
     return stimulus, expected
-
-
-# With the first six, each output part is one input byte times a gain just
-# above one (258/256 or -260/256), so bytes near the limits round to the
-# values either side of them. The last two add half of a second byte and
-# meet the half-up rounding, where -128.5 rounds to -128 and is not clipped.
-BOUNDARY_MATRICES = [
-    (258, 0, 0, 0), (-260, 0, 0, 0), (0, 258, 0, 0),
-    (0, 0, 258, 0), (0, 0, 0, -258), (0, -258, 0, 0),
-    (256, 0, 128, 0), (0, 256, 0, -128),
-]
-EDGE_BYTES = [127, 126, 125, -128, -127, -126, -2, -1, 0, 1, 2]
-
-LANE_KINDS = {
-    "high_over": lambda low, high: high == 128 and low >= -128,
-    "low_over": lambda low, high: low == -129 and high <= 127,
-    "high_edge": lambda low, high: high == 127 and low >= -128,
-    "low_edge": lambda low, high: low == -128 and high <= 127,
-    "inside": lambda low, high: low > -128 and high < 127,
-}
-
-
-def boundary_lane(rng, matrix, kind):
-    for _ in range(20000):
-        parts = [rng.choice(EDGE_BYTES) if rng.random() < 0.7 else rng.randint(-128, 127) for _ in range(4)]
-        bits = 0
-        for index, part in enumerate(parts):
-            bits |= (part & 0xFF) << (8 * index)
-        if LANE_KINDS[kind](*rounded_range(bits, matrix)):
-            return bits
-    raise SystemExit(f"no {kind} lane found for matrix {matrix}")
-
-
-def boundary_vectors(rng, count):
-    stimulus = []
-    expected = []
-    flags = []
-    for _ in range(count):
-        matrix = rng.choice(BOUNDARY_MATRICES)
-        pattern = rng.choice(["all", "single", "edges", "mixed"])
-        over = [rng.choice(["high_over", "low_over"]) for _ in range(4)]
-        edge = [rng.choice(["high_edge", "low_edge"]) for _ in range(4)]
-        if pattern == "all":
-            kinds = over
-        elif pattern == "single":
-            kinds = list(edge)
-            lane = rng.randrange(4)
-            kinds[lane] = over[lane]
-        elif pattern == "edges":
-            kinds = edge
-        else:
-            kinds = [rng.choice([over[lane], edge[lane], "inside"]) for lane in range(4)]
-        data = 0
-        for lane, kind in enumerate(kinds):
-            data |= boundary_lane(rng, matrix, kind) << (32 * lane)
-        stimulus.append((pack_coef(matrix[0], matrix[1]), pack_coef(matrix[2], matrix[3]), data))
-        expected.append(derotate(data, matrix))
-        flags.append(clip_word(data, matrix))
-    return stimulus, expected, flags
-
-
-def boundary_coverage(stimulus):
-    """Lanes per extreme rounded sum, and sums of exactly 127.5 or -128.5."""
-    seen = {"128": 0, "-129": 0, "127": 0, "-128": 0, "127.5": 0, "-128.5": 0, "all lanes": 0, "one lane": 0}
-    for a, b, data in stimulus:
-        matrix = unpack_matrix(a, b)
-        clipped = 0
-        for lane in range(4):
-            bits = (data >> (32 * lane)) & 0xFFFFFFFF
-            low, high = rounded_range(bits, matrix)
-            for value in {low, high} & {128, -129, 127, -128}:
-                seen[str(value)] += 1
-            sums = lane_sums(bits, *matrix)
-            seen["127.5"] += 32640 in sums
-            seen["-128.5"] += -32896 in sums
-            clipped += lane_clipped(bits, matrix)
-        seen["all lanes"] += clipped == 4
-        seen["one lane"] += clipped == 1
-    return seen
 
 
 # CHAIN BENCH
@@ -369,21 +255,9 @@ def main():
     rng = random.Random(args.seed)
 
     stimulus, expected = derotator_vectors(rng, 20000)
-    flags = [clip_word(data, unpack_matrix(a, b)) for a, b, data in stimulus]
-
-    # A stream of its own, so the chain vectors stay as they were.
-    boundary = boundary_vectors(random.Random(args.seed + 1000), 4000)
-    stimulus += boundary[0]
-    expected += boundary[1]
-    flags += boundary[2]
-    coverage = boundary_coverage(boundary[0])
-    print("boundary vectors:", coverage)
-    if min(coverage.values()) < 20:
-        raise SystemExit("boundary vectors miss a case")
     write_hex(os.path.join(args.out, "derotator_stimulus.hex"),
               [(a << 148) | (b << 128) | data for a, b, data in stimulus], 42)
     write_hex(os.path.join(args.out, "derotator_expected.hex"), expected, 32)
-    write_hex(os.path.join(args.out, "derotator_clip.hex"), flags, 2)
 
     stimulus, expected = chain_vectors(rng, [(3200, 0.05), (2600, 0.3)], 10)
     write_hex(os.path.join(args.out, "chain_stimulus.hex"), stimulus, 55)

@@ -33,7 +33,6 @@ module tb_samplepath;
   logic [19:0]  coef_b;
   logic         out_valid;
   logic [127:0] out_data;
-  logic [3:0]   clip_lanes;
 
   logic [217:0] stimulus [MAX_CYCLES];
   logic [293:0] expected [MAX_CYCLES];

@@ -168,7 +168,7 @@ note "sweep: [llength $swept] gates of the old cones went dead and were removed"
 foreach line $swept { puts $eco_report "  removed $line" }
 
 # SPARES
-source flow/spare_cells.tcl
+source eco/1.1/spare_cells.tcl
 
 # ROUGH PLACES
 # New cells start at the mean of the fixed pins that they connect to, and

@@ -1,0 +1,131 @@
+# RELEASES AFTER 1.0
+# Each release is an ECO on the routed database of the one before it. Its
+# RTL and test changes are patches in eco/RELEASE, applied to a copy of
+# the sources under the build folder, and its layout scripts stand beside
+# them. The tree itself keeps the frozen 1.0 design.
+ECO_BUILD := $(BUILD)/eco
+SOURCE_PATHS := rtl tb tests model design.json
+PATCH = patch -p1 --fuzz=0 --batch --no-backup-if-mismatch --forward -s
+
+# Source copy
+# $(call eco_source,RELEASE_DIR,BASE_FILES,BASE_COPY,PATCHES)
+# BASE_COPY is the folder copied: the tree's paths for 1.1, the copy of the
+# release before for the others.
+define eco_source
+$(1)/src.sum: $(2) FORCE
+	$$(call stamp,$(2) $(4) scripts/eco_design.py,$(4))
+
+$(1)/design.json: $(1)/src.sum
+	rm -rf $(1)/src && mkdir -p $(1)/src
+	cp -r $(3) $(1)/src/
+	for patch in $(4); do \
+	  $(PATCH) -d $(1)/src < $$$$patch || { echo "eco: $$$$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py $(1)/src $$@
+endef
+
+# Synthesis of the patched RTL
+# The file list follows the copy's design description, as the frozen
+# design's follows its own.
+# $(call eco_synthesis,RELEASE_DIR)
+define eco_synthesis
+$(1)/synth/inputs.sum: $(1)/design.json FORCE
+	$$(call stamp,$(1)/design.json $$$$(python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))') \
+	  $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(LIB_FILES) $(DONT_USE))
+
+$(1)/synth/$(DESIGN).v: $(1)/synth/inputs.sum
+	python3 -c 'import json; print("\n".join(json.load(open("$(1)/design.json"))["files"]))' > $(1)/synth/files.f
+	$$(call synthesize,$(1)/synth/files.f,$(SDC_FUNC),$(1)/synth) || { tail -20 $(1)/synth/synth.log; exit 1; }
+endef
+
+# RELEASE 1.0 CHECK
+# The frozen design, rebuilt from the tree, against the release run's
+# checksums. The manifest is not compared.
+.PHONY: release-1.0
+release-1.0: $(VIEWS)
+	python3 scripts/view_checksums.py compare $(FINAL_DIR) runs/release-1.0-views.sha256
+
+# RELEASE 1.1
+# The clip count goes into the 1.0 layout as a functional ECO. The patch
+# holds the cones of the new and changed registers from the new netlist.
+# The functional session lays it in with the spares and repairs it, the
+# shift-mode session repairs hold of the new scan connections and fills,
+# and a last session reports the functional timing of the new logic.
+E11 := $(ECO_BUILD)/1.1
+E11_SOURCE := $(E11)/src
+E11_PATCHES := eco/1.1/rtl.patch eco/1.1/tests.patch
+E11_TREE = $(shell find rtl tb tests model -type f | LC_ALL=C sort) design.json
+$(eval $(call eco_source,$(E11),$(E11_TREE),$(SOURCE_PATHS),$(E11_PATCHES)))
+$(eval $(call eco_synthesis,$(E11)))
+
+E11_LAYOUT := $(E11)/function_eco
+E11_SCRIPTS := eco/1.1/eco_patch.py eco/1.1/function_eco.tcl eco/1.1/function_eco_shift.tcl \
+  eco/1.1/function_eco_report.tcl eco/1.1/spare_cells.tcl
+E11_REPORTS := $(E11)/reports
+
+$(E11_LAYOUT)/inputs.sum: $(E11)/synth/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v FORCE
+	$(call stamp,$(ROUTED_DB) $(FINAL_DIR)/$(DESIGN).v $(E11)/synth/$(DESIGN).v $(E11_SCRIPTS) $(FLOW_COMMON),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
+
+$(E11_LAYOUT)/$(DESIGN).odb: $(E11_LAYOUT)/inputs.sum
+	@mkdir -p $(E11_REPORTS)
+	python3 eco/1.1/eco_patch.py --synth $(E11)/synth/$(DESIGN).v --layout $(FINAL_DIR)/$(DESIGN).v \
+	  --lef $(LEF_FILES) --out $(E11_LAYOUT)/patch.tcl > $(E11_LAYOUT)/patch.log 2>&1 || { cat $(E11_LAYOUT)/patch.log; exit 1; }
+	IN_DB=$(ROUTED_DB) SDC=$(SDC_FUNC) ECO_PATCH=$(E11_LAYOUT)/patch.tcl REPORTS=$(E11_REPORTS) \
+	  OUT_DB=$(E11_LAYOUT)/function.odb START_STATES=$(E11_LAYOUT)/start_states.txt \
+	  $(call layout,eco/1.1/function_eco.tcl,$(E11_LAYOUT)/function_eco.log) || { tail -20 $(E11_LAYOUT)/function_eco.log; exit 1; }
+	IN_DB=$(E11_LAYOUT)/function.odb SDC=$(SDC_SHIFT) REPORTS=$(E11_REPORTS) START_STATES=$(E11_LAYOUT)/start_states.txt \
+	  OUT_DB=$@.new OUT_DEF=$(E11_LAYOUT)/$(DESIGN).def \
+	  $(call layout,eco/1.1/function_eco_shift.tcl,$(E11_LAYOUT)/function_eco_shift.log) || { tail -20 $(E11_LAYOUT)/function_eco_shift.log; exit 1; }
+	IN_DB=$@.new SDC=$(SDC_FUNC) REPORTS=$(E11_REPORTS) \
+	  $(call layout,eco/1.1/function_eco_report.tcl,$(E11_LAYOUT)/function_eco_report.log) || { tail -20 $(E11_LAYOUT)/function_eco_report.log; exit 1; }
+	mv $@.new $@
+	@grep -h '^function_eco:' $(E11_LAYOUT)/*.log
+
+E11_FINAL := $(E11)/final
+E11_DB := $(E11_LAYOUT)/$(DESIGN).odb
+$(eval $(call hand_off_views,1.1,$(E11_DB),$(E11_LAYOUT)/$(DESIGN).def,$(E11_FINAL),$(E11)/views))
+
+.PHONY: function_eco views-1.1 release-1.1 check-views-1.1 interfaces-1.1
+function_eco: $(E11_DB)
+views-1.1: $(call view_files,$(E11_FINAL)) $(E11_FINAL)/manifest.txt
+release-1.1: views-1.1
+	python3 scripts/view_checksums.py compare $(E11_FINAL) runs/release-1.1-views.sha256
+check-views-1.1:
+	@$(call check_views,$(E11_FINAL))
+interfaces-1.1: $(E11_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E11_FINAL)/$(DESIGN).$(view))
+	@$(call interface_figures,$(E11_DB),$(E11_FINAL),$(E11)/interfaces)
+
+# Frozen check
+# The sign-off's frozen check lists, under except, the cells that the ECO
+# removed from the 1.0 layout, which it reads from the ECO's report. The
+# file is committed and written again only by this target.
+E11_FROZEN := eco/1.1/frozen.toml
+.PHONY: frozen-config-1.1
+frozen-config-1.1: $(E11_DB)
+	@removed=$$(awk '$$1 == "removed" { printf "  \"%s\",\n", $$2 }' $(E11_REPORTS)/function_eco.txt); \
+	test -n "$$removed" || { echo "frozen-config: the ECO report lists no removed cells"; exit 1; }; \
+	{ echo "# Generated by make frozen-config-1.1 from the function ECO's report; do not edit."; \
+	  echo "[frozen]"; \
+	  echo "start = \"$(FINAL_DIR)/$(DESIGN).def\""; \
+	  echo "keep = [\"placement\", \"pins\", \"pin_order\", \"outline\", \"ports\", \"clock_tree\"]"; \
+	  echo "except = ["; \
+	  echo "  \"u_clip_count.count*\","; \
+	  echo "  \"u_derotator.g_lane*clip*\","; \
+	  echo "  \"spare_c*_sdfhx1_*\","; \
+	  printf '%s\n' "$$removed"; \
+	  echo "]"; \
+	  echo "reason = \"release 1.1 lays the clip count into the 1.0 layout: the new count and clip flag registers and the spare flops join the clock tree, and the gates of the old read multiplexer that went dead were removed\""; \
+	} > $(E11_FROZEN)
+	@echo "frozen-config: $$(grep -c '^  "' $(E11_FROZEN)) names under except in $(E11_FROZEN)"
+
+# Masks
+# The layers on which the ECO's GDS differs from its start's.
+# $(call mask_changes,START_GDS,GDS,REPORT)
+mask_changes = $(PYTHON) scripts/mask_changes.py $(1) $(2) --top $(DESIGN) \
+  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp > $(3) 2>&1 || { tail -5 $(3); exit 1; }; \
+  grep '^mask_changes\|^instances' $(3)
+
+.PHONY: eco-masks-1.1
+eco-masks-1.1: $(FINAL_DIR)/$(DESIGN).gds $(E11_FINAL)/$(DESIGN).gds
+	@$(call mask_changes,$(FINAL_DIR)/$(DESIGN).gds,$(E11_FINAL)/$(DESIGN).gds,$(E11_LAYOUT)/masks.txt)
+LAST_FINAL := $(E11_FINAL)
