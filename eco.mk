@@ -128,4 +128,14 @@ mask_changes = $(PYTHON) scripts/mask_changes.py $(1) $(2) --top $(DESIGN) \
 .PHONY: eco-masks-1.1
 eco-masks-1.1: $(FINAL_DIR)/$(DESIGN).gds $(E11_FINAL)/$(DESIGN).gds
 	@$(call mask_changes,$(FINAL_DIR)/$(DESIGN).gds,$(E11_FINAL)/$(DESIGN).gds,$(E11_LAYOUT)/masks.txt)
-LAST_FINAL := $(E11_FINAL)
+
+# RELEASE 1.2
+# Read-and-clear of the clip count, as a metal-only ECO on the 1.1 layout
+# with its spare cells. Its patches apply to a copy of the 1.1 sources.
+E12 := $(ECO_BUILD)/1.2
+E12_SOURCE := $(E12)/src
+E12_PATCHES := eco/1.2/tests.patch
+$(eval $(call eco_source,$(E12),$(E11)/src.sum,$(addprefix $(E11_SOURCE)/,$(SOURCE_PATHS)),$(E12_PATCHES)))
+$(eval $(call eco_synthesis,$(E12)))
+
+$(E12)/src.sum: $(E11)/design.json
