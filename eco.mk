@@ -134,7 +134,7 @@ eco-masks-1.1: $(FINAL_DIR)/$(DESIGN).gds $(E11_FINAL)/$(DESIGN).gds
 # with its spare cells. Its patches apply to a copy of the 1.1 sources.
 E12 := $(ECO_BUILD)/1.2
 E12_SOURCE := $(E12)/src
-E12_PATCHES := eco/1.2/tests.patch
+E12_PATCHES := eco/1.2/rtl.patch eco/1.2/tests.patch
 $(eval $(call eco_source,$(E12),$(E11)/src.sum,$(addprefix $(E11_SOURCE)/,$(SOURCE_PATHS)),$(E12_PATCHES)))
 $(eval $(call eco_synthesis,$(E12)))
 

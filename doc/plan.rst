@@ -659,6 +659,13 @@ file's decode and read multiplexer change; the release lays them into the
 1.0 layout as a functional ECO (Layout of release 1.1, in the integration
 notes).
 
+Release 1.2 changes the RTL once more, for the failing gain control case
+(Verification plan, below): reads of CLIP_COUNT followed by clears lost
+824 of 1,483 clipped samples on the 1.1 RTL. Only ``pdm_regs`` changes,
+with the READ_CLEAR register, its term in the count's clear and its bit in
+the read multiplexer, and the release wires them into the 1.1 layout with
+its spare cells alone (Layout of release 1.2, in the integration notes).
+
 Verification plan
 -----------------
 
