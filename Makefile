@@ -203,7 +203,7 @@ interfaces: $(ROUTED_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$
 include eco.mk
 
 .PHONY: eco-views
-eco-views: views-1.1
+eco-views: views-1.1 views-1.2
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -265,20 +265,20 @@ include checks.mk
 SIGNOFF_ARGS ?= --release
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/$(DESIGN).def
 
-# $(call release_signoff,CONFIG,NAME,FINAL_DIR,SYNTH_DIR,SOURCE_DIR,CHECKS_DIR,RELEASE)
+# $(call release_signoff,CONFIG,NAME,FINAL_DIR,SYNTH_DIR,SOURCE_DIR,CHECKS_DIR,RELEASE,CHECK_SETTINGS)
 define release_signoff
 @status=0; \
 signoff run $(1) $(SIGNOFF_ARGS) -j $(THREADS) --out $(BUILD)/signoff/$(2) || status=1; \
 $(MAKE) --no-print-directory -f checks.mk own-checks SOURCE_DIR=$(5) CHECKS_DIR=$(6) SYNTH_DIR=$(4) \
   LAYOUT_DEF=$(3)/$(DESIGN).def FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_NETLIST=$(3)/$(DESIGN).v \
-  GATE_NETLIST=$(3)/$(DESIGN).v SPEF=$(3)/$(DESIGN).slow.spef || status=1; \
+  GATE_NETLIST=$(3)/$(DESIGN).v SPEF=$(3)/$(DESIGN).slow.spef $(8) || status=1; \
 $(MAKE) --no-print-directory check-views$(7) || status=1; \
 $(MAKE) --no-print-directory interfaces$(7) || status=1; \
 exit $$status
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1
-signoff: signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+signoff: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0: views
 	$(call release_signoff,signoff/$(DESIGN).toml,$(DESIGN),$(FINAL_DIR),$(SYNTH_DIR),.,$(BUILD)/checks,)
@@ -286,3 +286,6 @@ signoff-1.0: views
 signoff-1.1: views-1.1
 	$(call release_signoff,eco/1.1/$(DESIGN).toml,$(DESIGN)-1.1,$(E11_FINAL),$(E11)/synth,$(E11_SOURCE),$(E11)/checks,-1.1)
 
+# The cfg reset run of 1.2 is part of its case clip_reads.
+signoff-1.2: views-1.2
+	$(call release_signoff,eco/1.2/$(DESIGN).toml,$(DESIGN)-1.2,$(E12_FINAL),$(E12)/synth,$(E12_SOURCE),$(E12)/checks,-1.2,LATENCY_CASES="workload gaps reset_core clip_reads")

@@ -12,7 +12,8 @@ def_file, png_file = sys.argv[1:3]
 # Stokes units inside the accumulators come out with the ingress, and the
 # inverters beside the register copies with the coefficients. Spare cells
 # are drawn above the units with a heavy outline, so that a cluster of a
-# few small cells still shows.
+# few small cells still shows. A spare with a pin on any net but its
+# cluster's tie net is drawn as used.
 UNITS = [
     ("ingress and Stokes", 0xE69F00, r"^u_ingress|stokes"),
     ("accumulators", 0x56B4E9, r"moments|pilot_sums"),
@@ -22,6 +23,7 @@ UNITS = [
     ("derotator", 0x0072B2, r"^u_derotator"),
     ("registers, clip count", 0xCC79A7, r"^u_reg_port|^u_regs|^u_clip_count"),
     ("delay buffer", 0x6A3D9A, r"^u_delay_buffer"),
+    ("spare cells, used", 0x000000, r"^$"),
     ("spare cells", 0xFF0000, r"^spare_"),
     ("clock tree, repair, other", 0xB4B4B4, r""),
 ]
@@ -64,6 +66,16 @@ macro_layer = layout.layer(20, 0)
 label_layer = layout.layer(21, 0)
 die_layer = layout.layer(22, 0)
 
+used_spares = set()
+nets_start = text.index("\nNETS ")
+for statement in text[text.index(";", nets_start) + 1:text.index("\nEND NETS", nets_start)].split(";"):
+    words = statement.split()
+    if len(words) < 2 or words[0] != "-" or re.fullmatch(r"spare_c\d+_low", words[1]):
+        continue
+    for instance in re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", statement):
+        used_spares.add(instance)
+used = [unit_name for unit_name, _, _ in UNITS].index("spare cells, used")
+
 counts = [0] * len(UNITS)
 macros = []
 for statement in text[text.index(";", start) + 1:end].split(";"):
@@ -87,7 +99,10 @@ for statement in text[text.index(";", start) + 1:end].split(";"):
     if kind.startswith("BLOCK"):
         macros.append((name, box))
         continue
-    unit = next(index for index, pattern in enumerate(patterns) if pattern.search(name))
+    if name in used_spares:
+        unit = used
+    else:
+        unit = next(index for index, pattern in enumerate(patterns) if pattern.search(name))
     counts[unit] += 1
     top.shapes(cell_layers[unit]).insert(box)
 if sum(counts) == 0 or not macros:
@@ -161,9 +176,9 @@ def show(layer, fill, frame, width=0, filled=True):
 
 
 spare = [unit_name for unit_name, _, _ in UNITS].index("spare cells")
-for index in [index for index in range(len(UNITS)) if index != spare] + [spare]:
+for index in [index for index in range(len(UNITS)) if index not in (spare, used)] + [spare, used]:
     colour = UNITS[index][1]
-    show(cell_layers[index], colour, colour, 3 if index == spare else 0)
+    show(cell_layers[index], colour, colour, 3 if index in (spare, used) else 0)
 show(die_layer, 0x000000, 0x404040, 1, filled=False)
 show(macro_layer, 0xF2F2F2, 0x000000, 2)
 show(label_layer, 0x000000, 0x000000)

@@ -70,7 +70,13 @@ def main():
     added_instances = instances_after - instances_before
     removed_instances = instances_before - instances_after
 
+    # Every layer of either stream has a row, so the layers that only the
+    # library cells draw show as unchanged too.
     table = {}
+    for layout in layouts:
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            table[(info.layer, info.datatype)] = [0, 0, 0, 0]
     for key in set(shapes_before) | set(shapes_after):
         before = shapes_before.get(key, Counter())
         after = shapes_after.get(key, Counter())
@@ -107,6 +113,8 @@ def main():
         (changed if any(row) else unchanged).append(name or f"{key[0]}/{key[1]}")
     print(f"mask_changes: {len(changed)} of {len(table)} layers changed: {', '.join(changed)}")
     print(f"mask_changes: unchanged: {', '.join(unchanged)}")
+    base = [name for name in changed if not re.match(r"(M|V)[0-9]|Pad", name)]
+    print(f"mask_changes: base layers (below the first metal) changed: {', '.join(base) or 'none'}")
     return 0
 
 
