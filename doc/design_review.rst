@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan added four cases,
-and a reading of the routed design for hand-off added three more.
+a reading of the routed design for hand-off added three more, and the
+readings of releases 1.0 and 1.1 added three and four.
 Each finding below was worked through the plan, and the plan was fixed where
 the case held. The last column names the bench run (``+case=NAME``), model
 check (``tests/test_model.py``) or flow run that shows the fix.
@@ -193,23 +194,75 @@ Release 1.0 reading
        release bars were never applied to it.
      - serious
      - ``make signoff`` runs the sign-off command with ``--release``
-       (``SIGNOFF_ARGS``), and release runs are made that way from a
-       clean checkout.
-     - the release 1.1 run, whose report gives the release verdict
+       (``SIGNOFF_ARGS``) on every release's configuration, and release
+       runs are made that way from a clean checkout.
+     - the release 1.1 and 1.2 runs, whose reports give the release
+       verdicts
    * - The last layout stage named one shift-mode hold buffer by hand
        (on the first stage of the ``cfg_rst_n`` synchronizer), because
        the flow repaired hold only in functional mode.
      - minor
-     - Hold is repaired in a shift-mode session of its own, after the
-       functional one, in the release 1.1 ECO and in the layout flow
-       from scratch; no instance is named by hand.
-     - the frozen check and the slack check of the release 1.1 run;
-       the flow from scratch through ``eco_shift``
+     - The frozen 1.0 flow keeps the buffer, since it rebuilds 1.0 as
+       signed off. Each later change repairs shift-mode hold in a session
+       of its own, after the functional one, and names no instance by
+       hand: ``function_eco_shift.tcl`` in ``eco/1.1`` and
+       ``metal_eco_shift.tcl`` in ``eco/1.2``, which buffers a new scan
+       connection with a spare when it must.
+     - the frozen and slack checks of the 1.1 and 1.2 release runs
    * - The 1.0 layout held no spare cells, so no later change could be
        made in metal alone.
      - minor
      - Release 1.1 adds 22 clusters of spare gates and flops (about 1% of
        the logic cells), inputs tied and outputs open, most of them
-       beside the register port, the derotator and the solver.
-     - the spare list in the integration notes and the floorplan
-       picture
+       beside the register port, the derotator and the solver
+       (``eco/1.1/spare_cells.tcl``). Release 1.2 is built on them.
+     - the spare list in the integration notes, the floorplan picture,
+       and the release 1.2 metal-only ECO
+
+Release 1.1 reading
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The 1.1 ECO edited the frozen RTL and flow in place, so the 1.0
+       design survived only as history and a source archive, and the
+       change had no sign-off configuration of its own.
+     - serious
+     - The tree holds the frozen 1.0 design again. Each change is a
+       folder in ``eco/`` with its RTL and test patches, which make
+       applies to a copy, its layout scripts on the database of the
+       release before, and its own sign-off configuration with the same
+       limits, a ``[frozen]`` table and its own goals.
+     - ``make release-1.0`` and ``make release-1.1``: the rebuilt views
+       equal the release runs' checksums; ``make signoff`` signs off
+       every configuration
+   * - Gain control reads CLIP_COUNT and then writes CLIP_CONTROL[0]; the
+       clipped samples between the read's capture cycle and the clear's
+       cycle, two ``cfg_clk`` transfers later, are lost.
+     - serious
+     - READ_CLEAR, CLIP_CONTROL bit 1: with it set, a read clears the
+       count in the cycle in which it takes it (release 1.2).
+     - ``+case=clip_reads``: read-then-clear on the 1.1 RTL lost 824 of
+       1,483 clipped samples; with READ_CLEAR every read is exact and the
+       reads and the count left add up to the model's total
+   * - The clips case keeps clipped samples 16 cycles from every read, so
+       it cannot see a read captured a cycle early or late.
+     - minor
+     - The read-and-clear case places clips on ``out_data`` in every
+       cycle around each read and compares each read exactly with the
+       model at its capture cycle.
+     - ``+case=clip_reads``; the derotator's unit bench checks the clip
+       flags in every cycle
+   * - The count's stop at all ones is simulated at widths 4 and 5 only.
+     - minor
+     - A proof at width 32, in the counter's unit script: from any
+       count, every edge gives 0 after a reset and min(2^32 - 1, (clear ?
+       0 : count) + flags) otherwise. Wrapping and hold-only-when-full
+       copies, which pass the width-32 simulation, fail it.
+     - ``tests/unit/clipcount/run.sh`` in release 1.2's copy, run by CI

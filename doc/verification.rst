@@ -9,6 +9,13 @@ written from the specification by an engineer who did not write the RTL. It
 drives each case through the ports, compares every output sample and every
 result read-back with the model, and checks the port protocol itself.
 
+The tree holds these files as release 1.0 signed them off. Releases 1.1
+and 1.2 change the model, the bench and the cases by the patches in
+``eco/1.1`` and ``eco/1.2``, which make applies in turn to a copy under
+``build/eco``; each release's sign-off configuration runs the bench of its
+copy. This note describes release 1.2, the last, and says where an
+earlier release differs.
+
 Model checks
 ------------
 
@@ -37,13 +44,29 @@ references and against the channel that made the stimulus:
   count of every cycle (655 cycles after the samples, clears, bit 0
   only), freeze and override leave it, and a read inside the 16-cycle
   guard of a clipped sample is refused;
+- with READ_CLEAR set, reads amid clips (two of them in consecutive
+  cycles) each return the clips since the read before, and with the count
+  left they take every clip once, while read-then-clear with the clear 34
+  cycles later loses exactly the clips in between. Reads with READ_CLEAR
+  clear leave the count, every CLIP_CONTROL write sets READ_CLEAR to its
+  bit 1, only reads of CLIP_COUNT and its byte aliases clear, the samples
+  on the edge of a read-and-clear are kept, and freeze and override leave
+  READ_CLEAR;
 - the committed cases equal a fresh run of their generator.
+
+A copy of the model whose read-and-clear acts one cycle late fails five
+of these checks, and so does one that takes READ_CLEAR from bit 0.
 
 The retarder check failed on its first version, whose channel never reached
 180 degrees; the case was made faster before the check was kept.
 
 Bench runs
 ----------
+
+The twelve runs of release 1.2 follow. Release 1.1 runs ``+case=reset_cfg``
+where 1.2 runs ``+case=clip_reads``, and release 1.0 runs the plain
+``+case=fullscale`` and ``+case=reset_cfg`` where 1.2 runs ``+case=clips``
+and ``+case=clip_reads``.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +93,14 @@ Bench runs
        S2, across the reset normal; a second core reset in mid-traffic
        starts a segment whose pilot sign test needs every operand of the
        middle term of u x w
-   * - ``+case=reset_cfg``
+   * - ``+case=clip_reads +cfg_phase_ps=1847``
      - register port reset alone in mid-traffic, twice, with an access after
-       each
+       each (the former ``+case=reset_cfg``, with the same stream, events
+       and ``cfg_clk`` phase), and gain control reading CLIP_COUNT with
+       READ_CLEAR amid clips, 19 timed reads each exact to its cycle and 3
+       at full port speed, reads of other registers, a stretch with
+       READ_CLEAR clear, and the reads with the count left against the
+       model's clipped samples
    * - ``+case=swap``
      - X/Y swap channel, normal near -[1, 0, 0]
    * - ``+case=retarder``
@@ -86,12 +114,18 @@ Bench runs
        not clip, 126 and -127 parts, clipping data without ``in_valid``,
        reads of CLIP_COUNT and CLIP_CONTROL and clears (bit 0 set, and a
        write with bit 0 clear that must not clear) timed to known cycles,
-       each read equal to the model's count, and a core reset
+       each read equal to the model's count, and a core reset. Since
+       release 1.2 its writes with bit 1 set also set READ_CLEAR, so its
+       later reads clear, and the core reset clears READ_CLEAR again
    * - ``+case=fullscale +registers``
      - inputs clipped at the converter range, every output line compared,
        and the register map on top: unmapped and read-only addresses,
        clamping, status counters, back-to-back transfers, the clip
-       registers' reset values and CLIP_CONTROL reading 0
+       registers' reset values, READ_CLEAR read back after writes of all
+       ones, 0, 1, 2 and 3, kept through a ``cfg_rst_n`` and cleared by a
+       core reset, and its effect on the count (a read leaves it while
+       READ_CLEAR is clear, a write of 3 clears it, a read with READ_CLEAR
+       set clears it)
 
 All twelve runs pass in the sign-off command's bench check and in the
 four-state simulator. With the cases of commit 8e78f11 the twelve runs
@@ -102,6 +136,10 @@ The bench holds at most twelve runs. Release 1.1 added ``+case=clips``,
 so the plain ``+case=fullscale`` run was dropped; the full-scale inputs
 still run under ``+registers``, which compares every output line of the
 case. Only the ``cfg_clk`` phase that the plain run drew is lost.
+
+Release 1.2 added ``+case=clip_reads`` in the slot of ``+case=reset_cfg``,
+whose stream, events and ``cfg_clk`` phase it keeps (see the notes beside
+the cases).
 
 The clips case keeps every clipped sample at least 16 cycles away from
 the cycle in which a read or clear reaches the core, and the bench fails
@@ -118,6 +156,46 @@ not qualified by valid, or set at -128 and 127 each fail it, while their
 when the derotator gained its new port, unnoticed because no run took it;
 CI now runs this unit bench after the model checks.
 
+Read-and-clear
+~~~~~~~~~~~~~~
+
+The interface specification says that an access reaches the core within
+one ``cfg_clk`` cycle after its start edge, which is up to six
+``core_clk`` cycles, and not in which one. The bench therefore takes the
+count of every cycle from the clip flags that the model writes into
+``expect.hex`` and keeps, for each of the first eight ``core_clk`` edges
+after the start edge, the count that a sampling edge there would give.
+Every CLIP_COUNT read and CLIP_CONTROL write of every run goes through
+it, and a read drops each edge whose count it contradicts. The run fails
+when no edge is left. In ``+case=clip_reads`` clipped samples are on
+``out_data`` in every cycle around each timed read, so the first read
+leaves one edge (the third on the RTL) and every later timed read is
+exact. A read taken one cycle early or late, or a clear one cycle away
+from the read's capture, gives another value. Reads at full port speed
+have no known start edge, and are only checked against the counts of the
+cycles their window allows.
+
+We ran the bench on copies of the RTL, and each of these failed. The
+release 1.1 register file fails clip_reads at its second read (90
+returned, 71 expected) and the clips and register map runs on
+CLIP_CONTROL reading 0. A read-and-clear one cycle after the capture,
+and a capture of the count one cycle before the clear, each fail
+clip_reads at the second read (70 returned, 71 expected). READ_CLEAR
+without its reset fails the clips and register map runs, a clear by
+every read while READ_CLEAR is set fails clip_reads, clips and the
+register map, a clear by every CLIP_COUNT read whatever READ_CLEAR fails
+all three, and a READ_CLEAR that a write of 0 does not end fails
+clip_reads and the register map. A copy that captures and clears one
+cycle later, which the specification allows, passes the clip runs with
+the fourth edge.
+
+The sampling edge is learned from the first read, so a design that
+samples every access one cycle later than another within the allowed
+window passes as well. That is all the specification fixes. All twelve
+runs pass on the release 1.2 RTL in the sign-off command's bench check
+and in the four-state simulator. The clip_reads, clips and register map
+runs also pass at 18 other ``cfg_clk`` phases from 0.5 to 5 ns.
+
 Clip count unit bench
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -125,10 +203,22 @@ Clip count unit bench
 widths 4 and 5 for 20,000 cycles each, long enough to reach all ones and
 stay there for thousands of edges, with clears, resets and random
 increments of 0 to 4 compared with a reference in the bench. At the
-block's width of 32 all ones is out of reach, so that run (400 random
-cycles) covers the clear rule and the increments. A wrapping counter, one
-that holds only when already full, a clear that drops its own edge and a
-missing reset each fail it. CI runs it after the model checks.
+block's width of 32 all ones is out of reach in simulation, so that run
+(400 random cycles) covers the clear rule and the increments. A wrapping
+counter, one that holds only when already full, a clear that drops its
+own edge and a missing reset each fail it. CI runs it after the model
+checks.
+
+The same script proves the count rule at width 32 with Yosys and sby
+(``clip_count_props.sv``). The count register has no initial value there,
+so the solver starts it anywhere, all ones included. The proof (induction
+of depth 2) shows that every edge gives 0 after a reset and otherwise
+min(2^32 - 1, (clear ? 0 : count) + flags), and that the count never
+falls without a clear or reset. Two covers reach all ones held under four
+clipped lanes and all ones reached from 2^32 - 3. All four bad copies
+above fail the proof. The wrapping copy and the one that holds only when
+already full pass the 400-cycle simulation at width 32 and fail only the
+proof.
 
 The third segment of the core reset case is placed after a second core
 reset at phase 32 of sub-block 52, so the second segment grew to 3,360
@@ -260,6 +350,50 @@ Release 1.1 added the clip count and its case, and the release run
 new logic (``u_clip_count.clear`` stuck at 1) was caught by
 ``+case=clips``. Its survivors are the five below, the all-modules ones
 numbered 18, 20 and 26 in that draw and the control ones 104 and 106.
+
+Release 1.2 (READ_CLEAR, with the bench of this release) gives the
+following figures in a coverage and mutants run on the working tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - lines
+     - 99.78% (890 of 892)
+     - 90%
+   * - branches
+     - 99.72% (357 of 358)
+     - 90%
+   * - mutants, all modules
+     - 27 of 30
+     - 26
+   * - mutants, control
+     - 18 of 20
+     - 14
+
+The lines and the branch not reached are the stop at all ones in
+``pdm_clip_count`` (lines 27 and 28), which no run reaches at width 32.
+The unit script's proof covers them. The survivors are the five of
+release 1.1 (18, 20, 26, 104 and 106, explained below). The draw has no
+mutant in the READ_CLEAR logic, so that logic was checked with the copies
+of the RTL listed under Read-and-clear, which all fail. Review draws with
+seeds 2, 3 and 4 have none there either. Their 23 survivors lie in
+logic of release 1.0 (the solver, window control, moment and pilot sums,
+coefficients, the freeze decode of the register file, the solver clock
+enable, the cfg reset synchronizer and the port's start condition) and
+were not analysed.
+
+A first run of this release's bench let mutant 15 survive
+(``u_cfg_reset.scan_mode`` stuck at 0). The register map run checks that
+a ``cfg_rst_n`` with ``scan_mode`` high clears ``reg_rdata`` at the first
+edge, and the new READ_CLEAR reads had left ``reg_rdata`` at 0 before it.
+An ID read now comes last, and the mutant is caught again. For the same
+reason clip_reads reads ID and CONTROL before its ``cfg_rst_n`` pulses, so
+``reg_rdata`` holds what it held in the reset_cfg case. Copies of the
+port whose ``reg_rdata`` keeps bit 3 or bit 8 through a reset fail
+clip_reads.
 
 Mutants 24 and 29 are caught now, both by the third core reset segment. In
 the netlist that the command mutates, each operand of the cross product
