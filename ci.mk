@@ -8,7 +8,8 @@ CI_STEPS := model signoff place equivalence early releases
 CI_CORES ?= 8
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 EARLY_DIR := $(BUILD)/signoff/early
-ECO_RELEASES := 1.1
+ECO_RELEASES := 1.1 1.2
+LAST_RELEASE := 1.2
 
 .PHONY: ci ci-model ci-signoff ci-equivalence ci-early ci-releases
 
@@ -46,9 +47,10 @@ ci-model: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.json)
 	done
 
 # SIGN-OFF ON THE RTL
-# The frozen design with coverage and mutants, and the bench of each
-# release on its patched copy. With --only the best verdict is SIGNOFF
-# PARTIAL, and it exits 0.
+# The lock and the bench of the frozen design, the bench of each release
+# on its patched copy, and coverage and mutants on the last release, the
+# one under work. With --only the best verdict is SIGNOFF PARTIAL, and it
+# exits 0.
 # $(call ci_signoff,CONFIG,CHECKS,OUT)
 define ci_signoff
 signoff run $(1) --only $(2) -j $(CI_CORES) --out $(3) > $(3).log 2>&1; status=$$?; \
@@ -60,9 +62,11 @@ endef
 
 ci-signoff: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.json)
 	@mkdir -p $(BUILD)
-	@$(call ci_signoff,signoff/$(DESIGN).toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(SIGNOFF_CI_DIR))
+	@$(call ci_signoff,signoff/$(DESIGN).toml,lock$(comma)design$(comma)bench,$(SIGNOFF_CI_DIR))
 	@for release in $(ECO_RELEASES); do \
-	  $(call ci_signoff,eco/$$release/$(DESIGN).toml,design$(comma)bench,$(SIGNOFF_CI_DIR)-$$release); \
+	  checks=design$(comma)bench; \
+	  if [ $$release = $(LAST_RELEASE) ]; then checks=$$checks$(comma)coverage$(comma)mutants; fi; \
+	  $(call ci_signoff,eco/$$release/$(DESIGN).toml,$$checks,$(SIGNOFF_CI_DIR)-$$release); \
 	done
 
 comma := ,
@@ -80,4 +84,4 @@ ci-early: early
 # The frozen design to its views, compared with the 1.0 release run's, and
 # each ECO on the database of the release before it, compared where the
 # release has its checksums.
-ci-releases: release-1.0 release-1.1
+ci-releases: release-1.0 release-1.1 views-1.2

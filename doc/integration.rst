@@ -322,6 +322,57 @@ legalization, which moved each cell a few microns.
        c18 (15.2, 15.2), c19 (14.5, 67.2), c20 (41.1, 75.5),
        c21 (49.9, 58.6), c22 (187.2, 64.6)
 
+Layout of release 1.2
+---------------------
+
+Release 1.2 is the 1.1 layout with read-and-clear of the clip count wired
+in the metal layers alone, on spare cells that 1.1 placed. No cell comes,
+goes, moves or changes its size, and the fillers stay, so the base layers
+are those of 1.1; the outline, pins and port order are those of 1.0. The
+run record is ``runs/eco-1.2.rst``.
+
+- The READ_CLEAR register is the spare flop ``spare_c01_sdfhx1_1``. It
+  hangs on the ``core_clk`` leaf ``clknet_leaf_103_core_clk``, whose 22
+  sinks arrive at 169.8 to 171.1 ps at SS and 106.9 to 108.4 ps at FF
+  (21 sinks, 169.4 to 170.3 and 106.8 to 107.8 ps, in 1.1). It is
+  stitched into chain 9 ahead of ``u_regs.snap_delta[13]``, which now
+  holds 400 flops.
+- 18 spare gates in clusters c01, c02 and c03 form the decode, the
+  READ_CLEAR write and hold, the read term of the count's clear and read
+  data bit 1. Three pins of two existing gates of the clear
+  (``u_clip_count.eco__137_``, ``u_clip_count.eco__138_``) are rewired,
+  so the clear keeps its own AND4 as driver. Which spare serves which role
+  is in ``eco/1.2/spare_patch.tcl`` and the ECO's report.
+- 44 nets are routed again, in M2 to M7. M1 to M7 and V1 to V6 hold new
+  shapes; M8, M9, the pin shapes and every layer below M1 are unchanged.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used by release 1.2
+     - Left
+   * - c01
+     - SDFHx1, 2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI22x1, AO22x1
+     - 10 of 20
+   * - c02
+     - INVx2, NAND2x1, 2 NOR2x1
+     - 16 of 20
+   * - c03
+     - INVx2, 2 NAND2x1, 2 NOR2x1
+     - 15 of 20
+   * - c04 to c22
+     - none
+     - 20 of 20 each
+
+421 of the 440 spare gates and flops are left, 65 of them flops. The tie
+cells are unchanged, every TIEHI still open. An AOI21 whose B input stays
+tied low serves as a third NAND2 in a cluster. The floorplan picture draws
+the used spares in black.
+
 Not checked
 -----------
 
