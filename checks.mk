@@ -146,9 +146,9 @@ check-latency: $(CELL_MODELS) $(GATE_NETLIST) $(CASE_DEFINES)
 	  $(call check_simulate,$(CHECKS_DIR)/latency/netlist.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/netlist_$$case.log,$(check_gate_options) +case=$$case $(LATENCY_PLUSARGS)) \
 	    || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/netlist_$$case.log; \
 	done
-	python3 scripts/signoff/latency_report.py $(CHECKS_DIR)/latency --cases $(LATENCY_CASES) \
+	python3 scripts/signoff/latency_report.py $(CHECKS_DIR)/latency --cases $(LATENCY_CASES) --source $(SOURCE_DIR) \
 	  --plusargs '$(LATENCY_PLUSARGS)' --netlist $(GATE_NETLIST) \
-	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(filter-out .,$(SOURCE_DIR)), SOURCE_DIR=$(SOURCE_DIR) CHECKS_DIR=$(CHECKS_DIR))$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
+	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(filter-out .,$(SOURCE_DIR)), SOURCE_DIR=$(SOURCE_DIR) CHECKS_DIR=$(CHECKS_DIR) LATENCY_CASES="$(LATENCY_CASES)")$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
 	  $(if $(LATENCY_REPORT),--report $(LATENCY_REPORT))
 
 # GATED CLOCKS

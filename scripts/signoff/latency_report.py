@@ -5,12 +5,10 @@ import re
 import subprocess
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
-import pdm_model as model  # noqa: E402
-
 SAMPLE_LIMIT = 780
 MATRIX_LIMIT = 160
 
+# A release's model and cases are those of its source folder.
 parser = argparse.ArgumentParser()
 parser.add_argument("log_dir")
 parser.add_argument("--cases", nargs="+", required=True)
@@ -18,7 +16,12 @@ parser.add_argument("--plusargs", required=True)
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--command", required=True)
 parser.add_argument("--report")
+parser.add_argument("--source", default=".")
 args = parser.parse_args()
+CASES = os.path.join(args.source, "tests", "cases")
+
+sys.path.insert(0, os.path.join(args.source, "model"))
+import pdm_model as model  # noqa: E402
 
 failures = []
 
@@ -40,7 +43,7 @@ def read_hex(path):
 
 def model_samples(case):
     count = 0
-    for line in read_hex(os.path.join("tests", "cases", case, "expect.hex")):
+    for line in read_hex(os.path.join(CASES, case, "expect.hex")):
         head = int(line[:2], 16)
         if head & 0b11 == 0b11:
             count += 1
@@ -48,9 +51,9 @@ def model_samples(case):
 
 
 def model_matrices(case):
-    length = len(read_hex(os.path.join("tests", "cases", case, "stim.hex")))
+    length = len(read_hex(os.path.join(CASES, case, "stim.hex")))
     latencies = []
-    for line in read_hex(os.path.join("tests", "cases", case, "solves.hex")):
+    for line in read_hex(os.path.join(CASES, case, "solves.hex")):
         segment, k = int(line[:2], 16), int(line[2:6], 16)
         if segment != 0:
             continue
@@ -113,8 +116,8 @@ def read_log(side, case):
 rows = []
 matrix_rows = []
 for case in args.cases:
-    if not os.path.isfile(os.path.join("tests", "cases", case, "expect.hex")):
-        fail(f"{case}: no case folder tests/cases/{case}")
+    if not os.path.isfile(os.path.join(CASES, case, "expect.hex")):
+        fail(f"{case}: no case folder {CASES}/{case}")
         rows.append((case, "model", "-", "-", "-", "FAIL"))
         continue
     count, values = model_samples(case)
