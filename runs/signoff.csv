@@ -3,16 +3,33 @@ curassow_pdm,bench_cycles,3997
 curassow_pdm,bench_matrix_latency_cycles,140
 curassow_pdm,bench_sample_latency_cycles,655
 curassow_pdm,bench_throughput_samples_per_cycle,4
-curassow_pdm,cell_area_um2,6597.03
+curassow_pdm,cell_area_um2,6487.4
 curassow_pdm,core_area_um2,26467.9
 curassow_pdm,die_area_um2,27923.6
-curassow_pdm,excepted_endpoints,1506
+curassow_pdm,excepted_endpoints,1376
 curassow_pdm,exceptions,12
-curassow_pdm,hold_slack_ns,0.010514
+curassow_pdm,hold_slack_ns,0.010522
 curassow_pdm,max_delays_ns,15.889
 curassow_pdm,period_ns,0.889
-curassow_pdm,power_mw,57.1472
-curassow_pdm,setup_slack_ns,0.01889
-curassow_pdm,synth_cells,40071
-curassow_pdm,timed_endpoints,26949
-curassow_pdm,wire_length_um,296097
+curassow_pdm,power_mw,57.0444
+curassow_pdm,setup_slack_ns,0.019075
+curassow_pdm,synth_cells,40492
+curassow_pdm,timed_endpoints,26788
+curassow_pdm,wire_length_um,291120
+curassow_pdm-1.1,bench_cycles,3997
+curassow_pdm-1.1,bench_matrix_latency_cycles,140
+curassow_pdm-1.1,bench_sample_latency_cycles,655
+curassow_pdm-1.1,bench_throughput_samples_per_cycle,4
+curassow_pdm-1.1,cell_area_um2,6597.03
+curassow_pdm-1.1,core_area_um2,26467.9
+curassow_pdm-1.1,die_area_um2,27923.6
+curassow_pdm-1.1,excepted_endpoints,1506
+curassow_pdm-1.1,exceptions,12
+curassow_pdm-1.1,hold_slack_ns,0.010514
+curassow_pdm-1.1,max_delays_ns,15.889
+curassow_pdm-1.1,period_ns,0.889
+curassow_pdm-1.1,power_mw,57.1472
+curassow_pdm-1.1,setup_slack_ns,0.01889
+curassow_pdm-1.1,synth_cells,40071
+curassow_pdm-1.1,timed_endpoints,26949
+curassow_pdm-1.1,wire_length_um,296097
