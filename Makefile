@@ -203,7 +203,9 @@ interfaces: $(ROUTED_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$
 include eco.mk
 
 .PHONY: eco-views
-eco-views: views-1.1 views-1.2
+# The 1.2 layout is wired from its spare patch, not from its synthesized
+# netlist, so that netlist, which the equiv check reads, is built here.
+eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -287,5 +289,5 @@ signoff-1.1: views-1.1
 	$(call release_signoff,eco/1.1/$(DESIGN).toml,$(DESIGN)-1.1,$(E11_FINAL),$(E11)/synth,$(E11_SOURCE),$(E11)/checks,-1.1)
 
 # The cfg reset run of 1.2 is part of its case clip_reads.
-signoff-1.2: views-1.2
+signoff-1.2: views-1.2 $(E12)/synth/$(DESIGN).v
 	$(call release_signoff,eco/1.2/$(DESIGN).toml,$(DESIGN)-1.2,$(E12_FINAL),$(E12)/synth,$(E12_SOURCE),$(E12)/checks,-1.2,LATENCY_CASES="workload gaps reset_core clip_reads")
