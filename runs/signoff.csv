@@ -33,3 +33,20 @@ curassow_pdm-1.1,setup_slack_ns,0.01889
 curassow_pdm-1.1,synth_cells,40071
 curassow_pdm-1.1,timed_endpoints,26949
 curassow_pdm-1.1,wire_length_um,296097
+curassow_pdm-1.2,bench_cycles,3997
+curassow_pdm-1.2,bench_matrix_latency_cycles,140
+curassow_pdm-1.2,bench_sample_latency_cycles,655
+curassow_pdm-1.2,bench_throughput_samples_per_cycle,4
+curassow_pdm-1.2,cell_area_um2,6597.03
+curassow_pdm-1.2,core_area_um2,26467.9
+curassow_pdm-1.2,die_area_um2,27923.6
+curassow_pdm-1.2,excepted_endpoints,1510
+curassow_pdm-1.2,exceptions,12
+curassow_pdm-1.2,hold_slack_ns,0.010519
+curassow_pdm-1.2,max_delays_ns,15.889
+curassow_pdm-1.2,period_ns,0.889
+curassow_pdm-1.2,power_mw,57.1492
+curassow_pdm-1.2,setup_slack_ns,0.01889
+curassow_pdm-1.2,synth_cells,40244
+curassow_pdm-1.2,timed_endpoints,26953
+curassow_pdm-1.2,wire_length_um,296390
