@@ -82,6 +82,6 @@ ci-early: early
 
 # THE RELEASES
 # The frozen design to its views, compared with the 1.0 release run's, and
-# each ECO on the database of the release before it, compared where the
-# release has its checksums.
-ci-releases: release-1.0 release-1.1 views-1.2
+# each ECO on the database of the release before it, compared with its
+# release run's.
+ci-releases: release-1.0 release-1.1 release-1.2

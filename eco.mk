@@ -173,9 +173,11 @@ $(E12_DB): $(E12_LAYOUT)/inputs.sum | $(E11_DB)
 E12_FINAL := $(E12)/final
 $(eval $(call hand_off_views,1.2,$(E12_DB),$(E12_LAYOUT)/$(DESIGN).def,$(E12_FINAL),$(E12)/views))
 
-.PHONY: metal_eco views-1.2 check-views-1.2 interfaces-1.2
+.PHONY: metal_eco views-1.2 release-1.2 check-views-1.2 interfaces-1.2
 metal_eco: $(E12_DB)
 views-1.2: $(call view_files,$(E12_FINAL)) $(E12_FINAL)/manifest.txt
+release-1.2: views-1.2
+	python3 scripts/view_checksums.py compare $(E12_FINAL) runs/release-1.2-views.sha256
 check-views-1.2:
 	@$(call check_views,$(E12_FINAL))
 interfaces-1.2: $(E12_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E12_FINAL)/$(DESIGN).$(view))
