@@ -5,7 +5,7 @@ Curassow-PDM is delivered as a flat hard macro for ASAP7, placed sixteen
 times on the die, once per subcarrier. These notes are for the engineers
 who place, connect and time it at the chip level. Ports, registers and
 their behaviour are in the interface specification. Every figure below
-comes from the release 1.1 sign-off run ``signoff-9`` unless a row names
+comes from the release 1.2 sign-off run ``signoff-11`` unless a row names
 another source, and rests on the SRAMs' typical-only views with a 10%
 derate, so figures on macro paths are estimates.
 
@@ -72,10 +72,10 @@ other. Both enter on their own north and south pins and are buffered inside.
      - Mean (ps)
      - Skew (ps)
    * - ``core_clk``, SS
-     - 6,098 registers
+     - 6,099 registers
      - 164.7
      - 184.7
-     - 173.3
+     - 173.4
      - 20.0
    * - ``core_clk``, SS
      - 6 SRAM clock pins
@@ -84,7 +84,7 @@ other. Both enter on their own north and south pins and are buffered inside.
      - 119.4
      - 19.3
    * - ``core_clk``, FF
-     - 6,098 registers
+     - 6,099 registers
      - 105.6
      - 120.1
      - 111.2
@@ -97,16 +97,16 @@ other. Both enter on their own north and south pins and are buffered inside.
      - 16.6
    * - ``cfg_clk``, SS
      - 73 registers
-     - 48.0
-     - 48.8
-     - 48.5
+     - 48.1
+     - 48.9
+     - 48.6
      - 0.8
    * - ``cfg_clk``, FF
      - 73 registers
-     - 30.6
+     - 30.7
      - 31.4
      - 31.1
-     - 0.8
+     - 0.7
 
 - Two clock gates sit in the ``core_clk`` tree. ``u_est_gate`` feeds the
   Stokes units, the accumulators and the two window macros, and stops only
@@ -134,27 +134,27 @@ other. Both enter on their own north and south pins and are buffered inside.
      - shift hold, FF (ps)
    * - sample input
      - input delay 578 ps
-     - +74.0
-     - +26.9
-     - +5,763.0
-     - +26.9
+     - +73.9
+     - +27.0
+     - +5,762.9
+     - +27.0
    * - sample output
      - output delay 400 ps
-     - +261.5
-     - +41.4
-     - +5,772.5
-     - +41.4
+     - +261.6
+     - +41.3
+     - +5,772.6
+     - +41.3
    * - register port inputs
      - 2.5 ns against ``cfg_clk``
-     - +2,018.9
+     - +2,018.8
      - +14.1
-     - +5,341.3
+     - +5,339.8
      - +10.5
    * - register port outputs
      - 2.5 ns against ``cfg_clk``
-     - +2,167.7
+     - +2,167.6
      - +53.9
-     - +5,667.7
+     - +5,667.6
      - +53.9
 
 The samples cross the channelizer from timing recovery with no flop stage,
@@ -191,9 +191,16 @@ sub-block for one defined outcome.
 Release 1.1 adds CLIP_COUNT (0x0034), the number of clipped output
 samples since the last clear or core reset, and CLIP_CONTROL (0x0038),
 whose bit 0 clears it. A read returns the count of one ``core_clk``
-cycle. The gain control that reads it should clear it by a CLIP_CONTROL
-write and read it at the pace of its own loop; the count stops at
-0xFFFF_FFFF.
+cycle. The count stops at 0xFFFF_FFFF.
+
+Release 1.2 adds READ_CLEAR, CLIP_CONTROL bit 1, reset 0 by a core reset
+and read back. While it is 1, each read of CLIP_COUNT returns the count
+of its sampling cycle and clears the count in that same cycle, so a gain
+control that reads the count at the pace of its own loop takes every
+clipped sample once. It should write CLIP_CONTROL with both bits set
+once, and then only read. With READ_CLEAR at 0, reads leave the count as
+in 1.1, and a read followed by a clear loses the clips that reach
+``out_data`` between the read's sampling cycle and the clear's cycle.
 
 Scan
 ----
@@ -206,7 +213,7 @@ Scan
      - Flops per chain
    * - 0 to 15
      - ``core_clk``
-     - 378 to 399 (9: 399, 10: 392, 11 and 12: 381, 14: 380)
+     - 378 to 400 (9: 400, 10: 392, 11 and 12: 381, 14: 380)
    * - 16
      - ``cfg_clk``
      - 73

@@ -352,7 +352,8 @@ new logic (``u_clip_count.clear`` stuck at 1) was caught by
 numbered 18, 20 and 26 in that draw and the control ones 104 and 106.
 
 Release 1.2 (READ_CLEAR, with the bench of this release) gives the
-following figures in a coverage and mutants run on the working tree.
+following figures in its release run ``signoff-11``, the same as in a
+first coverage and mutants run on the working tree.
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +492,12 @@ fail once on a deliberately damaged input. With the cases of commit
 on both netlists from three random starts and from all ones. The own
 checks as a whole, the gate activity check among them, pass on the final
 layout of the fourth run.
+
+The release run ``signoff-11`` ran the same checks on the final layout
+and netlists of each release, and all passed: for 1.2, gatesim on both
+netlists with the bench of its copy, equiv against the resynthesized 1.2
+RTL, rtl with 709 of 19,825 compare points on random cycles, and the own
+checks on the 1.2 copy, with ``clip_reads`` among the latency cases.
 
 Not run: a test of the scan capture mode (only shift is simulated), and
 dynamic power or drop.

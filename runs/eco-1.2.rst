@@ -115,7 +115,13 @@ among them, with::
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 44
     setup_slack_ns 0.01889, hold_slack_ns 0.010519, power_mw 57.149, ir_drop_pct 1.728
 
-``make eco-masks-1.2`` against the 1.1 GDS::
+The whole configuration then passed with ``--record`` in the working
+build (commit 6f50b0e, 29 passed, the record written and not compared)
+and with ``--release`` in the clean-checkout release run ``signoff-11``
+(30 passed, ``runs/signoff-11.rst``), with the same figures.
+
+``make eco-masks-1.2`` against the 1.1 GDS, the same in ``signoff-11``'s
+build::
 
     instances added: 0 cells, 0 fillers, 432 vias
     instances removed: 0 cells, 0 fillers, 248 vias

@@ -18,3 +18,8 @@ droute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),detailed route a
 eco-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),fill and eco,12.3,0.0,12.2,0,0,15363,44438
 eco11-1,rtl ade13c2 on the 1.0 layout (clip count; 22 spare clusters),functional ECO and repair,12.1,0.0,9.6,0,0,15472,45344
 eco11-2,rtl ade13c2 on the 1.0 layout (clip count; 22 spare clusters),shift-mode hold and fill,12.1,0.0,12.2,0,0,15472,45344
+eco12-1,rtl eco/1.2 on the 1.1 layout (read term decoded from the read multiplexer's select),metal-only ECO,-251.6,,12.2,,,15472,45344
+eco12-2,rtl eco/1.2 on the 1.1 layout (own decode; AO22 after the old clear),metal-only ECO,-81.8,,12.2,,,15472,45344
+eco12-3,rtl eco/1.2 on the 1.1 layout (decode and enable in two parts; AOI21 and INVx4 after the old clear),metal-only ECO,-39.7,,12.2,,,15472,45344
+eco12-4,rtl eco/1.2 on the 1.1 layout (the clear's AND4 rewired; OAI22 for the rest),metal-only ECO,-2.7,,12.2,,,15472,45344
+eco12-5,rtl eco/1.2 on the 1.1 layout (OAI22 on the AND4's A pin; loads of QN in c01),metal-only ECO and shift-mode hold,12.1,0.0,12.2,0,0,15472,45344
