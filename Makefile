@@ -63,31 +63,38 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sum
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # LAYOUT
-# $(call stage,NAME,STAMP_BEFORE,RESULT_BEFORE,INPUT_VARIABLE)
+# A release with a layout of its own runs the same stages in its own
+# folder, with a settings file that the flow reads after its own.
+# $(call stage,NAME,STAMP_BEFORE,RESULT_BEFORE,INPUT_VARIABLE,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS)
 define stage
-$(FLOW_DIR)/$(1)/inputs.sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
+$(5)/$(1)/inputs.sum: $(2) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(6) $(8),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
 
-$(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sum | $(3)
-	@mkdir -p $(FLOW_DIR)/reports
-	$(4)=$(3) SDC=$(SDC_FUNC) REPORTS=$(FLOW_DIR)/reports \
-	OUT_DB=$$@ OUT_DEF=$(FLOW_DIR)/$(1)/$(DESIGN).def \
-	$$(call layout,flow/$(1).tcl,$(FLOW_DIR)/$(1)/$(1).log) || { tail -20 $(FLOW_DIR)/$(1)/$(1).log; exit 1; }
+$(5)/$(1)/$(DESIGN).odb: $(5)/$(1)/inputs.sum | $(3)
+	@mkdir -p $(5)/reports
+	$(4)=$(3) SDC=$(SDC_FUNC) REPORTS=$(5)/reports $(if $(6),FLOW_SETTINGS=$(6) FLOW_DIR=$(5)) \
+	OUT_DB=$$@ OUT_DEF=$(5)/$(1)/$(DESIGN).def \
+	$$(call layout,flow/$(1).tcl,$(5)/$(1)/$(1).log) || { tail -20 $(5)/$(1)/$(1).log; exit 1; }
 
-$(1): $(FLOW_DIR)/$(1)/$(DESIGN).odb
+$(1)$(7): $(5)/$(1)/$(DESIGN).odb
 endef
 
-$(eval $(call stage,floorplan,$(SYNTH_DIR)/inputs.sum,$(SYNTH_DIR)/$(DESIGN).v,NETLIST))
-$(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan/inputs.sum,$(FLOW_DIR)/floorplan/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,global_place,$(FLOW_DIR)/scan_swap/inputs.sum,$(FLOW_DIR)/scan_swap/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place/inputs.sum,$(FLOW_DIR)/global_place/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,place,$(FLOW_DIR)/scan_stitch/inputs.sum,$(FLOW_DIR)/scan_stitch/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,register_copy,$(FLOW_DIR)/place/inputs.sum,$(FLOW_DIR)/place/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,cts,$(FLOW_DIR)/register_copy/inputs.sum,$(FLOW_DIR)/register_copy/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,global_route,$(FLOW_DIR)/cts/inputs.sum,$(FLOW_DIR)/cts/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,detailed_route,$(FLOW_DIR)/global_route/inputs.sum,$(FLOW_DIR)/global_route/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,fill,$(FLOW_DIR)/detailed_route/inputs.sum,$(FLOW_DIR)/detailed_route/$(DESIGN).odb,IN_DB))
-$(eval $(call stage,eco,$(FLOW_DIR)/fill/inputs.sum,$(FLOW_DIR)/fill/$(DESIGN).odb,IN_DB))
+# $(call stages,STAMP_BEFORE,NETLIST,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS)
+define stages
+$(call stage,floorplan,$(1),$(2),NETLIST,$(3),$(4),$(5),$(6))
+$(call stage,scan_swap,$(3)/floorplan/inputs.sum,$(3)/floorplan/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,global_place,$(3)/scan_swap/inputs.sum,$(3)/scan_swap/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,scan_stitch,$(3)/global_place/inputs.sum,$(3)/global_place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,place,$(3)/scan_stitch/inputs.sum,$(3)/scan_stitch/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,register_copy,$(3)/place/inputs.sum,$(3)/place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,cts,$(3)/register_copy/inputs.sum,$(3)/register_copy/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,global_route,$(3)/cts/inputs.sum,$(3)/cts/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,detailed_route,$(3)/global_route/inputs.sum,$(3)/global_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,fill,$(3)/detailed_route/inputs.sum,$(3)/detailed_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,eco,$(3)/fill/inputs.sum,$(3)/fill/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+endef
+
+$(eval $(call stages,$(SYNTH_DIR)/inputs.sum,$(SYNTH_DIR)/$(DESIGN).v,$(FLOW_DIR),,,))
 
 
 # HAND-OFF VIEWS
@@ -267,12 +274,12 @@ include checks.mk
 SIGNOFF_ARGS ?= --release
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/$(DESIGN).def
 
-# $(call release_signoff,CONFIG,NAME,FINAL_DIR,SYNTH_DIR,SOURCE_DIR,CHECKS_DIR,RELEASE,CHECK_SETTINGS)
+# $(call release_signoff,CONFIG,NAME,FINAL_DIR,SYNTH_DIR,SOURCE_DIR,CHECKS_DIR,RELEASE,CHECK_SETTINGS[,FLOORPLAN_DEF])
 define release_signoff
 @status=0; \
 signoff run $(1) $(SIGNOFF_ARGS) -j $(THREADS) --out $(BUILD)/signoff/$(2) || status=1; \
 $(MAKE) --no-print-directory -f checks.mk own-checks SOURCE_DIR=$(5) CHECKS_DIR=$(6) SYNTH_DIR=$(4) \
-  LAYOUT_DEF=$(3)/$(DESIGN).def FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_NETLIST=$(3)/$(DESIGN).v \
+  LAYOUT_DEF=$(3)/$(DESIGN).def FLOORPLAN_DEF=$(or $(9),$(FLOORPLAN_DEF)) SCAN_NETLIST=$(3)/$(DESIGN).v \
   GATE_NETLIST=$(3)/$(DESIGN).v SPEF=$(3)/$(DESIGN).slow.spef $(8) || status=1; \
 $(MAKE) --no-print-directory check-views$(7) || status=1; \
 $(MAKE) --no-print-directory interfaces$(7) || status=1; \

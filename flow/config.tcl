@@ -51,6 +51,15 @@ set sram_branch_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t
 set sram_buffer_delay 20        ;# ps, estimate for choosing the tree net
 set sram_tries 16               ;# nearest tree nets tried for each macro
 set hold_margin 10              ;# ps at the fast corner
+set tree_additions {}           ;# scripts run on the placed design first
+set sram_gate_cells {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# RELEASE SETTINGS
+# A later release with a layout of its own sets its changes in a file of
+# its own, read last.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

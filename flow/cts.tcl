@@ -3,6 +3,10 @@ source flow/setup.tcl
 
 set block [ord::get_db_block]
 
+foreach script $tree_additions {
+  source $script
+}
+
 proc location_of {inst} {
   set box [$inst getBBox]
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -20,11 +24,20 @@ proc location_of_pin {iterm} {
 # balance it loosely against the registers, so their clock pins are taken
 # off before the tree and hung on it afterwards at an earlier level. Each
 # keeps the net that it came from, since a window macro runs on the gated
-# estimator clock and must stay below that clock gate.
+# estimator clock and must stay below that clock gate. A macro whose clock
+# comes from a gate of its own has that gate's clock pin taken off instead,
+# and the gate becomes the last stage of the branch, beside the macro.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+      && [llength [[$pin getNet] getITerms]] == 2} {
+    dict set sram_gates [$inst getName] [$driver getInst]
+    set pin [[$driver getInst] findITerm CLK]
+  }
   dict set srams [$inst getName] [[$pin getNet] getName]
   $pin disconnect
 }
@@ -168,11 +181,21 @@ dict for {name origin} $srams {
   set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_tries - 1}]]
   if {![llength $candidates]} { error "clock: no net below $origin early enough for $name" }
 
-  $macro_pin connect [$block findNet [lindex $candidates 0 1]]
-  set last [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
-    -location [location_of_pin $macro_pin] -buffer_name sram${index}_clkbuf -net_name sram${index}_clk]
+  if {[dict exists $sram_gates $name]} {
+    set last [dict get $sram_gates $name]
+    [$last findITerm CLK] connect [$block findNet [lindex $candidates 0 1]]
+    lassign [location_of_pin $macro_pin] x y
+    $last setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $last swapMaster [[ord::get_db] findMaster [lindex $sram_gate_cells 1]]
+    set last_input "[$last getName]/CLK"
+  } else {
+    $macro_pin connect [$block findNet [lindex $candidates 0 1]]
+    set last [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
+      -location [location_of_pin $macro_pin] -buffer_name sram${index}_clkbuf -net_name sram${index}_clk]
+    set last_input "[$last getName]/A"
+  }
   if {$delays == 2} {
-    set first [insert_buffer -buffer_cell [lindex $sram_branch_buffers 0] -load_pins [list "[$last getName]/A"] \
+    set first [insert_buffer -buffer_cell [lindex $sram_branch_buffers 0] -load_pins [list $last_input] \
       -buffer_name sram${index}_clkroot -net_name sram${index}_clkbranch]
     set place {}
   } else {
@@ -184,6 +207,7 @@ dict for {name origin} $srams {
 
 proc hang_branch {first net x y cell} {
   set input [$first findITerm A]
+  if {$input eq "NULL"} { set input [$first findITerm CLK] }
   $input disconnect
   $input connect [[ord::get_db_block] findNet $net]
   $first setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -197,7 +221,9 @@ foreach round {1 2} {
     foreach entry $candidates {
       lassign $entry distance net x y
       if {[llength $place]} { lassign $place x y }
-      foreach cell $sram_branch_buffers {
+      set cells $sram_branch_buffers
+      if {[string match ICG* [[$first getMaster] getName]]} { set cells $sram_gate_cells }
+      foreach cell $cells {
         hang_branch $first $net $x $y $cell
         estimate_parasitics -placement
         set miss [expr {abs([clock_arrival $name/clk slow core_clk] - $sram_target)}]

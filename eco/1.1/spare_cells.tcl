@@ -32,6 +32,10 @@ set spare_spacing 12.0          ;# um, least distance between cluster points
 set spare_rows 4                ;# rows of a cluster before legalization
 set spare_room 6.0              ;# free area of a bin over the area of a cluster
 set spare_density 0.2           ;# least cell density of a spread cluster's bin
+# A layout of its own may share the clusters out otherwise.
+if {[info exists spare_placement]} {
+  lassign $spare_placement spare_units spare_spread
+}
 if {![info exists spare_report]} {
   set spare_report $::env(REPORTS)/spares.txt
 }
