@@ -205,4 +205,16 @@ frozen-config-1.2: $(E12_DB)
 eco-masks-1.2: $(E11_FINAL)/$(DESIGN).gds $(E12_FINAL)/$(DESIGN).gds
 	@$(call mask_changes,$(E11_FINAL)/$(DESIGN).gds,$(E12_FINAL)/$(DESIGN).gds,$(E12_LAYOUT)/masks.txt)
 
+
 LAST_FINAL := $(E12_FINAL)
+
+# RELEASE 2.0
+# The low-power revision: its RTL patch on the 1.2 sources and a new
+# layout with the 1.2 outline, ports and pins. The bench is 1.2's.
+E20 := $(ECO_BUILD)/2.0
+E20_SOURCE := $(E20)/src
+E20_PATCHES := eco/2.0/rtl.patch
+$(eval $(call eco_source,$(E20),$(E12)/src.sum,$(addprefix $(E12_SOURCE)/,$(SOURCE_PATHS)),$(E20_PATCHES)))
+$(eval $(call eco_synthesis,$(E20)))
+
+$(E20)/src.sum: $(E12)/design.json
