@@ -188,10 +188,12 @@ CHECKS_MAKE = $(MAKE) -s --no-print-directory -f $(CHECKS_FILE) DESIGN=$(DESIGN)
   SYNTH_DIR=$(SYNTH_DIR) FLOW_DIR=$(FLOW_DIR) CHECKS_DIR=$(CHECKS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SOURCE_DIR=$(SOURCE_DIR) \
   LIB_FILES="$(LIB_FILES)" LEF_FILES="$(LEF_FILES)" SDC_FUNC=$(SDC_FUNC)
 
+OWN_CHECKS ?= scan known layout latency gates
+
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@passed=0; failed=0; summary=""; \
-	for check in scan known layout latency gates; do \
+	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(CHECKS_MAKE) check-$$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
 	    passed=$$((passed + 1)); line="PASS $$check"; \
@@ -204,3 +206,38 @@ own-checks:
 	printf "$$summary"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# MACRO CLOCKS
+# The release 2.0 bench checks the gated clock of every SRAM macro against
+# its ce_in, in function and in scan shift, and counts the enable and edge
+# rates. MACRO_CLOCK_RUNS selects the runs among rtl, synth and layout,
+# which read SOURCE_DIR, SYNTH_NETLIST and SCAN_NETLIST.
+.PHONY: check-macro-clocks
+MACRO_CLOCK_TB = eco/2.0/tests/macro_clock_tb.sv
+MACRO_CLOCK_RUNS ?= rtl synth layout
+MACRO_CLOCK_NETLISTS = $(if $(filter synth,$(MACRO_CLOCK_RUNS)),$(SYNTH_NETLIST)) \
+  $(if $(filter layout,$(MACRO_CLOCK_RUNS)),$(SCAN_NETLIST))
+
+check-macro-clocks: $(CELL_MODELS) $(MACRO_CLOCK_NETLISTS)
+	@test -n "$(strip $(MACRO_CLOCK_RUNS))" && test -z "$(filter-out rtl synth layout,$(MACRO_CLOCK_RUNS))" \
+	  || { echo "MACRO CLOCKS CHECK FAIL: MACRO_CLOCK_RUNS must list rtl, synth or layout, not '$(MACRO_CLOCK_RUNS)'"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/macro_clocks
+	rm -f $(CHECKS_DIR)/macro_clocks/*.log
+	printf '%s\n' '`define MACRO_CLOCKS_NETLIST' > $(CHECKS_DIR)/macro_clocks/netlist_names.v
+	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) $(MACRO_CLOCK_TB) > $(CHECKS_DIR)/macro_clocks/rtl.f
+	printf '%s\n' $(CHECKS_DIR)/macro_clocks/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST) \
+	  $(MACRO_CLOCK_TB) > $(CHECKS_DIR)/macro_clocks/synth.f
+	printf '%s\n' $(CHECKS_DIR)/macro_clocks/netlist_names.v $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) \
+	  $(MACRO_CLOCK_TB) > $(CHECKS_DIR)/macro_clocks/layout.f
+	for run in $(MACRO_CLOCK_RUNS); do \
+	  options=$$(test $$run = rtl || echo '$(check_gate_options)'); \
+	  $(call check_simulate,$(CHECKS_DIR)/macro_clocks/$$run.f,macro_clock_tb,$(CHECKS_DIR)/macro_clocks/$$run.log,$$options) \
+	    || echo "MACRO CLOCKS FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/macro_clocks/$$run.log; \
+	done
+	@failed=""; for run in $(MACRO_CLOCK_RUNS); do \
+	  grep -h -E '^macro_clocks:|MACRO CLOCKS' $(CHECKS_DIR)/macro_clocks/$$run.log | sed "s/^/$$run: /"; \
+	  grep -q '^MACRO CLOCKS PASS' $(CHECKS_DIR)/macro_clocks/$$run.log && ! grep -q 'MACRO CLOCKS FAIL' $(CHECKS_DIR)/macro_clocks/$$run.log \
+	    || failed="$$failed $$run"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "MACRO CLOCKS CHECK PASS on $(MACRO_CLOCK_RUNS)"; \
+	else echo "MACRO CLOCKS CHECK FAIL on$$failed"; exit 1; fi
