@@ -13,8 +13,9 @@ proc center_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Repair may put clock buffers and inverters on data nets too.
 proc is_buffer {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKBUF|CKINV)} [[$inst getMaster] getName]
 }
 
 # Buffers and inverters left without loads go, back from a net to the
@@ -60,7 +61,7 @@ proc sinks_behind {net} {
         set output [$inst findITerm Y]
         if {[is_buffer $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend tree $inst
-          lappend next [list [$output getNet] [expr {[string match INV* $master] ? 1 - $parity : $parity}]]
+          lappend next [list [$output getNet] [expr {[regexp {^(CK)?INV} $master] ? 1 - $parity : $parity}]]
         } else {
           lappend sinks [list $iterm $parity {*}[center_of $inst]]
         }

@@ -105,9 +105,9 @@ row "SLVT share of cells (%)" [format %.1f [expr {100.0 * $slvt_cells / $cells}]
 
 # SINKS PER COPY
 # The sinks of a register are the pins that its output reaches through
-# buffers and inverters, since a buffer tree makes no copy. A copy is any
-# flop whose D pin shares the net of the RTL register's D pin, whatever
-# name the copying gave it.
+# buffers and inverters, clock ones included, since a buffer tree makes no
+# copy. A copy is any flop whose D pin shares the net of the RTL register's
+# D pin, whatever name the copying gave it.
 proc sinks_of {net} {
   set sinks 0
   set frontier [list $net]
@@ -119,7 +119,7 @@ proc sinks_of {net} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set output [$inst findITerm Y]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        if {[regexp {^(BUF|HB|INV|CKBUF|CKINV)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
         } else {
           incr sinks
