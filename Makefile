@@ -212,7 +212,7 @@ include eco.mk
 .PHONY: eco-views
 # The 1.2 layout is wired from its spare patch, not from its synthesized
 # netlist, so that netlist, which the equiv check reads, is built here.
-eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v
+eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -286,8 +286,8 @@ $(MAKE) --no-print-directory interfaces$(7) || status=1; \
 exit $$status
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
-signoff: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
 
 signoff-1.0: views
 	$(call release_signoff,signoff/$(DESIGN).toml,$(DESIGN),$(FINAL_DIR),$(SYNTH_DIR),.,$(BUILD)/checks,)
@@ -298,3 +298,8 @@ signoff-1.1: views-1.1
 # The cfg reset run of 1.2 is part of its case clip_reads.
 signoff-1.2: views-1.2 $(E12)/synth/$(DESIGN).v
 	$(call release_signoff,eco/1.2/$(DESIGN).toml,$(DESIGN)-1.2,$(E12_FINAL),$(E12)/synth,$(E12_SOURCE),$(E12)/checks,-1.2,LATENCY_CASES="workload gaps reset_core clip_reads")
+
+# Release 2.0 has its own floorplan, and its own check of the macro clock
+# gates beside the others.
+signoff-2.0: views-2.0 $(E20)/synth/$(DESIGN).v
+	$(call release_signoff,eco/2.0/$(DESIGN).toml,$(DESIGN)-2.0,$(E20_FINAL),$(E20)/synth,$(E20_SOURCE),$(E20)/checks,-2.0,LATENCY_CASES="workload gaps reset_core clip_reads" OWN_CHECKS="scan known layout latency gates macro-clocks",$(E20_FLOW)/floorplan/$(DESIGN).def)

@@ -205,9 +205,6 @@ frozen-config-1.2: $(E12_DB)
 eco-masks-1.2: $(E11_FINAL)/$(DESIGN).gds $(E12_FINAL)/$(DESIGN).gds
 	@$(call mask_changes,$(E11_FINAL)/$(DESIGN).gds,$(E12_FINAL)/$(DESIGN).gds,$(E12_LAYOUT)/masks.txt)
 
-
-LAST_FINAL := $(E12_FINAL)
-
 # RELEASE 2.0
 # The low-power revision: its RTL patch on the 1.2 sources and a new
 # layout with the 1.2 outline, ports and pins. The bench is 1.2's.
@@ -218,3 +215,34 @@ $(eval $(call eco_source,$(E20),$(E12)/src.sum,$(addprefix $(E12_SOURCE)/,$(SOUR
 $(eval $(call eco_synthesis,$(E20)))
 
 $(E20)/src.sum: $(E12)/design.json
+
+# Layout
+# The whole flow runs again in the 2.0 folder, from the floorplan of the
+# 1.2 layout and with the settings in eco/2.0/flow.tcl.
+E20_FLOW := $(E20)/flow
+E20_SETTINGS := eco/2.0/flow.tcl
+E20_SCRIPTS := eco/1.1/spare_cells.tcl scripts/floorplan_def.py
+
+$(E20_FLOW)/start/$(DESIGN).def: $(E12_FINAL)/$(DESIGN).def scripts/floorplan_def.py
+	@mkdir -p $(@D)
+	python3 scripts/floorplan_def.py $< $@ --macro fakeram_256x128 --macro fakeram7_64x256
+
+$(E20_FLOW)/start/inputs.sum: $(E20)/synth/inputs.sum $(E20_FLOW)/start/$(DESIGN).def FORCE
+	$(call stamp,$(E20)/synth/inputs.sum $(E20_FLOW)/start/$(DESIGN).def,)
+
+$(eval $(call stages,$(E20_FLOW)/start/inputs.sum,$(E20)/synth/$(DESIGN).v,$(E20_FLOW),$(E20_SETTINGS),-2.0,$(E20_SCRIPTS)))
+
+E20_FINAL := $(E20)/final
+E20_DB := $(E20_FLOW)/eco/$(DESIGN).odb
+$(eval $(call hand_off_views,2.0,$(E20_DB),$(E20_FLOW)/eco/$(DESIGN).def,$(E20_FINAL),$(E20)/views))
+
+.PHONY: views-2.0 release-2.0 check-views-2.0 interfaces-2.0
+views-2.0: $(call view_files,$(E20_FINAL)) $(E20_FINAL)/manifest.txt
+release-2.0: views-2.0
+	python3 scripts/view_checksums.py compare $(E20_FINAL) runs/release-2.0-views.sha256
+check-views-2.0:
+	@$(call check_views,$(E20_FINAL))
+interfaces-2.0: $(E20_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E20_FINAL)/$(DESIGN).$(view))
+	@$(call interface_figures,$(E20_DB),$(E20_FINAL),$(E20)/interfaces)
+
+LAST_FINAL := $(E20_FINAL)
