@@ -303,3 +303,23 @@ signoff-1.2: views-1.2 $(E12)/synth/$(DESIGN).v
 # gates beside the others.
 signoff-2.0: views-2.0 $(E20)/synth/$(DESIGN).v
 	$(call release_signoff,eco/2.0/$(DESIGN).toml,$(DESIGN)-2.0,$(E20_FINAL),$(E20)/synth,$(E20_SOURCE),$(E20)/checks,-2.0,LATENCY_CASES="workload gaps reset_core clip_reads" OWN_CHECKS="scan known layout latency gates macro-clocks",$(E20_FLOW)/floorplan/$(DESIGN).def)
+
+# POWER BREAKDOWN
+# The power check alone on a release, then its power split by part, unit,
+# Vt class, register and macro. A note keeps its Plan section when it is
+# written again. Release 2.0's note reads its release run.
+.PHONY: power-breakdown-1.2 power-breakdown-2.0
+POWER_RUN_NOTE ?= It is the release run of make signoff-2.0.
+power-breakdown-1.2: views-1.2 $(E12)/synth/$(DESIGN).v
+	signoff run eco/1.2/$(DESIGN).toml --only power --out $(BUILD)/signoff/power-1.2
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/power-1.2 $(E12_FINAL)/$(DESIGN).v \
+	  --config eco/1.2/$(DESIGN).toml --work $(BUILD)/power/power-1.2 --release 1.2 \
+	  --source "It is a run of the power check alone at commit $$(git rev-parse --short HEAD)." \
+	  --out runs/power.rst
+
+power-breakdown-2.0: views-2.0
+	test -f $(BUILD)/signoff/$(DESIGN)-2.0/report.json || { echo "power-breakdown: run make signoff-2.0 first"; exit 1; }
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(DESIGN)-2.0 $(E20_FINAL)/$(DESIGN).v \
+	  --config eco/2.0/$(DESIGN).toml --work $(BUILD)/power/power-2.0 --release 2.0 \
+	  --source "$(POWER_RUN_NOTE)" \
+	  --out runs/power-2.0.rst
