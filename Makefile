@@ -323,3 +323,24 @@ power-breakdown-2.0: views-2.0
 	  --config eco/2.0/$(DESIGN).toml --work $(BUILD)/power/power-2.0 --release 2.0 \
 	  --source "$(POWER_RUN_NOTE)" \
 	  --out runs/power-2.0.rst
+
+# POWER ESTIMATE
+# A database before routing, with wires estimated from placement, on the
+# activity file of a sign-off power run of that database (ACTIVITY); the
+# run stops at extraction, after the activity is written. The macros'
+# fixed power of the limits is added.
+TT_LIB_FILES = $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+MACRO_MW = fakeram_256x128 2.5 fakeram7_64x256 1.2
+ESTIMATE_DEF ?= $(E20_FLOW)/cts/$(DESIGN).def
+ACTIVITY ?=
+
+.PHONY: power-estimate
+power-estimate:
+	@test -f "$(ESTIMATE_DEF)" && test -f "$(ACTIVITY)" || { echo "power-estimate: needs ESTIMATE_DEF and ACTIVITY files"; exit 1; }
+	DEF=$(ESTIMATE_DEF) ACTIVITY=$(ACTIVITY) TT_LIB_FILES="$(TT_LIB_FILES)" LEF_FILES="$(LEF_FILES)" \
+	  SDC=$(SDC_FUNC) MACRO_MW="$(MACRO_MW)" $(CHECK) scripts/power_estimate.tcl > $(BUILD)/power_estimate.log 2>&1 \
+	  || { tail -5 $(BUILD)/power_estimate.log; exit 1; }
+	@grep '^power_estimate:' $(BUILD)/power_estimate.log

@@ -1,25 +1,27 @@
-run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
-synth-1,rtl f68155b flow 183769b,synthesis,-89,,,,,6578,46934
-place-1,rtl f68155b flow 183769b,placement,5.7,0.0,17.0,,,7377,49878
-cts-1,rtl 4599adb,clock tree and repair,17.6,0.0,9.7,,,15245,
-groute-1,rtl 4599adb,global route and repair,9.1,0.0,9.8,0,,15269,
-droute-1,rtl 4599adb,detailed route and repair,15.6,0.0,12.1,0,0,15291,
-eco-1,rtl 4599adb,fill and eco,15.6,0.0,12.1,0,0,15291,44341
-regcopy-1,rtl 4599adb flow 3f6fdd3 + register copies,fill and eco,13.9,0.0,12.2,0,0,15359,44560
-cts-2,rtl 4599adb flow 90d208b,clock tree and repair,18.5,0.0,10.0,,,15249,
-groute-2,rtl 4599adb flow 90d208b,global route and repair,6.9,0.0,9.0,0,,15273,
-droute-2,rtl 4599adb flow 90d208b,detailed route and repair,9.6,0.0,11.8,0,0,15295,
-eco-2,rtl 4599adb flow 90d208b,fill and eco,9.6,0.0,11.8,0,0,15298,44436
-eco-3,rtl 4599adb flow a91dce7 (register copies; scan enables repaired),fill and eco,19.9,0.0,11.1,0,0,15399,
-eco-4,rtl 4599adb flow 66c047a (die 1.5:1),fill and eco,20.5,0.0,12.4,0,0,,
-cts-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),clock tree and repair,22.1,0.0,10.0,,,15332,
-groute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),global route and repair,5.3,0.0,8.8,0,,15342,
-droute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),detailed route and repair,12.3,0.0,12.2,0,0,15360,
-eco-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),fill and eco,12.3,0.0,12.2,0,0,15363,44438
-eco11-1,rtl ade13c2 on the 1.0 layout (clip count; 22 spare clusters),functional ECO and repair,12.1,0.0,9.6,0,0,15472,45344
-eco11-2,rtl ade13c2 on the 1.0 layout (clip count; 22 spare clusters),shift-mode hold and fill,12.1,0.0,12.2,0,0,15472,45344
-eco12-1,rtl eco/1.2 on the 1.1 layout (read term decoded from the read multiplexer's select),metal-only ECO,-251.6,,12.2,,,15472,45344
-eco12-2,rtl eco/1.2 on the 1.1 layout (own decode; AO22 after the old clear),metal-only ECO,-81.8,,12.2,,,15472,45344
-eco12-3,rtl eco/1.2 on the 1.1 layout (decode and enable in two parts; AOI21 and INVx4 after the old clear),metal-only ECO,-39.7,,12.2,,,15472,45344
-eco12-4,rtl eco/1.2 on the 1.1 layout (the clear's AND4 rewired; OAI22 for the rest),metal-only ECO,-2.7,,12.2,,,15472,45344
-eco12-5,rtl eco/1.2 on the 1.1 layout (OAI22 on the AND4's A pin; loads of QN in c01),metal-only ECO and shift-mode hold,12.1,0.0,12.2,0,0,15472,45344
+run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,power_mw
+synth-1,rtl f68155b flow 183769b,synthesis,-89,,,,,6578,46934,
+place-1,rtl f68155b flow 183769b,placement,5.7,0.0,17.0,,,7377,49878,
+cts-1,rtl 4599adb,clock tree and repair,17.6,0.0,9.7,,,15245,,
+groute-1,rtl 4599adb,global route and repair,9.1,0.0,9.8,0,,15269,,
+droute-1,rtl 4599adb,detailed route and repair,15.6,0.0,12.1,0,0,15291,,
+eco-1,rtl 4599adb,fill and eco,15.6,0.0,12.1,0,0,15291,44341,
+regcopy-1,rtl 4599adb flow 3f6fdd3 + register copies,fill and eco,13.9,0.0,12.2,0,0,15359,44560,
+cts-2,rtl 4599adb flow 90d208b,clock tree and repair,18.5,0.0,10.0,,,15249,,
+groute-2,rtl 4599adb flow 90d208b,global route and repair,6.9,0.0,9.0,0,,15273,,
+droute-2,rtl 4599adb flow 90d208b,detailed route and repair,9.6,0.0,11.8,0,0,15295,,
+eco-2,rtl 4599adb flow 90d208b,fill and eco,9.6,0.0,11.8,0,0,15298,44436,
+eco-3,rtl 4599adb flow a91dce7 (register copies; scan enables repaired),fill and eco,19.9,0.0,11.1,0,0,15399,,
+eco-4,rtl 4599adb flow 66c047a (die 1.5:1),fill and eco,20.5,0.0,12.4,0,0,,,
+cts-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),clock tree and repair,22.1,0.0,10.0,,,15332,,
+groute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),global route and repair,5.3,0.0,8.8,0,,15342,,
+droute-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),detailed route and repair,12.3,0.0,12.2,0,0,15360,,
+eco-5,rtl 4599adb flow 321a0f9 (die 1.5:1; M6 pairs centred),fill and eco,12.3,0.0,12.2,0,0,15363,44438,
+eco11-1,rtl ade13c2 on the 1.0 layout (clip count; 22 spare clusters),functional ECO and repair,12.1,0.0,9.6,0,0,15472,45344,
+eco11-2,rtl ade13c2 on the 1.0 layout (clip count; 22 spare clusters),shift-mode hold and fill,12.1,0.0,12.2,0,0,15472,45344,
+eco12-1,rtl eco/1.2 on the 1.1 layout (read term decoded from the read multiplexer's select),metal-only ECO,-251.6,,12.2,,,15472,45344,
+eco12-2,rtl eco/1.2 on the 1.1 layout (own decode; AO22 after the old clear),metal-only ECO,-81.8,,12.2,,,15472,45344,
+eco12-3,rtl eco/1.2 on the 1.1 layout (decode and enable in two parts; AOI21 and INVx4 after the old clear),metal-only ECO,-39.7,,12.2,,,15472,45344,
+eco12-4,rtl eco/1.2 on the 1.1 layout (the clear's AND4 rewired; OAI22 for the rest),metal-only ECO,-2.7,,12.2,,,15472,45344,
+eco12-5,rtl eco/1.2 on the 1.1 layout (OAI22 on the AND4's A pin; loads of QN in c01),metal-only ECO and shift-mode hold,12.1,0.0,12.2,0,0,15472,45344,
+rev20-1,rtl eco/2.0 (a clock gate on each SRAM macro) on a new layout in the 1.2 floorplan,clock tree (power estimated on placement wires),16.0,0.0,9.8,,,15429,,44.77
+rev20-2,the same with clock buffers and inverters counted in the register copying,clock tree (power estimated on placement wires),11.7,0.0,10.1,,,15450,44786,44.66
