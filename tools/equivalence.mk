@@ -61,3 +61,89 @@ equivalence: $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_INPUTS)/single.v $(
 	  fi; \
 	done; \
 	exit $$failed
+
+# RELEASE 2.0 AGAINST 1.2
+# The low-power RTL is proved against the signed-off RTL, each taken from
+# its own design description. eqcheck reads word-level cells only in the
+# golden, so the 2.0 side is gatesyn's design at its first bit-level stage,
+# before any gate optimisation. scan_en stays free, because neither RTL has
+# chains and the new gates take it as their test enable.
+EQUIVALENCE_RELEASE_DIR ?= $(BUILD)/equivalence-2.0
+EQUIVALENCE_RELEASE_INPUTS := $(EQUIVALENCE_RELEASE_DIR)/inputs
+EQUIVALENCE_GOLDEN ?= $(E12)/design.json
+EQUIVALENCE_CANDIDATE ?= $(E20)/design.json
+design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.PHONY: equivalence-2.0
+
+# RELEASE REFERENCES
+$(EQUIVALENCE_RELEASE_INPUTS)/golden.v: $(EQUIVALENCE_GOLDEN) tools/equivalence.mk
+	@mkdir -p $(@D)
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) --findings $(@D)/golden.findings \
+	  --threads $(THREADS) -o $@ $(call design_files,$<) \
+	  > $(EQUIVALENCE_RELEASE_DIR)/golden.log 2>&1 || { tail -20 $(EQUIVALENCE_RELEASE_DIR)/golden.log; exit 1; }
+
+$(EQUIVALENCE_RELEASE_INPUTS)/candidate.gates.v: $(EQUIVALENCE_CANDIDATE) tools/equivalence.mk
+	@mkdir -p $(@D)
+	rm -f $@
+	gatesyn --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) --threads $(THREADS) \
+	  --dump blast=$@ --stop-after blast $(call design_files,$<) \
+	  > $(EQUIVALENCE_RELEASE_DIR)/candidate.log 2>&1 || { tail -20 $(EQUIVALENCE_RELEASE_DIR)/candidate.log; exit 1; }
+	@test -s $@ || { echo "equivalence-2.0: synthesis wrote no gates"; exit 1; }
+
+# GATED GOLDEN
+# Each macro clock of 1.2 gets the 2.0 clock gate, enabled by the macro's
+# own ce_in with scan_en as test enable.
+$(EQUIVALENCE_RELEASE_INPUTS)/golden_gated.v: $(EQUIVALENCE_RELEASE_INPUTS)/golden.v \
+  $(EQUIVALENCE_RELEASE_INPUTS)/candidate.gates.v tools/equivalence_gate.py
+	python3 tools/equivalence_gate.py $< $@ --names-from $(@D)/candidate.gates.v \
+	  --gate ICGx2_ASAP7_75t_R:CLK:ENA:SE:GCLK --test-enable scan_en \
+	  --macro fakeram_256x128:clk:ce_in --macro fakeram7_64x256:clk:ce_in > $(@D)/gated_points.txt
+
+# RELEASE PROOFS
+# release compares 2.0 with 1.2 as written and must leave exactly the
+# macro clock pins of tools/equivalence_release_points.txt different.
+# release_gated compares 2.0 with the gated golden and must prove every
+# point, those pins included.
+# The pins are accepted because a macro with its gate closed misses an
+# edge that 1.2 gave it, and a box hides what the macro does with that
+# edge. The macro ignores an edge without ce_in, except that its model
+# turns rd_out unknown, which 2.0 holds instead. A proof with the models
+# in place of the boxes (golden_x: dont_care) found no relation in twenty
+# minutes, because that unknown is stored in a register.
+EQUIVALENCE_RELEASE_JOBS := release:golden.v release_gated:golden_gated.v
+
+equivalence-2.0: $(EQUIVALENCE_RELEASE_INPUTS)/golden_gated.v tools/equivalence_release.yaml tools/equivalence_release_points.txt
+	@LC_ALL=C sort tools/equivalence_release_points.txt > $(EQUIVALENCE_RELEASE_DIR)/accepted.txt; \
+	LC_ALL=C sort $(EQUIVALENCE_RELEASE_INPUTS)/gated_points.txt | cmp -s - $(EQUIVALENCE_RELEASE_DIR)/accepted.txt || \
+	  { echo "equivalence-2.0: the gated macro clocks are not the listed points"; exit 1; }
+	@liberty=$$(printf "'%s', " $(LIB_FILES)); \
+	for entry in $(EQUIVALENCE_RELEASE_JOBS); do \
+	  sed -e "s|@LIBERTY@|$${liberty%, }|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	    -e "s|@NAME@|$${entry%%:*}|" -e "s|@GOLDEN@|$${entry#*:}|" \
+	    tools/equivalence_release.yaml > $(EQUIVALENCE_RELEASE_DIR)/$${entry%%:*}.yaml || exit 1; \
+	done
+	@cd "$$(readlink -f $(EQUIVALENCE_RELEASE_DIR))" || exit 1; failed=0; \
+	for entry in $(EQUIVALENCE_RELEASE_JOBS); do \
+	  job=$${entry%%:*}; \
+	  rm -f $${job}_report.json; \
+	  $(call prove,$$job.yaml) > $$job.out 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference|points that differ' $$job.out | sed "s/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /$$job: /"; \
+	  if [ ! -s $${job}_report.json ]; then \
+	    echo "equivalence-2.0: $$job wrote no report"; failed=1; continue; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then \
+	    python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["counted"]; \
+	      print("%s: %d points proved, %d outputs and %d macro pins, stores %d and %d" % (sys.argv[2], \
+	      r["comparison"]["compare_points_compared"], c["outputs_compared"], c["box_pins_compared"], *c["stores"]))' \
+	      $${job}_report.json $$job; \
+	  elif [ $$job = release ] && [ $$status -eq 1 ]; then \
+	    python3 -c 'import json, sys; print("\n".join(p["golden"] for p in json.load(open(sys.argv[1]))["diagnosis"]["failing"]))' \
+	      $${job}_report.json | LC_ALL=C sort > $${job}_points.txt; \
+	    echo "$$job: points left, accepted as macro clocks gated by their own enable:"; sed 's/^/  /' $${job}_points.txt; \
+	    cmp -s $${job}_points.txt accepted.txt || { echo "equivalence-2.0: $$job leaves other points than the listed ones"; failed=1; }; \
+	  else \
+	    echo "equivalence-2.0: $$job ended with exit $$status (0 is a proof)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
