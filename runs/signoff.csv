@@ -50,3 +50,20 @@ curassow_pdm-1.2,setup_slack_ns,0.01889
 curassow_pdm-1.2,synth_cells,40244
 curassow_pdm-1.2,timed_endpoints,26953
 curassow_pdm-1.2,wire_length_um,296390
+curassow_pdm-2.0,bench_cycles,3997
+curassow_pdm-2.0,bench_matrix_latency_cycles,140
+curassow_pdm-2.0,bench_sample_latency_cycles,655
+curassow_pdm-2.0,bench_throughput_samples_per_cycle,4
+curassow_pdm-2.0,cell_area_um2,6629.32
+curassow_pdm-2.0,core_area_um2,26467.9
+curassow_pdm-2.0,die_area_um2,27923.6
+curassow_pdm-2.0,excepted_endpoints,1508
+curassow_pdm-2.0,exceptions,12
+curassow_pdm-2.0,hold_slack_ns,0.011975
+curassow_pdm-2.0,max_delays_ns,15.889
+curassow_pdm-2.0,period_ns,0.889
+curassow_pdm-2.0,power_mw,44.321
+curassow_pdm-2.0,setup_slack_ns,0.019463
+curassow_pdm-2.0,synth_cells,40897
+curassow_pdm-2.0,timed_endpoints,26904
+curassow_pdm-2.0,wire_length_um,297449
