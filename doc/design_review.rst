@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan added four cases,
 a reading of the routed design for hand-off added three more, and the
-readings of releases 1.0 and 1.1 added three and four.
+readings of releases 1.0, 1.1 and 1.2 added three, four and one.
 Each finding below was worked through the plan, and the plan was fixed where
 the case held. The last column names the bench run (``+case=NAME``), model
 check (``tests/test_model.py``) or flow run that shows the fix.
@@ -266,3 +266,27 @@ Release 1.1 reading
        0 : count) + flags) otherwise. Wrapping and hold-only-when-full
        copies, which pass the width-32 simulation, fail it.
      - ``tests/unit/clipcount/run.sh`` in release 1.2's copy, run by CI
+
+Release 1.2 reading
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The block's power (57.1 mW a copy, 914 mW for sixteen) was
+       reported at every release but never broken down, so its largest
+       consumers and the share that could be recovered were unknown.
+     - serious
+     - The sign-off power run of 1.2 is split by part, unit, Vt class,
+       register group and macro (``runs/power.rst``). The six SRAM clock
+       pins drew 18.2 mW at every edge while the macros were accessed in
+       2.6 to 48.4% of cycles, so release 2.0 gates each macro's clock
+       with its own enable.
+     - ``runs/power.rst`` from the record run of 1.2; release 2.0 at
+       44.3 mW in ``signoff-12``
+

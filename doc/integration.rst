@@ -5,9 +5,15 @@ Curassow-PDM is delivered as a flat hard macro for ASAP7, placed sixteen
 times on the die, once per subcarrier. These notes are for the engineers
 who place, connect and time it at the chip level. Ports, registers and
 their behaviour are in the interface specification. Every figure below
-comes from the release 1.2 sign-off run ``signoff-11`` unless a row names
+comes from the release 2.0 sign-off run ``signoff-12`` unless a row names
 another source, and rests on the SRAMs' typical-only views with a 10%
 derate, so figures on macro paths are estimates.
+
+Release 2.0 keeps the outline, ports, pins and port order of release 1.2,
+which are those of 1.0, so a parent that placed 1.2 places 2.0 in the
+same slot unchanged. Its cells are placed, clocked and routed anew, so
+its timing views, clock figures and port slack are new; those of 1.2 are
+in ``runs/signoff-11.rst``.
 
 Outline and pins
 ----------------
@@ -62,7 +68,7 @@ Clocks
 ``core_clk`` runs at 889 ps and ``cfg_clk`` at 5 ns, asynchronous to each
 other. Both enter on their own north and south pins and are buffered inside.
 
-.. list-table:: Insertion delay from the clock pin, func mode (``make interfaces``)
+.. list-table:: Insertion delay from the clock pin, func mode (``make interfaces-2.0``)
    :header-rows: 1
 
    * - Clock, corner
@@ -72,58 +78,62 @@ other. Both enter on their own north and south pins and are buffered inside.
      - Mean (ps)
      - Skew (ps)
    * - ``core_clk``, SS
-     - 6,099 registers
-     - 164.7
-     - 184.7
-     - 173.4
-     - 20.0
+     - 6,084 registers
+     - 165.5
+     - 197.1
+     - 180.5
+     - 31.7
    * - ``core_clk``, SS
      - 6 SRAM clock pins
-     - 110.4
-     - 129.7
-     - 119.4
-     - 19.3
+     - 117.8
+     - 136.6
+     - 124.5
+     - 18.8
    * - ``core_clk``, FF
-     - 6,099 registers
-     - 105.6
-     - 120.1
-     - 111.2
-     - 14.5
+     - 6,084 registers
+     - 108.1
+     - 132.3
+     - 120.8
+     - 24.2
    * - ``core_clk``, FF
      - 6 SRAM clock pins
-     - 68.2
-     - 84.8
-     - 75.7
-     - 16.6
+     - 68.5
+     - 94.4
+     - 76.5
+     - 25.9
    * - ``cfg_clk``, SS
      - 73 registers
-     - 48.1
-     - 48.9
-     - 48.6
-     - 0.8
+     - 52.8
+     - 53.9
+     - 53.3
+     - 1.1
    * - ``cfg_clk``, FF
      - 73 registers
-     - 30.7
-     - 31.4
-     - 31.1
-     - 0.7
+     - 33.5
+     - 34.5
+     - 34.1
+     - 1.0
 
-- Two clock gates sit in the ``core_clk`` tree. ``u_est_gate`` feeds the
-  Stokes units, the accumulators and the two window macros, and stops only
-  while frozen. ``u_sol_gate`` feeds the solver and runs from each solve's
-  start to its hand-off. The gated registers are balanced with the free
-  ones within the skew above.
+- Eight clock gates sit in the ``core_clk`` tree. ``u_est_gate`` feeds
+  the Stokes units, the accumulators and the two window macros, and stops
+  only while frozen. ``u_sol_gate`` feeds the solver and runs from each
+  solve's start to its hand-off. The gated registers are balanced with
+  the free ones within the skew above. In release 2.0 each SRAM has a
+  gate of its own in front of its clock pin (``u_ram_gate``), opened by
+  the SRAM's enable and by ``scan_en``, so a delay-buffer SRAM sees an
+  edge in about half of the cycles and a window SRAM in 2 of 64.
 - The four delay-buffer SRAMs are clocked about 60 ps and the two window
-  SRAMs about 45 ps ahead of the register mean, on purpose, for hold at
-  their inputs.
+  SRAMs about 45 to 50 ps ahead of the register mean, on purpose, for hold
+  at their inputs. Each SRAM's gate stands beside its clock pin as the
+  last stage of its branch.
 - The port budgets count from the mean clock arrival at the block's
   registers. A parent that launches ``in_*`` or captures ``out_*`` must
   therefore balance its own flops against the ``core_clk`` pin plus the
-  mean above (173 ps at SS, 111 ps at FF). The Liberty models carry the
+  mean above (181 ps at SS, 121 ps at FF). The Liberty models carry the
   insertion delay in their arcs, and the hand-off SDC fixes the reference
   register that sign-off used.
 
-.. list-table:: Port budgets and worst slack of the port paths (``make interfaces``)
+.. list-table:: Port budgets and worst slack of the port paths (``make interfaces-2.0``)
    :header-rows: 1
 
    * - Interface
@@ -134,27 +144,27 @@ other. Both enter on their own north and south pins and are buffered inside.
      - shift hold, FF (ps)
    * - sample input
      - input delay 578 ps
-     - +73.9
-     - +27.0
-     - +5,762.9
-     - +27.0
+     - +74.7
+     - +19.4
+     - +5,763.7
+     - +19.4
    * - sample output
      - output delay 400 ps
-     - +261.6
-     - +41.3
-     - +5,772.6
-     - +41.3
+     - +276.1
+     - +44.1
+     - +5,787.1
+     - +44.1
    * - register port inputs
      - 2.5 ns against ``cfg_clk``
-     - +2,018.8
-     - +14.1
-     - +5,339.8
-     - +10.5
+     - +2,023.2
+     - +14.2
+     - +5,316.1
+     - +12.4
    * - register port outputs
      - 2.5 ns against ``cfg_clk``
-     - +2,167.6
+     - +2,178.3
      - +53.9
-     - +5,667.6
+     - +5,678.3
      - +53.9
 
 The samples cross the channelizer from timing recovery with no flop stage,
@@ -213,7 +223,7 @@ Scan
      - Flops per chain
    * - 0 to 15
      - ``core_clk``
-     - 378 to 400 (9: 400, 10: 392, 11 and 12: 381, 14: 380)
+     - 380 or 381 (3, 7, 11 and 15: 381)
    * - 16
      - ``cfg_clk``
      - 73
@@ -233,18 +243,28 @@ Power
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - power on the workload, TT
+     - Release 2.0
+     - Release 1.2 (``signoff-11``)
+   * - power on the workload, TT, one copy
+     - 44.3 mW
      - 57.1 mW
+   * - sixteen copies
+     - 709 mW
+     - 914 mW
    * - SRAM power assumed for the drop
      - 2.5 mW each 256x128, 1.2 mW each 64x256
+     - the same
    * - static drop inside the block, worst rail
+     - 1.75% (VSS), 1.58% (VDD)
      - 1.73% (VSS), 1.68% (VDD)
    * - share of the die-level 3% per rail
-     - 58%, leaving 1.27% for the chip grid and bumps
+     - 58%, leaving 1.25% for the chip grid and bumps
+     - 58%
 
 The drop is solved with the block's M9 straps as ideal sources. The chip
-grid's own drop adds to it.
+grid's own drop adds to it. The power is that of the sign-off workload,
+3,997 ``core_clk`` cycles of sustained samples at 4 per cycle; its
+breakdown is in ``runs/power.rst`` (1.2) and ``runs/power-2.0.rst``.
 
 Layout of release 1.1
 ---------------------
@@ -379,6 +399,48 @@ Spares used and left
 cells are unchanged, every TIEHI still open. An AOI21 whose B input stays
 tied low serves as a third NAND2 in a cluster. The floorplan picture draws
 the used spares in black.
+
+Layout of release 2.0
+---------------------
+
+Release 2.0 is laid out anew from its own netlist, in the floorplan of
+the 1.2 layout: the die, rows, tracks, macro places and pins are read
+from it, so the outline, the pins and the port order are those of 1.0
+to 1.2. Cells, clock tree and signal wires are new, the power grid is
+built by the same script, and the hand-off views are new. The run record is ``runs/signoff-12.rst``, and the power
+work behind it is in ``runs/power.rst``.
+
+- Each SRAM's clock gate (``u_ram_gate.u_icg``, SLVT, ICGx4 for the
+  delay buffer and ICGx8DC for the window macros) stands beside the
+  SRAM's clock pin and takes the branch that the clock tree script hangs
+  on an early net of the free tree (the delay buffer) or of the
+  estimator's gated tree (the window macros).
+- The 22 spare clusters have the mix of 1.1 and are placed the same way,
+  ahead of the clock tree: three beside the register port and file, five
+  in the derotator, five in the solver and nine over the rest of the
+  core. The new placement leaves the register port too compact for a
+  fourth cluster 12 um from the others, so the spread took it. None is
+  used.
+- The spare flops are on no scan chain. The 16 core chains hold 380 or
+  381 flops and the ``cfg_clk`` chain 73.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Serves
+     - Clusters at (x, y) in um
+   * - register port and file
+     - c01 (128.1, 23.4), c02 (118.8, 6.1), c03 (112.0, 24.3)
+   * - derotator
+     - c04 (187.8, 15.4), c05 (188.0, 58.2), c06 (187.8, 40.9),
+       c07 (162.0, 15.0), c08 (153.3, 32.3)
+   * - solver
+     - c09 (93.0, 15.0), c10 (92.9, 40.9), c11 (32.5, 59.0),
+       c12 (84.3, 32.2), c13 (101.5, 32.5)
+   * - the rest of the core
+     - c14 (57.9, 75.7), c15 (16.2, 84.3), c16 (14.9, 15.0),
+       c17 (15.1, 41.0), c18 (14.2, 59.5), c19 (56.9, 58.5),
+       c20 (168.3, 40.6), c21 (40.8, 75.8), c22 (188.3, 75.2)
 
 Not checked
 -----------

@@ -520,6 +520,13 @@ interfaces``).
      - +116.2
      - +20.6
 
+In release 2.0 each SRAM's own clock gate takes the place of the last
+buffer of its branch, beside the clock pin, and the window gates hang
+directly on the estimator gate's output. Its routed layout gives the
+moments macro a lead of 43.9 ps at SS and 26.5 ps at FF, with +91.2 ps of
+read setup and +27.2 ps of input hold, and the pilots macro 52.4 and
+35.3 ps, +85.9 and +25.3 ps (``make interfaces-2.0``).
+
 Clock gates and scan
 --------------------
 
@@ -563,6 +570,29 @@ solver clock then runs in every cycle.
 "Frozen" counts the cycles in which the core's freeze bit is set. Freeze
 cancels every solve in the solver, so the solver clock passes at most the
 edge of the first frozen cycle.
+
+From release 2.0 each SRAM wrapper also gates its macro's clock, with the
+macro's enable (``ce_in``) as the gate's enable and ``scan_en`` as its test
+enable. The macro's clock pin draws its energy at every edge in the
+Liberty, whether the macro is enabled or not, and the macros are enabled
+in 2.6 to 48.4% of the workload's cycles (Power breakdown of release 1.2,
+in ``runs/power.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated clock
+     - Passes the edge of cycle c when
+   * - a delay-buffer bank's clock (``u_ram_gate``)
+     - the bank's enable is set in c: the bank is written or read at that
+       edge, which is the case at 2 of every 4 edges after reset
+   * - a window macro's clock (``u_ram_gate``)
+     - ``est_clk`` passes the edge and the macro's enable is set in c: the
+       macro is read at the update or written at the close of a sub-block
+
+A macro's output is used only in the cycle after an edge that read it.
+Without the gate it turned unknown after an edge without enable, and with
+it the output holds, so no port changes in any cycle.
 
 - All flip-flops become scan flip-flops after the floorplan. Sixteen
   chains on ``core_clk`` of at most 440 flops each, and one chain (16)
@@ -665,6 +695,13 @@ Release 1.2 changes the RTL once more, for the failing gain control case
 with the READ_CLEAR register, its term in the count's clear and its bit in
 the read multiplexer, and the release wires them into the 1.1 layout with
 its spare cells alone (Layout of release 1.2, in the integration notes).
+
+Release 2.0 changes the 1.2 RTL once, for power, from the power breakdown
+of release 1.2: the six SRAM clock gates above, in the two SRAM wrappers,
+with ``scan_en`` passed down to them. It is laid out anew in the outline
+and with the pins and port order of 1.2 (Layout of release 2.0, in the
+integration notes), and its power on the workload must be at most
+51.4 mW, 10% below 1.2's 57.149 mW.
 
 Verification plan
 -----------------

@@ -13,8 +13,10 @@ The tree holds these files as release 1.0 signed them off. Releases 1.1
 and 1.2 change the model, the bench and the cases by the patches in
 ``eco/1.1`` and ``eco/1.2``, which make applies in turn to a copy under
 ``build/eco``; each release's sign-off configuration runs the bench of its
-copy. This note describes release 1.2, the last, and says where an
-earlier release differs.
+copy. Release 2.0 changes only the RTL, and its configuration runs the
+bench, model and cases of 1.2 unchanged. This note describes the bench of
+release 1.2 and says where an earlier release differs; the checks that
+release 2.0 adds are in the last section.
 
 Model checks
 ------------
@@ -501,3 +503,57 @@ checks on the 1.2 copy, with ``clip_reads`` among the latency cases.
 
 Not run: a test of the scan capture mode (only shift is simulated), and
 dynamic power or drop.
+
+Release 2.0
+-----------
+
+Release 2.0 gates each SRAM's clock with the SRAM's own enable. The bench
+cannot see a gate that opens too often, because the macro then does
+nothing with the extra edge, so three checks stand beside it.
+
+- **Macro clock check** (``eco/2.0/tests/macro_clock_tb.sv``, run by
+  ``make -f checks.mk check-macro-clocks`` among the own checks of 2.0)
+  drives sustained samples, register writes, freezes placed just after a
+  sub-block boundary, a restart, a core reset while frozen and a scan
+  interval, and checks at every ``core_clk`` edge that each SRAM's clock
+  pin rises exactly where its ce_in is high (for a window macro, where the
+  estimator clock rises as well), at every edge with ``scan_en`` high, at
+  most once in a cycle and only in ``core_clk``'s high phase. It runs on
+  the RTL, the synthesized netlist and the final netlist. A delay-buffer
+  SRAM is enabled at 47.5% of the 4,120 edges and a window SRAM at 1.3%,
+  and the window SRAMs are enabled with the estimator clock stopped at 3
+  and 2 edges. It failed on the 1.2 sources, on RTL copies with a gate's
+  enable tied high, with the write enable in place of ce_in and with the
+  test enable tied low, and on netlist copies with an AND or OR gate in
+  place of a clock gate and with a window gate fed from the free clock.
+- **Equivalence with 1.2** (``make -f ci.mk equivalence-2.0``, described
+  in ``tools/README.rst``) proves the 2.0 RTL equal to the 1.2 RTL with
+  each 1.2 macro clock gated by the macro's own enable, 1,289 points with
+  every output and macro pin, and shows that the two RTLs as written
+  differ only at the six macro clock pins. A copy whose bank gate took the
+  write enable failed it.
+- **Sample path unit bench**: the 1.2 bench connects the delay buffer by
+  name and has no ``scan_en``, and release 2.0 has no test patch, so CI
+  runs it on a copy of the 2.0 sources in which the bench declares
+  ``scan_en`` low and its file list holds the clock gate
+  (``make -f ci.mk unit-samplepath-2.0``). It checks 4,506 bank reads and
+  3,786 outputs with no error.
+
+What stays open is that an SRAM's output after an edge without ce_in is
+never used: the 1.2 model makes it unknown there and 2.0 holds it. The
+proof with the SRAM models in place of the boxes gave no answer, so this
+rests on the bench, whose sample path and window sums would show a used
+unknown, and on the macro clock check.
+
+The release 2.0 sign-off runs draw 30 mutants over all modules and 20 in
+control logic, and catch 28 and 18. Mutant 16, the moments window gate's
+enable stuck at 0, is caught. The four survivors are the same mutations
+as survivors 18, 26, 104 and 106 of the 1.2 draw, with their line numbers
+moved by the patch: the write enable of delay bank 3 stuck at 1 (19), a
+constant bit in the reset branch of the pilot window sums (26), the Jones
+stage's cancel term (104) and the request synchronizer's reset seen by
+the solver (106), read as in the table above. With the bank's clock gated,
+a read of bank 3 still writes the word on the write pins at the same
+edge, so the argument for the first one holds. No mutant of a gate's
+enable stuck at 1 was drawn; the bench would not see it, and the macro
+clock check fails on it.

@@ -25,3 +25,4 @@ eco12-4,rtl eco/1.2 on the 1.1 layout (the clear's AND4 rewired; OAI22 for the r
 eco12-5,rtl eco/1.2 on the 1.1 layout (OAI22 on the AND4's A pin; loads of QN in c01),metal-only ECO and shift-mode hold,12.1,0.0,12.2,0,0,15472,45344,
 rev20-1,rtl eco/2.0 (a clock gate on each SRAM macro) on a new layout in the 1.2 floorplan,clock tree (power estimated on placement wires),16.0,0.0,9.8,,,15429,,44.77
 rev20-2,the same with clock buffers and inverters counted in the register copying,clock tree (power estimated on placement wires),11.7,0.0,10.1,,,15450,44786,44.66
+rev20-3,the same routed (the release 2.0 layout of signoff-12),sign-off,19.5,0.0,12.0,0,0,15505,45423,44.32
