@@ -138,7 +138,9 @@ Listed weaknesses and items not run:
 - Not run: scan capture, dynamic drop, current density (the kit has no
   limits), and timing with a parent or with the sixteen copies together.
 - SRAM paths and the SRAM power rest on typical-only macro views with a
-  10% derate, so their figures are estimates.
+  10% derate, so their figures are estimates. Most of the 2.0 saving
+  (12.1 of 12.8 mW) is the clock-pin energy that these views charge at
+  every edge, whether the SRAM is enabled or not.
 
 ## Use
 
