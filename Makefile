@@ -65,33 +65,35 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # LAYOUT
 # A release with a layout of its own runs the same stages in its own
 # folder, with a settings file that the flow reads after its own.
-# $(call stage,NAME,STAMP_BEFORE,RESULT_BEFORE,INPUT_VARIABLE,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS)
+# A release timed at a period of its own gives its functional constraints
+# as SDC.
+# $(call stage,NAME,STAMP_BEFORE,RESULT_BEFORE,INPUT_VARIABLE,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS[,SDC])
 define stage
 $(5)/$(1)/inputs.sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(6) $(8),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
+	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(6) $(8) $(9),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
 
 $(5)/$(1)/$(DESIGN).odb: $(5)/$(1)/inputs.sum | $(3)
 	@mkdir -p $(5)/reports
-	$(4)=$(3) SDC=$(SDC_FUNC) REPORTS=$(5)/reports $(if $(6),FLOW_SETTINGS=$(6) FLOW_DIR=$(5)) \
+	$(4)=$(3) SDC=$(or $(9),$(SDC_FUNC)) REPORTS=$(5)/reports $(if $(6),FLOW_SETTINGS=$(6) FLOW_DIR=$(5)) \
 	OUT_DB=$$@ OUT_DEF=$(5)/$(1)/$(DESIGN).def \
 	$$(call layout,flow/$(1).tcl,$(5)/$(1)/$(1).log) || { tail -20 $(5)/$(1)/$(1).log; exit 1; }
 
 $(1)$(7): $(5)/$(1)/$(DESIGN).odb
 endef
 
-# $(call stages,STAMP_BEFORE,NETLIST,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS)
+# $(call stages,STAMP_BEFORE,NETLIST,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS[,SDC])
 define stages
-$(call stage,floorplan,$(1),$(2),NETLIST,$(3),$(4),$(5),$(6))
-$(call stage,scan_swap,$(3)/floorplan/inputs.sum,$(3)/floorplan/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,global_place,$(3)/scan_swap/inputs.sum,$(3)/scan_swap/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,scan_stitch,$(3)/global_place/inputs.sum,$(3)/global_place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,place,$(3)/scan_stitch/inputs.sum,$(3)/scan_stitch/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,register_copy,$(3)/place/inputs.sum,$(3)/place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,cts,$(3)/register_copy/inputs.sum,$(3)/register_copy/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,global_route,$(3)/cts/inputs.sum,$(3)/cts/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,detailed_route,$(3)/global_route/inputs.sum,$(3)/global_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,fill,$(3)/detailed_route/inputs.sum,$(3)/detailed_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
-$(call stage,eco,$(3)/fill/inputs.sum,$(3)/fill/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6))
+$(call stage,floorplan,$(1),$(2),NETLIST,$(3),$(4),$(5),$(6),$(7))
+$(call stage,scan_swap,$(3)/floorplan/inputs.sum,$(3)/floorplan/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,global_place,$(3)/scan_swap/inputs.sum,$(3)/scan_swap/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,scan_stitch,$(3)/global_place/inputs.sum,$(3)/global_place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,place,$(3)/scan_stitch/inputs.sum,$(3)/scan_stitch/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,register_copy,$(3)/place/inputs.sum,$(3)/place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,cts,$(3)/register_copy/inputs.sum,$(3)/register_copy/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,global_route,$(3)/cts/inputs.sum,$(3)/cts/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,detailed_route,$(3)/global_route/inputs.sum,$(3)/global_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,fill,$(3)/detailed_route/inputs.sum,$(3)/detailed_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,eco,$(3)/fill/inputs.sum,$(3)/fill/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
 endef
 
 $(eval $(call stages,$(SYNTH_DIR)/inputs.sum,$(SYNTH_DIR)/$(DESIGN).v,$(FLOW_DIR),,,))
@@ -119,13 +121,15 @@ IN_DB=$(1) OUT_DIR=$(2) $(5) \
 $(call layout,flow/views.tcl,$(3)/$(4).log) || { tail -20 $(3)/$(4).log; rm -f $(6); exit 1; }
 endef
 
-# $(call hand_off_views,RELEASE,ROUTED_DB,ROUTED_DEF,FINAL_DIR,VIEW_WORK)
+# A release timed at a period of its own has its modes' constraints in a
+# folder of its own; they source the common interface constraints.
+# $(call hand_off_views,RELEASE,ROUTED_DB,ROUTED_DEF,FINAL_DIR,VIEW_WORK[,CONSTRAINTS_DIR])
 define hand_off_views
 $(5)/model_interface.sdc: constraints/$(DESIGN)_interface.sdc
 	@mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$< > $$@
 
-$(5)/model_func.sdc: $(SDC_FUNC) $(5)/model_interface.sdc
+$(5)/model_func.sdc: $(or $(6),constraints)/$(DESIGN)_func.sdc $(5)/model_interface.sdc
 	sed 's|constraints/$(DESIGN)_interface.sdc|$(5)/model_interface.sdc|' $$< > $$@
 	grep -q 'source $(5)/model_interface.sdc' $$@
 
@@ -144,7 +148,7 @@ $(addprefix $(4)/$(DESIGN).,slow.lib slow.spef v lef) &: $(2) $(5)/model_func.sd
 $(addprefix $(4)/$(DESIGN).,fast.lib fast.spef) &: $(2) $(5)/model_func.sdc flow/views.tcl flow/config.tcl
 	$$(call view_session,$(2),$(4),$(5),fast,SDC=$(5)/model_func.sdc CORNER=fast,$(addprefix $(4)/$(DESIGN).,fast.lib fast.spef))
 
-$(4)/$(DESIGN).%.sdc: constraints/$(DESIGN)_%.sdc $(SDC_FILES) $(4)/$(DESIGN).slow.spef \
+$(4)/$(DESIGN).%.sdc: $(or $(6),constraints)/$(DESIGN)_%.sdc $(SDC_FILES) $(4)/$(DESIGN).slow.spef \
   $(4)/$(DESIGN).fast.spef flow/views.tcl flow/config.tcl
 	$$(call view_session,$(2),$(4),$(5),$$*,SDC=$$< MODE=$$*,$$@)
 

@@ -27,15 +27,16 @@ endef
 # Synthesis of the patched RTL
 # The file list follows the copy's design description, as the frozen
 # design's follows its own.
-# $(call eco_synthesis,RELEASE_DIR)
+# A release timed at a period of its own gives its functional constraints.
+# $(call eco_synthesis,RELEASE_DIR[,SDC])
 define eco_synthesis
 $(1)/synth/inputs.sum: $(1)/design.json FORCE
 	$$(call stamp,$(1)/design.json $$$$(python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))') \
-	  $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(LIB_FILES) $(DONT_USE))
+	  $(SDC_FILES) $(2) tools/synth.tcl tools/tools.mk,$(LIB_FILES) $(DONT_USE))
 
 $(1)/synth/$(DESIGN).v: $(1)/synth/inputs.sum
 	python3 -c 'import json; print("\n".join(json.load(open("$(1)/design.json"))["files"]))' > $(1)/synth/files.f
-	$$(call synthesize,$(1)/synth/files.f,$(SDC_FUNC),$(1)/synth) || { tail -20 $(1)/synth/synth.log; exit 1; }
+	$$(call synthesize,$(1)/synth/files.f,$(or $(2),$(SDC_FUNC)),$(1)/synth) || { tail -20 $(1)/synth/synth.log; exit 1; }
 endef
 
 # RELEASE 1.0 CHECK

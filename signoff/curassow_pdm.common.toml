@@ -1,13 +1,5 @@
-# Modes, macros, crossings, scan and allowed structure of every release
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/curassow_pdm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/curassow_pdm_shift.sdc"]
+# Macros, crossings, scan and allowed structure of every release; the
+# modes stand in a file of each clock grade
 
 # MACROS
 [[macro]]

@@ -1,4 +1,4 @@
-include = ["signoff/curassow_pdm.limits.toml", "signoff/curassow_pdm.common.toml"]
+include = ["signoff/curassow_pdm.limits.toml", "signoff/curassow_pdm.common.toml", "signoff/curassow_pdm.modes.toml"]
 design = "design.json"
 patience = 3
 

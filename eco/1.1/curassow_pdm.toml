@@ -1,6 +1,6 @@
 # Release 1.1: the clip count, a functional ECO on the 1.0 layout
 name = "curassow_pdm-1.1"
-include = ["signoff/curassow_pdm.limits.toml", "signoff/curassow_pdm.common.toml", "eco/1.1/frozen.toml"]
+include = ["signoff/curassow_pdm.limits.toml", "signoff/curassow_pdm.common.toml", "signoff/curassow_pdm.modes.toml", "eco/1.1/frozen.toml"]
 design = "build/eco/1.1/design.json"
 patience = 3
 

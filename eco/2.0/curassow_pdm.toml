@@ -1,6 +1,6 @@
 # Release 2.0: the low-power revision, laid out anew in the 1.2 outline
 name = "curassow_pdm-2.0"
-include = ["signoff/curassow_pdm.limits.toml", "signoff/curassow_pdm.common.toml"]
+include = ["signoff/curassow_pdm.limits.toml", "signoff/curassow_pdm.common.toml", "signoff/curassow_pdm.modes.toml"]
 design = "build/eco/2.0/design.json"
 patience = 3
 
