@@ -216,7 +216,7 @@ include eco.mk
 .PHONY: eco-views
 # The 1.2 layout is wired from its spare patch, not from its synthesized
 # netlist, so that netlist, which the equiv check reads, is built here.
-eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0
+eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0 views-3.0
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -290,8 +290,8 @@ $(MAKE) --no-print-directory interfaces$(7) || status=1; \
 exit $$status
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0
 
 signoff-1.0: views
 	$(call release_signoff,signoff/$(DESIGN).toml,$(DESIGN),$(FINAL_DIR),$(SYNTH_DIR),.,$(BUILD)/checks,)
@@ -307,6 +307,11 @@ signoff-1.2: views-1.2 $(E12)/synth/$(DESIGN).v
 # gates beside the others.
 signoff-2.0: views-2.0 $(E20)/synth/$(DESIGN).v
 	$(call release_signoff,eco/2.0/$(DESIGN).toml,$(DESIGN)-2.0,$(E20_FINAL),$(E20)/synth,$(E20_SOURCE),$(E20)/checks,-2.0,LATENCY_CASES="workload gaps reset_core clip_reads" OWN_CHECKS="scan known layout latency gates macro-clocks",$(E20_FLOW)/floorplan/$(DESIGN).def)
+
+# Release 3.0 is timed at 800 ps by its own constraints, and its benches
+# run at that period.
+signoff-3.0: views-3.0 $(E30)/synth/$(DESIGN).v
+	$(call release_signoff,eco/3.0/$(DESIGN)-3.0.toml,$(DESIGN)-3.0,$(E30_FINAL),$(E30)/synth,$(E30_SOURCE),$(E30)/checks,-3.0,LATENCY_CASES="workload gaps reset_core clip_reads" LATENCY_PLUSARGS=+period_ns=0.8 SDC_FUNC=$(E30_SDC_FUNC) OWN_CHECKS="scan known layout latency gates macro-clocks",$(E30_FLOW)/floorplan/$(DESIGN).def)
 
 # POWER BREAKDOWN
 # The power check alone on a release, then its power split by part, unit,

@@ -246,4 +246,48 @@ check-views-2.0:
 interfaces-2.0: $(E20_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E20_FINAL)/$(DESIGN).$(view))
 	@$(call interface_figures,$(E20_DB),$(E20_FINAL),$(E20)/interfaces)
 
-LAST_FINAL := $(E20_FINAL)
+# RELEASE 3.0
+# The 1.25 GHz speed grade: its RTL patch on the 2.0 sources, constraints
+# of its own at 800 ps, and a new layout with the 2.0 outline, ports and
+# pins. The bench is 2.0's.
+E30 := $(ECO_BUILD)/3.0
+E30_SOURCE := $(E30)/src
+E30_PATCHES := eco/3.0/rtl.patch
+E30_CONSTRAINTS := eco/3.0/constraints
+E30_SDC_FUNC := $(E30_CONSTRAINTS)/$(DESIGN)_func.sdc
+E30_SDC_SHIFT := $(E30_CONSTRAINTS)/$(DESIGN)_shift.sdc
+$(eval $(call eco_source,$(E30),$(E20)/src.sum,$(addprefix $(E20_SOURCE)/,$(SOURCE_PATHS)),$(E30_PATCHES)))
+$(eval $(call eco_synthesis,$(E30),$(E30_SDC_FUNC)))
+
+$(E30)/src.sum: $(E20)/design.json
+
+# Layout
+# The whole flow runs again in the 3.0 folder, from the floorplan of the
+# 2.0 layout and with the settings in eco/3.0/flow.tcl.
+E30_FLOW := $(E30)/flow
+E30_SETTINGS := eco/3.0/flow.tcl
+E30_SCRIPTS := eco/1.1/spare_cells.tcl scripts/floorplan_def.py
+
+$(E30_FLOW)/start/$(DESIGN).def: $(E20_FINAL)/$(DESIGN).def scripts/floorplan_def.py
+	@mkdir -p $(@D)
+	python3 scripts/floorplan_def.py $< $@ --macro fakeram_256x128 --macro fakeram7_64x256
+
+$(E30_FLOW)/start/inputs.sum: $(E30)/synth/inputs.sum $(E30_FLOW)/start/$(DESIGN).def FORCE
+	$(call stamp,$(E30)/synth/inputs.sum $(E30_FLOW)/start/$(DESIGN).def,)
+
+$(eval $(call stages,$(E30_FLOW)/start/inputs.sum,$(E30)/synth/$(DESIGN).v,$(E30_FLOW),$(E30_SETTINGS),-3.0,$(E30_SCRIPTS),$(E30_SDC_FUNC)))
+
+E30_FINAL := $(E30)/final
+E30_DB := $(E30_FLOW)/eco/$(DESIGN).odb
+$(eval $(call hand_off_views,3.0,$(E30_DB),$(E30_FLOW)/eco/$(DESIGN).def,$(E30_FINAL),$(E30)/views,$(E30_CONSTRAINTS)))
+
+.PHONY: views-3.0 release-3.0 check-views-3.0 interfaces-3.0
+views-3.0: $(call view_files,$(E30_FINAL)) $(E30_FINAL)/manifest.txt
+release-3.0: views-3.0
+	python3 scripts/view_checksums.py compare $(E30_FINAL) runs/release-3.0-views.sha256
+check-views-3.0:
+	@$(call check_views,$(E30_FINAL))
+interfaces-3.0: $(E30_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E30_FINAL)/$(DESIGN).$(view))
+	@$(call interface_figures,$(E30_DB),$(E30_FINAL),$(E30)/interfaces)
+
+LAST_FINAL := $(E30_FINAL)

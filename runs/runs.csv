@@ -26,3 +26,11 @@ eco12-5,rtl eco/1.2 on the 1.1 layout (OAI22 on the AND4's A pin; loads of QN in
 rev20-1,rtl eco/2.0 (a clock gate on each SRAM macro) on a new layout in the 1.2 floorplan,clock tree (power estimated on placement wires),16.0,0.0,9.8,,,15429,,44.77
 rev20-2,the same with clock buffers and inverters counted in the register copying,clock tree (power estimated on placement wires),11.7,0.0,10.1,,,15450,44786,44.66
 rev20-3,the same routed (the release 2.0 layout of signoff-12),sign-off,19.5,0.0,12.0,0,0,15505,45423,44.32
+rev30-0,the 2.0 netlist (synthesized for 889 ps) at 800 ps in the 3.0 flow and the 2.0 floorplan,placement,-11.0,-37.5,9.4,,,15308,,
+rev30-1,the 2.0 RTL synthesized for 800 ps,placement,0.3,0.0,13.4,,,15267,40596,
+rev30-1,the 2.0 RTL synthesized for 800 ps,clock tree and repair,-10.9,-33.9,10.0,,,15512,,
+rev30-1,the 2.0 RTL synthesized for 800 ps,global route and repair,-14.9,-98.7,10.0,0,,15529,,
+rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,placement,13.0,0.0,15.8,,,15283,40958,
+rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,clock tree and repair,7.1,0.0,10.0,,,15517,,
+rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,global route and repair,7.8,0.0,9.9,0,,15553,,
+rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,fill and eco,9.8,0.0,12.1,0,0,15583,,

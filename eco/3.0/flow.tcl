@@ -1,0 +1,17 @@
+# FLOORPLAN
+# Outline, rows, tracks, macros and pins of the release 2.0 layout
+set floorplan_from $::env(FLOW_DIR)/start/curassow_pdm.def
+
+# CLOCK TREE
+# Spare clusters as in release 1.1, placed once the scan chains are final
+set tree_additions {eco/1.1/spare_cells.tcl}
+# The register port of the new placement is too compact for four clusters
+# 12 um apart, so it takes three and the spread one more, 22 in all.
+set spare_placement {
+  {
+    "register port" {u_reg_port* u_regs*}   3
+    derotator       {u_derotator*}          5
+    solver          {u_solver*}             5
+  }
+  9
+}
