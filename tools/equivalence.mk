@@ -147,3 +147,67 @@ equivalence-2.0: $(EQUIVALENCE_RELEASE_INPUTS)/golden_gated.v tools/equivalence_
 	  fi; \
 	done; \
 	exit $$failed
+
+# RELEASE 3.0 AGAINST 2.0
+# The 3.0 RTL is proved against the 2.0 RTL, the golden from gatesyn's ref
+# and the candidate at its first bit-level stage, as in the 2.0 proof. 3.0
+# forms the CORDIC's sums ahead of their sign decisions, with the same
+# registers and next states, so no point is accepted: all must be proved.
+EQUIVALENCE_30_DIR ?= $(BUILD)/equivalence-3.0
+EQUIVALENCE_30_INPUTS := $(EQUIVALENCE_30_DIR)/inputs
+EQUIVALENCE_30_GOLDEN ?= $(E20)/design.json
+EQUIVALENCE_30_CANDIDATE ?= $(E30)/design.json
+
+.PHONY: equivalence-3.0
+
+# SOURCE SUMS
+# Each side is built again when its description, a file that it lists or
+# the description's path changes. A candidate given on the command line is
+# often older than the netlist of the one before it, so dates alone would
+# keep a stale netlist.
+$(EQUIVALENCE_30_INPUTS)/golden.sum: $(EQUIVALENCE_30_GOLDEN) FORCE
+	$(call stamp,$< $(call design_files,$<),$<)
+
+$(EQUIVALENCE_30_INPUTS)/candidate.sum: $(EQUIVALENCE_30_CANDIDATE) FORCE
+	$(call stamp,$< $(call design_files,$<),$<)
+
+# 3.0 REFERENCES
+$(EQUIVALENCE_30_INPUTS)/golden.v: $(EQUIVALENCE_30_INPUTS)/golden.sum tools/equivalence.mk
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) --findings $(@D)/golden.findings \
+	  --threads $(THREADS) -o $@ $(call design_files,$(EQUIVALENCE_30_GOLDEN)) \
+	  > $(EQUIVALENCE_30_DIR)/golden.log 2>&1 || { tail -20 $(EQUIVALENCE_30_DIR)/golden.log; exit 1; }
+
+$(EQUIVALENCE_30_INPUTS)/candidate.gates.v: $(EQUIVALENCE_30_INPUTS)/candidate.sum tools/equivalence.mk
+	rm -f $@
+	gatesyn --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) --threads $(THREADS) \
+	  --dump blast=$@ --stop-after blast $(call design_files,$(EQUIVALENCE_30_CANDIDATE)) \
+	  > $(EQUIVALENCE_30_DIR)/candidate.log 2>&1 || { tail -20 $(EQUIVALENCE_30_DIR)/candidate.log; exit 1; }
+	@test -s $@ || { echo "equivalence-3.0: synthesis wrote no gates"; exit 1; }
+
+# 3.0 PROOF
+# The 2.0 job, but with the clock gates compared as cells, since both RTLs
+# instantiate the same gates. Registers stay free because the candidate's
+# first stage has already dropped constant registers and joined equal ones,
+# and a pairing one to one ended undecided on those.
+equivalence-3.0: $(EQUIVALENCE_30_INPUTS)/golden.v $(EQUIVALENCE_30_INPUTS)/candidate.gates.v tools/equivalence_release.yaml
+	@liberty=$$(printf "'%s', " $(LIB_FILES)); \
+	sed -e "s|@LIBERTY@|$${liberty%, }|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	  -e 's|@NAME@|release|' -e 's|@GOLDEN@|golden.v|' -e 's|^clock_gates: .*|clock_gates: as_cells|' \
+	  tools/equivalence_release.yaml > $(EQUIVALENCE_30_DIR)/release.yaml
+	@cd "$$(readlink -f $(EQUIVALENCE_30_DIR))" || exit 1; \
+	rm -f release_report.json; \
+	$(call prove,release.yaml) > release.out 2>&1; status=$$?; \
+	grep -E 'Verdict|Found difference|points that differ' release.out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /equivalence-3.0: /'; \
+	if [ ! -s release_report.json ]; then \
+	  echo "equivalence-3.0: the proof ended with exit $$status and wrote no report"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ]; then \
+	  python3 -c 'import json, sys; failing = json.load(open(sys.argv[1])).get("diagnosis", {}).get("failing", []); \
+	    sys.stdout.write("".join("equivalence-3.0: differs at %s (golden %s)\n" % (p["candidate"], p["golden"]) for p in failing))' \
+	    release_report.json; \
+	  echo "equivalence-3.0: the proof ended with exit $$status (0 is a proof)"; exit 1; \
+	fi; \
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["counted"]; \
+	  print("equivalence-3.0: %d points proved, %d outputs and %d macro pins, stores %d and %d" % ( \
+	  r["comparison"]["compare_points_compared"], c["outputs_compared"], c["box_pins_compared"], *c["stores"]))' \
+	  release_report.json
