@@ -44,6 +44,76 @@ foreach inst $locked {
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/eco.drc.rpt
 
+# THRESHOLD VOLTAGE
+# Where the period is tight the repairs take SLVT cells until their share
+# passes the bar. A release that sets slvt_share gets cells back to LVT,
+# whose footprint and pins are the same, so no wire changes. Each round
+# takes the cells with the most setup slack, as timed after the round
+# before, since one path can hold many of them. A batch that leaves less
+# than slvt_setup_margin of setup slack is undone and halved, and a single
+# cell that does so is left SLVT.
+if {[info exists slvt_share]} {
+  extract_parasitics -for_timing
+
+  proc slvt_candidates {block kept} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]] || [dict exists $kept [$inst getName]]} continue
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+      }
+      if {$output eq "" || [$inst isDoNotTouch] || [[$output getNet] getSigType] eq "CLOCK"} continue
+      set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+      if {$slack eq "INF" || $slack > 1e6 || $slack < $::slvt_least_slack} continue
+      lappend found [list $slack $inst]
+    }
+    lsort -real -decreasing -index 0 $found
+  }
+
+  proc swap_vt {group from to} {
+    foreach entry $group {
+      set inst [lindex $entry 1]
+      set name [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match FILLER* $master] || [string match TAP* $master]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+  }
+  set kept {}
+  set batch $slvt_batch
+  set swapped 0
+  set rounds 0
+  while {double($slvt - $swapped) / $cells > $slvt_share} {
+    set candidates [slvt_candidates $block $kept]
+    if {![llength $candidates]} break
+    set need [expr {int(ceil($slvt - $swapped - $slvt_share * $cells))}]
+    set group [lrange $candidates 0 [expr {min($batch, $need) - 1}]]
+    incr rounds
+    swap_vt $group SL L
+    if {[sta::worst_slack_cmd max] < $slvt_setup_margin * 1e-12} {
+      swap_vt $group L SL
+      if {[llength $group] == 1} {
+        dict set kept [[lindex $group 0 1] getName] 1
+        set batch $slvt_batch
+      } else {
+        set batch [expr {max(1, [llength $group] / 2)}]
+      }
+      continue
+    }
+    incr swapped [llength $group]
+  }
+  puts [format "eco: %d SLVT cells to LVT in %d rounds, %d left SLVT by their paths, SLVT share %.1f%% of %d cells, setup slack %.1f ps" \
+    $swapped $rounds [dict size $kept] [expr {100.0 * ($slvt - $swapped) / $cells}] $cells [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
 # FILLERS
 filler_placement $filler_cells
 global_connect
