@@ -8,8 +8,8 @@ CI_STEPS := model signoff place equivalence early releases
 CI_CORES ?= 8
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 EARLY_DIR := $(BUILD)/signoff/early
-ECO_RELEASES := 1.1 1.2 2.0
-LAST_RELEASE := 2.0
+ECO_RELEASES := 1.1 1.2 2.0 3.0
+LAST_RELEASE := 3.0
 
 .PHONY: ci ci-model ci-signoff ci-equivalence ci-early ci-releases
 
@@ -42,27 +42,24 @@ ci-model: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.json)
 	  ( cd $(ECO_BUILD)/$$release/src && python3 -m pytest -q tests/ && \
 	    for bench in tests/unit/*/run.sh; do \
 	      case $$bench in */control/*|*/estimator/*|*/solver/*) continue ;; esac; \
-	      if [ $$release = 2.0 ] && [ $$bench = tests/unit/samplepath/run.sh ]; then continue; fi; \
+	      case $$release-$$bench in 2.0-tests/unit/samplepath/run.sh|3.0-tests/unit/samplepath/run.sh) continue ;; esac; \
 	      $$bench || exit 1; \
 	    done ) || exit 1; \
 	done
-	@$(MAKE) --no-print-directory -f ci.mk unit-samplepath-2.0
+	@$(MAKE) --no-print-directory -f ci.mk unit-samplepath-2.0 unit-samplepath-3.0
 
 # The sample path bench of 1.2 connects the delay buffer by name and lists
-# its files, and release 2.0 has no test patch, so on 2.0 it runs from a
-# copy of the sources in which the bench declares scan_en low and its file
-# list gains the clock gate and the gating cell's model.
-SAMPLEPATH_20 := $(ECO_BUILD)/2.0/samplepath
-
-.PHONY: unit-samplepath-2.0
-unit-samplepath-2.0: $(ECO_BUILD)/2.0/design.json
-	rm -rf $(SAMPLEPATH_20) && mkdir -p $(SAMPLEPATH_20)
-	cp -r $(ECO_BUILD)/2.0/src/. $(SAMPLEPATH_20)/
-	sed -i 's/^  pdm_delay_buffer u_buffer (\.\*);/  logic scan_en = 1'"'"'b0;\n&/' $(SAMPLEPATH_20)/tests/unit/samplepath/tb_samplepath.sv
-	grep -q "^  logic scan_en = 1'b0;" $(SAMPLEPATH_20)/tests/unit/samplepath/tb_samplepath.sv \
-	  || { echo "unit-samplepath-2.0: the bench did not take scan_en"; exit 1; }
-	printf '%s\n' rtl/pdm_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.v >> $(SAMPLEPATH_20)/tests/unit/samplepath/files.f
-	$(SAMPLEPATH_20)/tests/unit/samplepath/run.sh
+# its files, and releases 2.0 and 3.0 have no test patch, so on them it
+# runs from a copy of the sources in which the bench declares scan_en low
+# and its file list gains the clock gate and the gating cell's model.
+unit-samplepath-%: $(ECO_BUILD)/%/design.json
+	rm -rf $(ECO_BUILD)/$*/samplepath && mkdir -p $(ECO_BUILD)/$*/samplepath
+	cp -r $(ECO_BUILD)/$*/src/. $(ECO_BUILD)/$*/samplepath/
+	sed -i 's/^  pdm_delay_buffer u_buffer (\.\*);/  logic scan_en = 1'"'"'b0;\n&/' $(ECO_BUILD)/$*/samplepath/tests/unit/samplepath/tb_samplepath.sv
+	grep -q "^  logic scan_en = 1'b0;" $(ECO_BUILD)/$*/samplepath/tests/unit/samplepath/tb_samplepath.sv \
+	  || { echo "unit-samplepath-$*: the bench did not take scan_en"; exit 1; }
+	printf '%s\n' rtl/pdm_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.v >> $(ECO_BUILD)/$*/samplepath/tests/unit/samplepath/files.f
+	$(ECO_BUILD)/$*/samplepath/tests/unit/samplepath/run.sh
 
 # SIGN-OFF ON THE RTL
 # The lock and the bench of the frozen design, the bench of each release
@@ -84,7 +81,8 @@ ci-signoff: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.jso
 	@for release in $(ECO_RELEASES); do \
 	  checks=design$(comma)bench; \
 	  if [ $$release = $(LAST_RELEASE) ]; then checks=$$checks$(comma)coverage$(comma)mutants; fi; \
-	  $(call ci_signoff,eco/$$release/$(DESIGN).toml,$$checks,$(SIGNOFF_CI_DIR)-$$release); \
+	  config=eco/$$release/$(DESIGN)-$$release.toml; test -f $$config || config=eco/$$release/$(DESIGN).toml; \
+	  $(call ci_signoff,$$config,$$checks,$(SIGNOFF_CI_DIR)-$$release); \
 	done
 
 comma := ,
@@ -92,7 +90,7 @@ comma := ,
 # The flow through placement with its constraint, floorplan and scan checks
 # is the Makefile's ci-place.
 
-ci-equivalence: equivalence equivalence-2.0
+ci-equivalence: equivalence equivalence-2.0 equivalence-3.0
 
 # EARLY SIGN-OFF ON THE PLACED DEF
 ci-early: early
@@ -100,6 +98,6 @@ ci-early: early
 
 # THE RELEASES
 # The frozen design to its views, compared with the 1.0 release run's, and
-# each ECO on the database of the release before it, compared with its
-# release run's.
-ci-releases: release-1.0 release-1.1 release-1.2 release-2.0
+# each later release from the database or floorplan of the one before it,
+# compared with its release run's.
+ci-releases: release-1.0 release-1.1 release-1.2 release-2.0 release-3.0
