@@ -311,14 +311,15 @@ signoff-2.0: views-2.0 $(E20)/synth/$(DESIGN).v
 # Release 3.0 is timed at 800 ps by its own constraints, and its benches
 # run at that period.
 signoff-3.0: views-3.0 $(E30)/synth/$(DESIGN).v
-	$(call release_signoff,eco/3.0/$(DESIGN)-3.0.toml,$(DESIGN)-3.0,$(E30_FINAL),$(E30)/synth,$(E30_SOURCE),$(E30)/checks,-3.0,LATENCY_CASES="workload gaps reset_core clip_reads" LATENCY_PLUSARGS=+period_ns=0.8 SDC_FUNC=$(E30_SDC_FUNC) OWN_CHECKS="scan known layout latency gates macro-clocks",$(E30_FLOW)/floorplan/$(DESIGN).def)
+	$(call release_signoff,eco/3.0/$(DESIGN)-3.0.toml,$(DESIGN)-3.0,$(E30_FINAL),$(E30)/synth,$(E30_SOURCE),$(E30)/checks,-3.0,LATENCY_CASES="workload gaps reset_core clip_reads" LATENCY_CASE_PLUSARGS=clip_reads:+cfg_phase_ps=1847 LATENCY_PLUSARGS=+period_ns=0.8 SDC_FUNC=$(E30_SDC_FUNC) OWN_CHECKS="scan known layout latency gates macro-clocks",$(E30_FLOW)/floorplan/$(DESIGN).def)
 
 # POWER BREAKDOWN
 # The power check alone on a release, then its power split by part, unit,
 # Vt class, register and macro. A note keeps its Plan section when it is
 # written again. Release 2.0's note reads its release run.
-.PHONY: power-breakdown-1.2 power-breakdown-2.0
+.PHONY: power-breakdown-1.2 power-breakdown-2.0 power-breakdown-3.0
 POWER_RUN_NOTE ?= It is the release run of make signoff-2.0.
+POWER_RUN_NOTE_3.0 ?= It is the release run of make signoff-3.0.
 power-breakdown-1.2: views-1.2 $(E12)/synth/$(DESIGN).v
 	signoff run eco/1.2/$(DESIGN).toml --only power --out $(BUILD)/signoff/power-1.2
 	python3 scripts/power_breakdown.py $(BUILD)/signoff/power-1.2 $(E12_FINAL)/$(DESIGN).v \
@@ -332,6 +333,13 @@ power-breakdown-2.0: views-2.0
 	  --config eco/2.0/$(DESIGN).toml --work $(BUILD)/power/power-2.0 --release 2.0 \
 	  --source "$(POWER_RUN_NOTE)" \
 	  --out runs/power-2.0.rst
+
+power-breakdown-3.0: views-3.0
+	test -f $(BUILD)/signoff/$(DESIGN)-3.0/report.json || { echo "power-breakdown: run make signoff-3.0 first"; exit 1; }
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(DESIGN)-3.0 $(E30_FINAL)/$(DESIGN).v \
+	  --config eco/3.0/$(DESIGN)-3.0.toml --work $(BUILD)/power/power-3.0 --release 3.0 \
+	  --source "$(POWER_RUN_NOTE_3.0)" \
+	  --out runs/power-3.0.rst
 
 # POWER ESTIMATE
 # A database before routing, with wires estimated from placement, on the

@@ -133,6 +133,8 @@ check-layout:
 # LATENCY_REPORT set, the report is written to that file as well.
 LATENCY_CASES = workload gaps reset_core reset_cfg
 LATENCY_PLUSARGS = +period_ns=0.889
+# CASE:+ARG entries add a case's own plusargs, as the bench's list gives them.
+LATENCY_CASE_PLUSARGS =
 LATENCY_REPORT ?=
 
 check-latency: $(CELL_MODELS) $(GATE_NETLIST) $(CASE_DEFINES)
@@ -141,13 +143,14 @@ check-latency: $(CELL_MODELS) $(GATE_NETLIST) $(CASE_DEFINES)
 	printf '%s\n' $(CASE_DEFINES) $(RTL_SOURCES) $(RTL_MODELS) $(SOURCE_DIR)/tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/rtl.f
 	printf '%s\n' $(CASE_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) $(SOURCE_DIR)/tb/curassow_pdm_tb.sv > $(CHECKS_DIR)/latency/netlist.f
 	for case in $(LATENCY_CASES); do \
-	  $(call check_simulate,$(CHECKS_DIR)/latency/rtl.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/rtl_$$case.log,+case=$$case $(LATENCY_PLUSARGS)) \
+	  own=$$(for entry in $(LATENCY_CASE_PLUSARGS); do case $$entry in $$case:*) printf '%s ' "$${entry#*:}" ;; esac; done); \
+	  $(call check_simulate,$(CHECKS_DIR)/latency/rtl.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/rtl_$$case.log,+case=$$case $$own$(LATENCY_PLUSARGS)) \
 	    || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/rtl_$$case.log; \
-	  $(call check_simulate,$(CHECKS_DIR)/latency/netlist.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/netlist_$$case.log,$(check_gate_options) +case=$$case $(LATENCY_PLUSARGS)) \
+	  $(call check_simulate,$(CHECKS_DIR)/latency/netlist.f,curassow_pdm_tb,$(CHECKS_DIR)/latency/netlist_$$case.log,$(check_gate_options) +case=$$case $$own$(LATENCY_PLUSARGS)) \
 	    || echo "BENCH FAIL: the simulator ended with $$?" >> $(CHECKS_DIR)/latency/netlist_$$case.log; \
 	done
 	python3 scripts/signoff/latency_report.py $(CHECKS_DIR)/latency --cases $(LATENCY_CASES) --source $(SOURCE_DIR) \
-	  --plusargs '$(LATENCY_PLUSARGS)' --netlist $(GATE_NETLIST) \
+	  --plusargs '$(strip $(LATENCY_CASE_PLUSARGS) $(LATENCY_PLUSARGS))' --netlist $(GATE_NETLIST) \
 	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(filter-out .,$(SOURCE_DIR)), SOURCE_DIR=$(SOURCE_DIR) CHECKS_DIR=$(CHECKS_DIR) LATENCY_CASES="$(LATENCY_CASES)")$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
 	  $(if $(LATENCY_REPORT),--report $(LATENCY_REPORT))
 
