@@ -67,3 +67,20 @@ curassow_pdm-2.0,setup_slack_ns,0.019463
 curassow_pdm-2.0,synth_cells,40897
 curassow_pdm-2.0,timed_endpoints,26904
 curassow_pdm-2.0,wire_length_um,297449
+curassow_pdm-3.0,bench_cycles,4010
+curassow_pdm-3.0,bench_matrix_latency_cycles,140
+curassow_pdm-3.0,bench_sample_latency_cycles,655
+curassow_pdm-3.0,bench_throughput_samples_per_cycle,4
+curassow_pdm-3.0,cell_area_um2,6708.04
+curassow_pdm-3.0,core_area_um2,26467.9
+curassow_pdm-3.0,die_area_um2,27923.6
+curassow_pdm-3.0,excepted_endpoints,1508
+curassow_pdm-3.0,exceptions,12
+curassow_pdm-3.0,hold_slack_ns,0.008862
+curassow_pdm-3.0,max_delays_ns,15.8
+curassow_pdm-3.0,period_ns,0.8
+curassow_pdm-3.0,power_mw,48.6179
+curassow_pdm-3.0,setup_slack_ns,0.009565
+curassow_pdm-3.0,synth_cells,40952
+curassow_pdm-3.0,timed_endpoints,26888
+curassow_pdm-3.0,wire_length_um,296973
