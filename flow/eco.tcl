@@ -50,8 +50,8 @@ detailed_route -output_drc $::env(REPORTS)/eco.drc.rpt
 # whose footprint and pins are the same, so no wire changes. Each round
 # takes the cells with the most setup slack, as timed after the round
 # before, since one path can hold many of them. A batch that leaves less
-# than slvt_setup_margin of setup slack is undone and halved, and a single
-# cell that does so is left SLVT.
+# setup slack than slvt_setup_margin, or than routing left if that is
+# less, is undone and halved, and a single cell that does so is left SLVT.
 if {[info exists slvt_share]} {
   extract_parasitics -for_timing
 
@@ -87,6 +87,8 @@ if {[info exists slvt_share]} {
     incr cells
     if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
   }
+  # A batch may not take setup below the margin, or below where it stood.
+  set floor [expr {min($slvt_setup_margin * 1e-12, [sta::worst_slack_cmd max])}]
   set kept {}
   set batch $slvt_batch
   set swapped 0
@@ -98,7 +100,7 @@ if {[info exists slvt_share]} {
     set group [lrange $candidates 0 [expr {min($batch, $need) - 1}]]
     incr rounds
     swap_vt $group SL L
-    if {[sta::worst_slack_cmd max] < $slvt_setup_margin * 1e-12} {
+    if {[sta::worst_slack_cmd max] < $floor} {
       swap_vt $group L SL
       if {[llength $group] == 1} {
         dict set kept [[lindex $group 0 1] getName] 1

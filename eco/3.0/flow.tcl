@@ -18,8 +18,9 @@ set spare_placement {
 
 # ECO
 # The 800 ps repairs take SLVT cells past the 28% bar, so cells with slack
-# go back to LVT after routing, down to a share of 26%.
+# go back to LVT after routing, down to a share of 26%, without giving up
+# any of the setup slack that routing left.
 set slvt_share 0.26
 set slvt_batch 400
-set slvt_setup_margin 8.0
+set slvt_setup_margin 20.0
 set slvt_least_slack 20.0
