@@ -352,12 +352,13 @@ TT_LIB_FILES = $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 MACRO_MW = fakeram_256x128 2.5 fakeram7_64x256 1.2
 ESTIMATE_DEF ?= $(E20_FLOW)/cts/$(DESIGN).def
+ESTIMATE_SDC ?= $(SDC_FUNC)
 ACTIVITY ?=
 
 .PHONY: power-estimate
 power-estimate:
 	@test -f "$(ESTIMATE_DEF)" && test -f "$(ACTIVITY)" || { echo "power-estimate: needs ESTIMATE_DEF and ACTIVITY files"; exit 1; }
 	DEF=$(ESTIMATE_DEF) ACTIVITY=$(ACTIVITY) TT_LIB_FILES="$(TT_LIB_FILES)" LEF_FILES="$(LEF_FILES)" \
-	  SDC=$(SDC_FUNC) MACRO_MW="$(MACRO_MW)" $(CHECK) scripts/power_estimate.tcl > $(BUILD)/power_estimate.log 2>&1 \
+	  SDC=$(ESTIMATE_SDC) MACRO_MW="$(MACRO_MW)" $(CHECK) scripts/power_estimate.tcl > $(BUILD)/power_estimate.log 2>&1 \
 	  || { tail -5 $(BUILD)/power_estimate.log; exit 1; }
 	@grep '^power_estimate:' $(BUILD)/power_estimate.log

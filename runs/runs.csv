@@ -31,6 +31,9 @@ rev30-1,the 2.0 RTL synthesized for 800 ps,placement,0.3,0.0,13.4,,,15267,40596,
 rev30-1,the 2.0 RTL synthesized for 800 ps,clock tree and repair,-10.9,-33.9,10.0,,,15512,,
 rev30-1,the 2.0 RTL synthesized for 800 ps,global route and repair,-14.9,-98.7,10.0,0,,15529,,
 rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,placement,13.0,0.0,15.8,,,15283,40958,
-rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,clock tree and repair,7.1,0.0,10.0,,,15517,,
+rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,clock tree and repair (power estimated on placement wires),7.1,0.0,10.0,,,15517,,49.39
 rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,global route and repair,7.8,0.0,9.9,0,,15553,,
 rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized for 800 ps,fill and eco,9.8,0.0,12.1,0,0,15583,,
+rev30-2,the same routed: SLVT 36.0% of cells against the bar of 28%,sign-off,16.7,0.0,8.8,0,0,,46174,48.98
+rev30-3,the same with SLVT cells swapped to LVT after routing down to 26.0% (setup floor 8 ps),sign-off,9.6,0.0,8.9,0,0,,46174,48.62
+rev30-4,the same with the swap giving up no setup slack (the release 3.0 layout),sign-off,16.7,0.0,8.9,0,0,,46174,48.61

@@ -79,8 +79,8 @@ curassow_pdm-3.0,exceptions,12
 curassow_pdm-3.0,hold_slack_ns,0.008862
 curassow_pdm-3.0,max_delays_ns,15.8
 curassow_pdm-3.0,period_ns,0.8
-curassow_pdm-3.0,power_mw,48.6179
-curassow_pdm-3.0,setup_slack_ns,0.009565
+curassow_pdm-3.0,power_mw,48.6116
+curassow_pdm-3.0,setup_slack_ns,0.016675
 curassow_pdm-3.0,synth_cells,40952
 curassow_pdm-3.0,timed_endpoints,26888
 curassow_pdm-3.0,wire_length_um,296973
