@@ -151,7 +151,7 @@ check-latency: $(CELL_MODELS) $(GATE_NETLIST) $(CASE_DEFINES)
 	done
 	python3 scripts/signoff/latency_report.py $(CHECKS_DIR)/latency --cases $(LATENCY_CASES) --source $(SOURCE_DIR) \
 	  --plusargs '$(strip $(LATENCY_CASE_PLUSARGS) $(LATENCY_PLUSARGS))' --netlist $(GATE_NETLIST) \
-	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(filter-out .,$(SOURCE_DIR)), SOURCE_DIR=$(SOURCE_DIR) CHECKS_DIR=$(CHECKS_DIR) LATENCY_CASES="$(LATENCY_CASES)")$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
+	  --command 'make -f checks.mk check-latency GATE_NETLIST=$(GATE_NETLIST)$(if $(filter-out .,$(SOURCE_DIR)), SOURCE_DIR=$(SOURCE_DIR) CHECKS_DIR=$(CHECKS_DIR) LATENCY_CASES="$(LATENCY_CASES)")$(if $(LATENCY_CASE_PLUSARGS), LATENCY_CASE_PLUSARGS="$(LATENCY_CASE_PLUSARGS)")$(if $(filter-out +period_ns=0.889,$(LATENCY_PLUSARGS)), LATENCY_PLUSARGS="$(LATENCY_PLUSARGS)")$(if $(LATENCY_REPORT), LATENCY_REPORT=$(LATENCY_REPORT))' \
 	  $(if $(LATENCY_REPORT),--report $(LATENCY_REPORT))
 
 # GATED CLOCKS
