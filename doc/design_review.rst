@@ -290,3 +290,42 @@ Release 1.2 reading
      - ``runs/power.rst`` from the record run of 1.2; release 2.0 at
        44.3 mW in ``signoff-12``
 
+
+Release 2.0 reading
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - core_clk skew rose from 20.5 to 34.2 ps in 2.0, because the
+       estimator gate drives the two window gates over the wire and its
+       registers arrive 25 ps after the others. At 800 ps that is 4.3% of
+       the period.
+     - major
+     - The 3.0 tree was planned from the path report at 800 ps
+       (``runs/timing-3.0.rst``, Clock tree). The estimator registers'
+       lateness is kept as a useful skew: it gives the paths from the
+       ingress buffer into the Stokes squares their 14 ps and costs the
+       paths from the moments and pilot sums into the solver as much,
+       with both classes met after the tree. The worst paths run within
+       one branch.
+     - ``runs/timing-3.0.rst``; sign-off clocks and slack of 3.0 in
+       ``signoff-13``
+   * - The delay buffer's valid line is 649 flops, about a tenth of the
+       block's flops. It shifts in every cycle while D differs from Q in
+       0.05% of them, and draws 0.83 mW, more at 1.25 GHz.
+     - minor
+     - A measure in hand, taken only with a reason from the breakdown.
+       3.0 draws 48.6 mW against its goal of 57.1, so it was not taken.
+     - ``runs/power-3.0.rst``
+   * - Most of 2.0's saving rests on the SRAMs' clock-pin energy in their
+       typical-only views.
+     - major
+     - Listed in the README for 2.0 and 3.0, with every power figure
+       that counts the SRAMs marked as an estimate.
+     - README, Status

@@ -243,28 +243,42 @@ Power
    :header-rows: 1
 
    * - Figure
-     - Release 2.0
+     - Release 3.0, 800 ps
+     - Release 2.0, 889 ps
      - Release 1.2 (``signoff-11``)
    * - power on the workload, TT, one copy
+     - 48.6 mW
      - 44.3 mW
      - 57.1 mW
    * - sixteen copies
+     - 778 mW
      - 709 mW
      - 914 mW
+   * - energy of the workload
+     - 155.9 nJ in 3,208 ns
+     - 157.5 nJ in 3,553 ns
+     - 203.1 nJ
    * - SRAM power assumed for the drop
      - 2.5 mW each 256x128, 1.2 mW each 64x256
      - the same
+     - the same
    * - static drop inside the block, worst rail
+     - 1.68% (VDD), 1.65% (VSS)
      - 1.75% (VSS), 1.58% (VDD)
      - 1.73% (VSS), 1.68% (VDD)
    * - share of the die-level 3% per rail
+     - 56%, leaving 1.32% for the chip grid and bumps
      - 58%, leaving 1.25% for the chip grid and bumps
      - 58%
 
 The drop is solved with the block's M9 straps as ideal sources. The chip
 grid's own drop adds to it. The power is that of the sign-off workload,
 3,997 ``core_clk`` cycles of sustained samples at 4 per cycle; its
-breakdown is in ``runs/power.rst`` (1.2) and ``runs/power-2.0.rst``.
+breakdown is in ``runs/power.rst`` (1.2), ``runs/power-2.0.rst`` and
+``runs/power-3.0.rst``. Release 3.0 runs the same workload in 4,010 cycles
+of 800 ps and stays under its goal of 57.1 mW, release 1.2's figure, so
+sixteen 3.0 copies draw less than sixteen 1.2 copies did at 889 ps. The
+SRAMs' figures rest on their typical-only views and are estimates.
 
 Layout of release 1.1
 ---------------------
@@ -442,8 +456,115 @@ work behind it is in ``runs/power.rst``.
        c17 (15.1, 41.0), c18 (14.2, 59.5), c19 (56.9, 58.5),
        c20 (168.3, 40.6), c21 (40.8, 75.8), c22 (188.3, 75.2)
 
+Release 3.0, the 1.25 GHz grade
+-------------------------------
+
+Release 3.0 is release 2.0 at 800 ps, for 5.0 GBd subcarriers at four
+samples a cycle. It takes the slot of 2.0: the die, rows, macro places,
+pins and port order are read from the 2.0 layout, and cells, clock tree
+and wires are new. ``core_clk`` runs at 800 ps and ``cfg_clk`` at 5 ns;
+scan shift stays at 100 MHz in both domains.
+
+.. list-table:: Insertion delay from the clock pin, func mode (``make interfaces-3.0``)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Sinks
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``core_clk``, SS
+     - 6,080 registers
+     - 160.7
+     - 185.5
+     - 171.5
+     - 24.8
+   * - ``core_clk``, SS
+     - 6 SRAM clock pins
+     - 124.9
+     - 133.4
+     - 128.9
+     - 8.6
+   * - ``core_clk``, FF
+     - 6,080 registers
+     - 103.6
+     - 121.0
+     - 110.7
+     - 17.4
+   * - ``core_clk``, FF
+     - 6 SRAM clock pins
+     - 74.6
+     - 85.2
+     - 79.2
+     - 10.6
+   * - ``cfg_clk``, SS
+     - 73 registers
+     - 45.9
+     - 46.8
+     - 46.3
+     - 1.0
+   * - ``cfg_clk``, FF
+     - 73 registers
+     - 29.5
+     - 30.5
+     - 29.9
+     - 1.0
+
+- A parent balances its flops against the ``core_clk`` pin plus the mean
+  above: 172 ps at SS and 111 ps at FF, about 9 ps earlier than 2.0.
+- The estimator's registers arrive about 14 ps after the free ones, on
+  purpose (``runs/timing-3.0.rst``, Clock tree). The window SRAMs lead
+  the register mean by 40.7 and 46.7 ps at SS, and their reads into the
+  window adders keep +35.9 and +36.0 ps of setup.
+
+.. list-table:: Port budgets and worst slack of the port paths, 3.0 (``make interfaces-3.0``)
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - func setup, SS (ps)
+     - func hold, FF (ps)
+     - shift setup, SS (ps)
+     - shift hold, FF (ps)
+   * - sample input
+     - input delay 520 ps (65%)
+     - +35.2
+     - +25.8
+     - +5,755.2
+     - +25.8
+   * - sample output
+     - output delay 360 ps (45%)
+     - +207.4
+     - +45.0
+     - +5,767.4
+     - +45.0
+   * - register port inputs
+     - 2.5 ns against ``cfg_clk``
+     - +1,998.4
+     - +11.8
+     - +5,263.3
+     - +11.1
+   * - register port outputs
+     - 2.5 ns against ``cfg_clk``
+     - +2,169.7
+     - +53.1
+     - +5,669.7
+     - +53.1
+
+The west input bus keeps 280 ps of the 800 ps period inside the block.
+Its worst path uses 244.8 ps of it, 8.5 ps more than in 2.0. At the
+1.125 GHz budget of 578 ps the same path would miss by 22.8 ps, since the
+input delay moves the slack one for one. The crossing's wire from timing
+recovery does not shrink with the clock, so a parent that needs more than
+520 ps for it must register the bus or take the slower grade.
+
 Not checked
 -----------
+
+- Release 3.0 passes the locked bench at 800 ps but for its case
+  ``clips``, whose first timed read misses the case's own guard at that
+  period; coverage and mutants were not measured on 3.0 for that reason.
 
 - Dynamic drop and current density (the kit gives no limits).
 - Scan capture. Only scan shift is simulated, through all 17 chains.

@@ -55,7 +55,7 @@ Clocks, resets and modes
      - Uncertainty (setup, hold)
      - Domain
    * - ``core_clk``
-     - 889 ps (1.125 GHz)
+     - 889 ps (1.125 GHz); 800 ps (1.25 GHz) in release 3.0
      - 27 ps, 8 ps
      - sample path, estimator, solver, register file
    * - ``cfg_clk``
@@ -702,6 +702,18 @@ with ``scan_en`` passed down to them. It is laid out anew in the outline
 and with the pins and port order of 1.2 (Layout of release 2.0, in the
 integration notes), and its power on the workload must be at most
 51.4 mW, 10% below 1.2's 57.149 mW.
+
+Release 3.0 is the 1.25 GHz grade of 2.0, for 5.0 GBd subcarriers:
+``core_clk`` at 800 ps, the west inputs at 520 ps (65%) and the east
+outputs at 360 ps (45%) of it, everything else as in 2.0. Every port
+keeps its output in every cycle, so the sample latency stays 655 cycles
+and the matrix latency 140. The only RTL change is in the solver's
+CORDIC, which forms the four signed sums of its load step and both
+directions of its second micro-rotation at once and lets the signs choose
+among them, the same function in every cycle. No stage is added, so the
+delay buffer's depth, the bank schedule and the solver's three bounds are
+those of 2.0. The release takes the slot of 2.0 and must draw at most
+57.1 mW on the workload at 1.25 GHz, release 1.2's figure.
 
 Verification plan
 -----------------

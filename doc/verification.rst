@@ -557,3 +557,41 @@ a read of bank 3 still writes the word on the write pins at the same
 edge, so the argument for the first one holds. No mutant of a gate's
 enable stuck at 1 was drawn; the bench would not see it, and the macro
 clock check fails on it.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.25 GHz grade of 2.0. Its RTL differs from 2.0's
+only in the solver's CORDIC, whose sums are formed ahead of the sign
+decisions that choose among them, and in the design description's clock
+of 800 ps. The bench is 2.0's and runs at 800 ps.
+
+- **Locked bench at 800 ps.** Fifteen of the sixteen runs pass on the RTL
+  and on both netlists, among them the sustained workload with sample
+  latency 655 and matrix latency 140. The case ``clips`` fails on all
+  three at 211.846 ns: its first CLIP_COUNT read (sub-block 1, phase 32)
+  reaches the core between cycles 106.4 and 112.7, outside the case's own
+  guard of 16 cycles (80 to 112). The bench picks the read's start edge
+  among the 5 ns edges of the register port, away from ``core_clk`` edges
+  and after an idle gap in ns, so at 800 ps the read lands 6.25 cycles
+  wide and 0.7 cycles late. The 2.0 RTL with an 800 ps clock fails it at
+  the same time and place, so the failure does not come from the 3.0
+  change. ``clip_reads`` passes with the bench's own cfg phase of 1,847
+  ps. Coverage and mutants run every case first and stop at ``clips``,
+  so neither was measured on 3.0. The five items stand in ``tb/pending``.
+- **Equivalence with 2.0** (``make -f ci.mk equivalence-3.0``, described
+  in ``tools/README.rst``) proves the 3.0 RTL equal to the 2.0 RTL at all
+  1,289 points, every output and macro pin among them, with registers
+  free. A copy whose CORDIC second micro-rotation took its operands
+  swapped failed it at ``u_cordic.x``. The restructure keeps every
+  register and its next state, so the proof covers the whole change.
+- **Solver unit bench** on the 3.0 copy (``tests/unit/solver/run.sh``,
+  2,000 solves) with the free and the gated clock: 2,000 solves checked,
+  no mismatch.
+- **Sample path unit bench** on an adapted copy as for 2.0
+  (``make -f ci.mk unit-samplepath-3.0``): 4,506 bank reads and 3,786
+  outputs, no error.
+- **Latency check** at 800 ps on the RTL and the final netlist, with
+  ``clip_reads`` given the bench's cfg phase: every latency one value,
+  655 and 140. At the default phase the case's first read misses its
+  guard, as ``clips`` does in the bench.
