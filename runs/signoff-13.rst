@@ -80,6 +80,26 @@ with ``runs/signoff.csv``. The views of this build equal those of the
 working build that the record run judged, all ten; their checksums are
 kept in ``runs/release-3.0-views.sha256``.
 
+CI (``.ci/run`` with an empty home) then ran in a clone of commit
+41a6517, which adds the 3.0 checksums, taken without history
+(``git clone --depth 1``); it passed its six steps in 16.9 minutes, with
+the 3.0 bench, coverage and mutants on the RTL giving SIGNOFF PARTIAL with
+the ``tb/pending`` items open::
+
+    PASS model          147 s
+    PASS signoff         99 s
+    PASS place          105 s
+    PASS equivalence     78 s
+    PASS early           71 s
+    PASS releases       507 s
+    6 passed, 0 failed
+    equivalence-3.0: 1289 points proved, 179 outputs and 1086 macro pins, stores 5965 and 5850
+    view_checksums: PASS, 10 of 10 views equal to runs/release-1.0-views.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-1.1-views.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-1.2-views.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-2.0-views.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-3.0-views.sha256
+
 Before and after
 ----------------
 
