@@ -205,6 +205,9 @@ hold at FF).
    * - placed cells (spare and tie cells among them)
      - 45,423 (484)
      - 46,174 (484)
+   * - flops in the layout (66 spare flops among them), power (mW)
+     - 6,223, 10.679
+     - 6,219, 12.033
    * - clock gates
      - 8
      - 8
