@@ -245,6 +245,12 @@ hold at FF).
      - 380 or 381, 1 of 73
      - 380 each, 1 of 73
 
+The skew and insertion delay of the table are those of the interface
+figures and of the sign-off clocks check. The own layout check, which
+counts the gated branches and the SRAMs in one set, reads 115.1 ps of
+spread over 114.1 to 202.6 ps for 3.0, against 122.5 ps over 110.9 to
+214.9 ps for 2.0; most of the spread is the SRAMs' planned lead.
+
 The 3.0 power is 4.3 mW higher. The Liberty power without leakage rises
 from 31.0 to 35.3 mW (14%), a little more than the 11% faster clock,
 since the repairs at 800 ps added 751 placed cells and raised the SLVT
