@@ -49,7 +49,7 @@ ci-model: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.json)
 	@$(MAKE) --no-print-directory -f ci.mk unit-samplepath-2.0 unit-samplepath-3.0
 
 # The sample path bench of 1.2 connects the delay buffer by name and lists
-# its files, and releases 2.0 and 3.0 have no test patch, so on them it
+# its files, and releases 2.0 and 3.0 leave that bench as 1.2 had it, so on them it
 # runs from a copy of the sources in which the bench declares scan_en low
 # and its file list gains the clock gate and the gating cell's model.
 unit-samplepath-%: $(ECO_BUILD)/%/design.json

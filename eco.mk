@@ -249,10 +249,11 @@ interfaces-2.0: $(E20_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,
 # RELEASE 3.0
 # The 1.25 GHz speed grade: its RTL patch on the 2.0 sources, constraints
 # of its own at 800 ps, and a new layout with the 2.0 outline, ports and
-# pins. The bench is 2.0's.
+# pins. The bench is 2.0's; its test patch lays the clips case out for
+# the 800 ps period and changes nothing else.
 E30 := $(ECO_BUILD)/3.0
 E30_SOURCE := $(E30)/src
-E30_PATCHES := eco/3.0/rtl.patch
+E30_PATCHES := eco/3.0/rtl.patch eco/3.0/tests.patch
 E30_CONSTRAINTS := eco/3.0/constraints
 E30_SDC_FUNC := $(E30_CONSTRAINTS)/$(DESIGN)_func.sdc
 E30_SDC_SHIFT := $(E30_CONSTRAINTS)/$(DESIGN)_shift.sdc
