@@ -291,4 +291,22 @@ check-views-3.0:
 interfaces-3.0: $(E30_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E30_FINAL)/$(DESIGN).$(view))
 	@$(call interface_figures,$(E30_DB),$(E30_FINAL),$(E30)/interfaces)
 
+# Phases of the clips case
+# The bench, built once from a release's RTL, runs the clips case at every
+# cfg_clk phase from 0 to 4,999 ps in 1 ps steps at each period of
+# CLIPS_PERIODS, and fails unless every run passes. CLIPS_CASES takes the
+# cases of another copy: 2.0's case at 800 ps fails, which is how the 3.0
+# test patch came about.
+# make clips-phases-RELEASE [CLIPS_CASES=build/eco/2.0/src/tests/cases]
+CLIPS_PERIODS ?= 0.8 0.889
+CLIPS_OUT = $(ECO_BUILD)/$*/clips_phases$(if $(CLIPS_CASES),-$(subst /,_,$(CLIPS_CASES)))
+.PHONY: clips-phases-2.0 clips-phases-3.0
+clips-phases-2.0 clips-phases-3.0: clips-phases-%: $(ECO_BUILD)/%/design.json
+	rm -rf $(CLIPS_OUT) && mkdir -p $(CLIPS_OUT)
+	printf '%s\n' '`define PDM_CASES "$(or $(CLIPS_CASES),$(ECO_BUILD)/$*/src/tests/cases)"' > $(CLIPS_OUT)/cases.v
+	python3 scripts/clips_phases.py files $(ECO_BUILD)/$*/design.json $(ECO_BUILD)/$*/src $(CLIPS_OUT)/cases.v > $(CLIPS_OUT)/files.f
+	$(call build_bench,$(CLIPS_OUT)/files.f,curassow_pdm_tb,$(CLIPS_OUT)) || { tail -20 $(CLIPS_OUT)/build.log; exit 1; }
+	python3 scripts/clips_phases.py run --bench $(CLIPS_OUT)/obj/bench --periods "$(CLIPS_PERIODS)" \
+	  --jobs $(THREADS) --out $(CLIPS_OUT)/report.txt
+
 LAST_FINAL := $(E30_FINAL)
