@@ -65,13 +65,14 @@ unit-samplepath-%: $(ECO_BUILD)/%/design.json
 # The lock and the bench of the frozen design, the bench of each release
 # on its patched copy, and coverage and mutants on the last release, the
 # one under work. With --only the best verdict is SIGNOFF PARTIAL, and it
-# exits 0.
+# exits 0. Nothing stands in tb/pending, so SIGNOFF OPEN, an open item on
+# the RTL, fails too.
 # $(call ci_signoff,CONFIG,CHECKS,OUT)
 define ci_signoff
 signoff run $(1) --only $(2) -j $(CI_CORES) --out $(3) > $(3).log 2>&1; status=$$?; \
 cat $(3).log; \
 if [ $$status -ne 0 ]; then echo "ci: sign-off of $(1) ended with exit $$status"; exit 1; fi; \
-tail -1 $(3).log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\) ' || { echo "ci: sign-off of $(1) gave no verdict"; exit 1; }; \
+tail -1 $(3).log | grep -q '^SIGNOFF \(PASS\|PARTIAL\) ' || { echo "ci: sign-off of $(1) gave no passing verdict"; exit 1; }; \
 test -s $(3)/report.json || { echo "ci: sign-off of $(1) wrote no report"; exit 1; }
 endef
 
