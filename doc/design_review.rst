@@ -329,3 +329,37 @@ Release 2.0 reading
      - Listed in the README for 2.0 and 3.0, with every power figure
        that counts the SRAMs marked as an estimate.
      - README, Status
+   * - The clips case's stimulus was timed for one core period. At 800 ps
+       its register events, one per sub-block, each started later than
+       the one before, since a timed access with the port's idle gap takes
+       longer than a sub-block, and the bench's wait for a start edge clear
+       of ``core_clk`` can start a CLIP_COUNT read or clear up to 15 ns
+       after its aim where the 16-cycle guard allows 12.8 ns. Its first
+       CLIP_COUNT read missed its guard by 0.7 cycles on the 2.0 and 3.0
+       RTL alike.
+     - serious
+     - Release 3.0's test patch lays the case out again: whole sub-blocks
+       are put in on ``out_data`` so that timed accesses stand two
+       sub-blocks apart, and each read and clear takes the phase nearest
+       32 that the bench starts inside its guard. The generator follows
+       the bench's port timing and asserts guards, windows and spacing at
+       800 and 889 ps for every cfg_clk phase. It holds by construction
+       at the two periods the case runs at, not in between: at the 88
+       periods from 801 to 888 ps the same model finds 296,701 of 440,000
+       period and phase pairs at which the bench can start one access
+       outside its guard, and the bench failed at every phase at 833 ps
+       and at 4,853 of 5,000 at 850 ps.
+     - ``signoff-13`` (the failure); ``runs/clips-3.0.rst`` and the 3.0
+       bench, gate simulation, coverage and mutants in ``signoff-14``
+   * - The west inputs of 3.0 have -22.8 ps at the 1.125 GHz input delay of
+       578 ps (+35.2 ps at the locked 520 ps).
+     - major
+     - The parent keeps the crossing within 520 ps for this grade; it
+       stays in ``doc/integration.rst``.
+     - ``signoff-13``, interface figures of 3.0
+   * - The window macros lead the register mean by 40.7 and 46.7 ps
+       against the aim of 60, since each window gate hangs below the
+       estimator gate.
+     - minor
+     - Kept: no listed path needs more.
+     - ``runs/timing-3.0.rst``, Clock tree; ``signoff-13``

@@ -729,7 +729,9 @@ Verification plan
   channel, the retarder wrap, full-scale inputs, missing pilots and valid
   gaps, and the clip count (clips in known lanes at known times, reads
   and clears timed to known cycles, each read compared exactly with the
-  model).
+  model). From release 3.0 the clips case places its timed accesses so
+  that the bench starts each inside its guard at 800 and 889 ps at every
+  ``cfg_clk`` phase, and the generator asserts it.
 - A unit bench of ``pdm_clip_count`` at a small width shows the stop at
   all ones; the block uses the width 32.
 - Own scripts cover the scan shift simulation through every chain, the

@@ -564,21 +564,54 @@ Release 3.0
 Release 3.0 is the 1.25 GHz grade of 2.0. Its RTL differs from 2.0's
 only in the solver's CORDIC, whose sums are formed ahead of the sign
 decisions that choose among them, and in the design description's clock
-of 800 ps. The bench is 2.0's and runs at 800 ps.
+of 800 ps. The bench is 2.0's but for the clips case of 3.0's test
+patch, and runs at 800 ps.
 
-- **Locked bench at 800 ps.** Fifteen of the sixteen runs pass on the RTL
-  and on both netlists, among them the sustained workload with sample
-  latency 655 and matrix latency 140. The case ``clips`` fails on all
-  three at 211.846 ns: its first CLIP_COUNT read (sub-block 1, phase 32)
-  reaches the core between cycles 106.4 and 112.7, outside the case's own
-  guard of 16 cycles (80 to 112). The bench picks the read's start edge
-  among the 5 ns edges of the register port, away from ``core_clk`` edges
-  and after an idle gap in ns, so at 800 ps the read lands 6.25 cycles
-  wide and 0.7 cycles late. The 2.0 RTL with an 800 ps clock fails it at
-  the same time and place, so the failure does not come from the 3.0
-  change. ``clip_reads`` passes with the bench's own cfg phase of 1,847
-  ps. Coverage and mutants run every case first and stop at ``clips``,
-  so neither was measured on 3.0. The five items stand in ``tb/pending``.
+- **Locked bench at 800 ps.** All twelve runs pass on the RTL and all
+  24 gate runs on the synthesized and the final netlist (``signoff-14``),
+  among them the sustained workload with sample latency 655 and matrix
+  latency 140. The case ``clips`` comes from 3.0's test patch
+  (``eco/3.0/tests.patch``). As 2.0 had it, it failed at 800 ps on the
+  RTL and both netlists (``signoff-13``): its register events stood one
+  per sub-block, and a timed access with the port's idle gap takes longer
+  than a sub-block at 800 ps, and the bench's wait for a start edge
+  clear of ``core_clk`` can start a CLIP_COUNT read or clear 15 ns after
+  its aim where the guard allows 12.8 ns. The 2.0 RTL with an 800 ps
+  clock failed it at the same time and place. The patch puts whole
+  sub-blocks in on ``out_data`` so that the accesses stand two sub-blocks
+  apart, which keeps each sample's matrix and each read's neighbours, and
+  gives each read and clear the phase nearest 32 that the bench starts
+  inside its guard at any ``cfg_clk`` phase. The generator follows the
+  bench's port timing and asserts guards, write windows and spacing at
+  800 and 889 ps for every phase from 0 to 4,999 ps; on the old layout
+  the assertion fails. ``make clips-phases-3.0`` runs the case at all
+  5,000 phases at both periods and passes every run on the 3.0 and the
+  2.0 RTL; the old case passes 2,501 of 5,000 at 800 ps, and at 833 and
+  850 ps the new one fails nearly everywhere, as the model says. Every
+  count of the case is kept or grows (``runs/clips-3.0.rst``). The other
+  cases and the bench are unchanged; ``clip_reads`` runs with the bench's
+  own cfg phase of 1,847 ps.
+- **Coverage and mutants** (``signoff-14``): lines 99.778% (898 of 900)
+  and branches 99.727% (365 of 366), where 2.0 has 99.776% (890 of 892)
+  and 99.721% (357 of 358); the points left out are the clip count's stop
+  at all ones in both (see the count's unit proof above). Mutants: 27 of
+  30 over all modules and 18 of 20 in control logic (2.0: 28 and 18).
+  The two draws share 48 mutants with the same verdicts, so every one of
+  them that 2.0's bench caught 3.0's catches too. Of 2.0's two others,
+  the CORDIC's ``pair + 3'd1`` constant moved to another line and is
+  caught in 3.0 (23); ``step == 6'd1`` in the iteration stage (29) was not
+  drawn on 3.0, and a copy of the 3.0 RTL with it, run by hand on the
+  bench at 800 ps, failed nine of the eleven cases it was given. The
+  survivors are 2.0's four (19, 27, 104, 106, as above) and mutant 2, in
+  the new CORDIC code: ``negate_yx`` stuck at 0 at the test of the
+  ``2'b00`` arm of ``y_load``'s case. In the netlist that the check
+  simulates the case is a tree whose ``2'b00`` arm is consulted only when
+  the ``2'b01`` and ``2'b10`` arms are off, that is for ``{negate_yx,
+  negate_yy}`` 00 or 11, and the mutated test gives the same answer in
+  both (1 for 00, 0 for 11), so the mutant changes no signal and no test
+  can catch it. The check's proof log for it is empty and the check
+  counts no mutant proved equivalent. This reading was made from that
+  netlist; it was not proved here.
 - **Equivalence with 2.0** (``make -f ci.mk equivalence-3.0``, described
   in ``tools/README.rst``) proves the 3.0 RTL equal to the 2.0 RTL at all
   1,289 points, every output and macro pin among them, with registers
@@ -594,4 +627,5 @@ of 800 ps. The bench is 2.0's and runs at 800 ps.
 - **Latency check** at 800 ps on the RTL and the final netlist, with
   ``clip_reads`` given the bench's cfg phase: every latency one value,
   655 and 140. At the default phase the case's first read misses its
-  guard, as ``clips`` does in the bench.
+  guard; ``clip_reads`` is the bench's, which the 3.0 test patch leaves
+  as it is.
