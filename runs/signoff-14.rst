@@ -97,6 +97,30 @@ Not run, skipped or left open
 - Not run: scan capture, dynamic drop, current density, and timing with a
   parent or with the sixteen copies together.
 
+CI
+--
+
+CI (``.ci/run`` with an empty home) then ran in a clone of commit
+6cc0572, which adds this record, taken without history (``git clone
+--depth 1``). It passed its six steps in 44.7 minutes; the 3.0 sign-off
+steps on the RTL (design, bench, coverage, mutants, with the test patch)
+gave SIGNOFF PARTIAL with four passed, which CI now takes only with no
+item open::
+
+    PASS model          411 s
+    PASS signoff        470 s
+    PASS place          244 s
+    PASS equivalence    131 s
+    PASS early          155 s
+    PASS releases      1260 s
+    6 passed, 0 failed
+    equivalence-3.0: 1289 points proved, 179 outputs and 1086 macro pins, stores 5965 and 5850
+    view_checksums: PASS, 10 of 10 views equal to runs/release-1.0-views.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-1.1-views.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-1.2-views.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-2.0-views.sha256
+    view_checksums: PASS, 10 of 10 views equal to runs/release-3.0-views.sha256
+
 Before and after
 ----------------
 

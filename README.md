@@ -41,9 +41,11 @@ Every release rebuilds from the tree: `make release-1.0`,
 checksums
 (`runs/release-1.0-views.sha256` and so on). The frozen design's inputs
 stand in the tree as 1.0 signed them off, so a clone without history
-builds all five: CI (`.ci/run`, empty home) in a clone of commit 41a6517
-with no history passed its six steps in 16.9 minutes, with the views of
-1.0, 1.1, 1.2, 2.0 and 3.0 equal to their checksums. Tags do not reach a clone of
+builds all five: CI (`.ci/run`, empty home) in a clone of commit 6cc0572
+with no history passed its six steps in 44.7 minutes (16.9 at 41a6517 on
+a less loaded machine), with the 3.0 bench, coverage and mutants on the
+RTL with its test patch and the views of 1.0, 1.1, 1.2, 2.0 and 3.0 equal
+to their checksums. Tags do not reach a clone of
 main here, so the releases are named by this table's commits, which a
 reader can check.
 
