@@ -12,6 +12,7 @@ set macro_halo 2.16             ;# rows and cells kept off every macro edge
 set accumulator_strip 25.0      ;# least width west of the window macros
 set delay_channel 12.96         ;# between the pin edges of a facing pair
 set macro_gap 5.184             ;# routing room west and east of the delay buffer
+set macro_grid_cells {fakeram_256x128 fakeram7_64x256}  ;# macros whose M4 supply pins the grid joins
 
 # PINS
 set pin_sides {

@@ -281,7 +281,7 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # The macro supply pins are M4 stripes, which the M5 straps cross.
 define_pdn_grid -name macro_grid -voltage_domains Core -macro \
-  -cells {fakeram_256x128 fakeram7_64x256} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -cells $macro_grid_cells -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 pdngen
 
