@@ -39,6 +39,12 @@ set scan_chain_limit 440
 set place_density 0.62
 set tap_distance 25
 
+# REGISTER COPIES
+# The limit is 32 sinks a copy. Four are kept in hand for the scan input
+# of the next flop in the chain and the gates that repair adds later.
+set copy_registers {u_coeff.coef_*}
+set copy_sink_limit 28
+
 # CLOCK TREE
 set clock_wire_layers {M4 M5}   ;# estimate of clock wires, where the trunks run
 set clock_gates {u_est_gate.u_icg u_sol_gate.u_icg}

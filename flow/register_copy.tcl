@@ -3,11 +3,6 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The limit is 32 sinks a copy. Four are kept in hand for the scan input
-# of the next flop in the chain and the gates that repair adds later.
-set copy_registers {u_coeff.coef_*}
-set copy_sink_limit 28
-
 proc center_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
