@@ -67,33 +67,35 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # folder, with a settings file that the flow reads after its own.
 # A release timed at a period of its own gives its functional constraints
 # as SDC.
-# $(call stage,NAME,STAMP_BEFORE,RESULT_BEFORE,INPUT_VARIABLE,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS[,SDC])
+# A release with macros of its own gives the views' lists as ENV, which
+# goes into the stamps and in front of each session.
+# $(call stage,NAME,STAMP_BEFORE,RESULT_BEFORE,INPUT_VARIABLE,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS[,SDC][,ENV])
 define stage
 $(5)/$(1)/inputs.sum: $(2) FORCE
-	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(6) $(8) $(9),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
+	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(6) $(8) $(9),$(THREADS) $(LIB_FILES) $(FAST_LIB_FILES)$(if $(10), $(10)))
 
 $(5)/$(1)/$(DESIGN).odb: $(5)/$(1)/inputs.sum | $(3)
 	@mkdir -p $(5)/reports
-	$(4)=$(3) SDC=$(or $(9),$(SDC_FUNC)) REPORTS=$(5)/reports $(if $(6),FLOW_SETTINGS=$(6) FLOW_DIR=$(5)) \
+	$(10) $(4)=$(3) SDC=$(or $(9),$(SDC_FUNC)) REPORTS=$(5)/reports $(if $(6),FLOW_SETTINGS=$(6) FLOW_DIR=$(5)) \
 	OUT_DB=$$@ OUT_DEF=$(5)/$(1)/$(DESIGN).def \
 	$$(call layout,flow/$(1).tcl,$(5)/$(1)/$(1).log) || { tail -20 $(5)/$(1)/$(1).log; exit 1; }
 
 $(1)$(7): $(5)/$(1)/$(DESIGN).odb
 endef
 
-# $(call stages,STAMP_BEFORE,NETLIST,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS[,SDC])
+# $(call stages,STAMP_BEFORE,NETLIST,DIR,SETTINGS,TARGET_SUFFIX,SCRIPTS[,SDC][,ENV])
 define stages
-$(call stage,floorplan,$(1),$(2),NETLIST,$(3),$(4),$(5),$(6),$(7))
-$(call stage,scan_swap,$(3)/floorplan/inputs.sum,$(3)/floorplan/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,global_place,$(3)/scan_swap/inputs.sum,$(3)/scan_swap/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,scan_stitch,$(3)/global_place/inputs.sum,$(3)/global_place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,place,$(3)/scan_stitch/inputs.sum,$(3)/scan_stitch/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,register_copy,$(3)/place/inputs.sum,$(3)/place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,cts,$(3)/register_copy/inputs.sum,$(3)/register_copy/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,global_route,$(3)/cts/inputs.sum,$(3)/cts/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,detailed_route,$(3)/global_route/inputs.sum,$(3)/global_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,fill,$(3)/detailed_route/inputs.sum,$(3)/detailed_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
-$(call stage,eco,$(3)/fill/inputs.sum,$(3)/fill/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7))
+$(call stage,floorplan,$(1),$(2),NETLIST,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,scan_swap,$(3)/floorplan/inputs.sum,$(3)/floorplan/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,global_place,$(3)/scan_swap/inputs.sum,$(3)/scan_swap/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,scan_stitch,$(3)/global_place/inputs.sum,$(3)/global_place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,place,$(3)/scan_stitch/inputs.sum,$(3)/scan_stitch/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,register_copy,$(3)/place/inputs.sum,$(3)/place/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,cts,$(3)/register_copy/inputs.sum,$(3)/register_copy/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,global_route,$(3)/cts/inputs.sum,$(3)/cts/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,detailed_route,$(3)/global_route/inputs.sum,$(3)/global_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,fill,$(3)/detailed_route/inputs.sum,$(3)/detailed_route/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
+$(call stage,eco,$(3)/fill/inputs.sum,$(3)/fill/$(DESIGN).odb,IN_DB,$(3),$(4),$(5),$(6),$(7),$(8))
 endef
 
 $(eval $(call stages,$(SYNTH_DIR)/inputs.sum,$(SYNTH_DIR)/$(DESIGN).v,$(FLOW_DIR),,,))
@@ -123,7 +125,7 @@ endef
 
 # A release timed at a period of its own has its modes' constraints in a
 # folder of its own; they source the common interface constraints.
-# $(call hand_off_views,RELEASE,ROUTED_DB,ROUTED_DEF,FINAL_DIR,VIEW_WORK[,CONSTRAINTS_DIR])
+# $(call hand_off_views,RELEASE,ROUTED_DB,ROUTED_DEF,FINAL_DIR,VIEW_WORK[,CONSTRAINTS_DIR][,ENV])
 define hand_off_views
 $(5)/model_interface.sdc: constraints/$(DESIGN)_interface.sdc
 	@mkdir -p $$(@D)
@@ -143,14 +145,14 @@ $(4)/$(DESIGN).gds: $(4)/$(DESIGN).def scripts/stream_gds.py
 	  $(PYTHON) scripts/stream_gds.py $$< $$@ $(DESIGN) > $(5)/gds.log 2>&1 || { tail $(5)/gds.log; exit 1; }
 
 $(addprefix $(4)/$(DESIGN).,slow.lib slow.spef v lef) &: $(2) $(5)/model_func.sdc flow/views.tcl flow/config.tcl
-	$$(call view_session,$(2),$(4),$(5),slow,SDC=$(5)/model_func.sdc CORNER=slow,$(addprefix $(4)/$(DESIGN).,slow.lib slow.spef v lef))
+	$$(call view_session,$(2),$(4),$(5),slow,$(7) SDC=$(5)/model_func.sdc CORNER=slow,$(addprefix $(4)/$(DESIGN).,slow.lib slow.spef v lef))
 
 $(addprefix $(4)/$(DESIGN).,fast.lib fast.spef) &: $(2) $(5)/model_func.sdc flow/views.tcl flow/config.tcl
-	$$(call view_session,$(2),$(4),$(5),fast,SDC=$(5)/model_func.sdc CORNER=fast,$(addprefix $(4)/$(DESIGN).,fast.lib fast.spef))
+	$$(call view_session,$(2),$(4),$(5),fast,$(7) SDC=$(5)/model_func.sdc CORNER=fast,$(addprefix $(4)/$(DESIGN).,fast.lib fast.spef))
 
 $(4)/$(DESIGN).%.sdc: $(or $(6),constraints)/$(DESIGN)_%.sdc $(SDC_FILES) $(4)/$(DESIGN).slow.spef \
   $(4)/$(DESIGN).fast.spef flow/views.tcl flow/config.tcl
-	$$(call view_session,$(2),$(4),$(5),$$*,SDC=$$< MODE=$$*,$$@)
+	$$(call view_session,$(2),$(4),$(5),$$*,$(7) SDC=$$< MODE=$$*,$$@)
 
 # The manifest is written at every run, so its commit is the tree's.
 $(4)/manifest.txt: $(call view_files,$(4)) FORCE
@@ -190,12 +192,12 @@ check-views:
 # Port slack, clock insertion and the window macros' figures from the
 # routed database with the views' parasitics and constraints, one corner
 # and mode a session.
-# $(call interface_figures,ROUTED_DB,FINAL_DIR,INTERFACE_DIR)
+# $(call interface_figures,ROUTED_DB,FINAL_DIR,INTERFACE_DIR[,ENV])
 define interface_figures
 mkdir -p $(3)
 for mode in func shift; do \
   for corner in slow fast; do \
-    IN_DB=$(1) SDC=$(2)/$(DESIGN).$$mode.sdc SPEF=$(2)/$(DESIGN).$$corner.spef \
+    $(4) IN_DB=$(1) SDC=$(2)/$(DESIGN).$$mode.sdc SPEF=$(2)/$(DESIGN).$$corner.spef \
     MODE=$$mode CORNER=$$corner PART=$(3)/$$mode.$$corner.txt \
     $(call layout,scripts/report_interfaces.tcl,$(3)/$$mode.$$corner.log) \
       || { tail -20 $(3)/$$mode.$$corner.log; exit 1; }; \

@@ -28,15 +28,16 @@ endef
 # The file list follows the copy's design description, as the frozen
 # design's follows its own.
 # A release timed at a period of its own gives its functional constraints.
-# $(call eco_synthesis,RELEASE_DIR[,SDC])
+# A release with macros of its own gives the views' lists as ENV.
+# $(call eco_synthesis,RELEASE_DIR[,SDC][,ENV])
 define eco_synthesis
 $(1)/synth/inputs.sum: $(1)/design.json FORCE
 	$$(call stamp,$(1)/design.json $$$$(python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))') \
-	  $(SDC_FILES) $(2) tools/synth.tcl tools/tools.mk,$(LIB_FILES) $(DONT_USE))
+	  $(SDC_FILES) $(2) tools/synth.tcl tools/tools.mk,$(LIB_FILES) $(DONT_USE)$(if $(3), $(3)))
 
 $(1)/synth/$(DESIGN).v: $(1)/synth/inputs.sum
 	python3 -c 'import json; print("\n".join(json.load(open("$(1)/design.json"))["files"]))' > $(1)/synth/files.f
-	$$(call synthesize,$(1)/synth/files.f,$(or $(2),$(SDC_FUNC)),$(1)/synth) || { tail -20 $(1)/synth/synth.log; exit 1; }
+	$(3) $$(call synthesize,$(1)/synth/files.f,$(or $(2),$(SDC_FUNC)),$(1)/synth) || { tail -20 $(1)/synth/synth.log; exit 1; }
 endef
 
 # RELEASE 1.0 CHECK
@@ -309,4 +310,66 @@ clips-phases-2.0 clips-phases-3.0: clips-phases-%: $(ECO_BUILD)/%/design.json
 	python3 scripts/clips_phases.py run --bench $(CLIPS_OUT)/obj/bench --periods "$(CLIPS_PERIODS)" \
 	  --jobs $(THREADS) --out $(CLIPS_OUT)/report.txt
 
-LAST_FINAL := $(E30_FINAL)
+# RELEASE 4.0
+# The 1.125 GHz block with its delay buffer in two 256 x 256 macros: its
+# RTL patch on the 2.0 sources, its test patch with the new macro's model,
+# constraints of its own that derate the new macro as the others, and a
+# new layout with the 2.0 outline, ports and pins. The bench is 2.0's.
+E40 := $(ECO_BUILD)/4.0
+E40_SOURCE := $(E40)/src
+E40_PATCHES := eco/4.0/rtl.patch eco/4.0/tests.patch
+E40_CONSTRAINTS := eco/4.0/constraints
+E40_SDC_FUNC := $(E40_CONSTRAINTS)/$(DESIGN)_func.sdc
+E40_SDC_SHIFT := $(E40_CONSTRAINTS)/$(DESIGN)_shift.sdc
+E40_MACRO := fakeram7_256x256
+E40_LIB_FILES := $(LIB_FILES) $(LIB_DIR)/$(E40_MACRO).lib
+E40_FAST_LIB_FILES := $(FAST_LIB_FILES) $(LIB_DIR)/$(E40_MACRO).lib
+E40_LEF_FILES := $(LEF_FILES) $(PLATFORM_DIR)/lef/$(E40_MACRO).lef
+E40_SRAM_MODELS := $(E40_SOURCE)/tb/models/fakeram7_256x256.sv $(E40_SOURCE)/tb/models/fakeram7_64x256.sv
+E40_ENV := LIB_FILES="$(E40_LIB_FILES)" FAST_LIB_FILES="$(E40_FAST_LIB_FILES)" LEF_FILES="$(E40_LEF_FILES)"
+$(eval $(call eco_source,$(E40),$(E20)/src.sum,$(addprefix $(E20_SOURCE)/,$(SOURCE_PATHS)),$(E40_PATCHES)))
+$(eval $(call eco_synthesis,$(E40),$(E40_SDC_FUNC),$(E40_ENV)))
+
+$(E40)/src.sum: $(E20)/design.json
+
+# Layout
+# The whole flow runs again in the 4.0 folder, from the outline, pins and
+# window macros of the 2.0 layout, with the two delay macros placed by
+# eco/4.0/floorplan_def.py, and with the settings in eco/4.0/flow.tcl.
+# Those have stood unchanged since the 1.0 floorplan, whose window DEF is
+# the same file as 2.0's, so the floorplan is read from there and CI lays
+# out 4.0 without the releases between. The frozen check holds 4.0 to the
+# 2.0 layout itself.
+# E40_TRY runs a trial placement in a folder of its own.
+E40_PLACEMENT ?= facing
+E40_TRY ?=
+E40_FLOW := $(E40)/flow$(if $(E40_TRY),-$(E40_TRY))
+E40_SETTINGS := eco/4.0/flow.tcl
+E40_SCRIPTS := eco/1.1/spare_cells.tcl scripts/floorplan_def.py eco/4.0/floorplan_def.py
+
+$(E40_FLOW)/start/$(DESIGN).def: $(FLOW_DIR)/floorplan/$(DESIGN).def scripts/floorplan_def.py eco/4.0/floorplan_def.py $(E40)/synth/$(DESIGN).v FORCE
+	@mkdir -p $(@D)
+	python3 scripts/floorplan_def.py $< $(@D)/window.def --macro fakeram7_64x256
+	python3 eco/4.0/floorplan_def.py $(@D)/window.def $@.new --netlist $(E40)/synth/$(DESIGN).v \
+	  --lef $(PLATFORM_DIR)/lef/$(E40_MACRO).lef --placement $(E40_PLACEMENT) --report $(@D)/pins_over_macros.txt
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E40_FLOW)/start/inputs.sum: $(E40)/synth/inputs.sum $(E40_FLOW)/start/$(DESIGN).def FORCE
+	$(call stamp,$(E40)/synth/inputs.sum $(E40_FLOW)/start/$(DESIGN).def,)
+
+$(eval $(call stages,$(E40_FLOW)/start/inputs.sum,$(E40)/synth/$(DESIGN).v,$(E40_FLOW),$(E40_SETTINGS),-4.0,$(E40_SCRIPTS),$(E40_SDC_FUNC),$(E40_ENV)))
+
+E40_FINAL := $(E40)/final
+E40_DB := $(E40_FLOW)/eco/$(DESIGN).odb
+$(eval $(call hand_off_views,4.0,$(E40_DB),$(E40_FLOW)/eco/$(DESIGN).def,$(E40_FINAL),$(E40)/views,$(E40_CONSTRAINTS),$(E40_ENV)))
+
+.PHONY: views-4.0 release-4.0 check-views-4.0 interfaces-4.0
+views-4.0: $(call view_files,$(E40_FINAL)) $(E40_FINAL)/manifest.txt
+release-4.0: views-4.0
+	python3 scripts/view_checksums.py compare $(E40_FINAL) runs/release-4.0-views.sha256
+check-views-4.0:
+	@$(call check_views,$(E40_FINAL))
+interfaces-4.0: $(E40_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E40_FINAL)/$(DESIGN).$(view))
+	@$(call interface_figures,$(E40_DB),$(E40_FINAL),$(E40)/interfaces,$(E40_ENV))
+
+LAST_FINAL := $(E40_FINAL)

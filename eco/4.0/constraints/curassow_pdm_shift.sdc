@@ -1,0 +1,33 @@
+# Release 4.0, the delay buffer in two 256 x 256 macros: the constraints
+# of the 1.125 GHz block, and the SRAM derates on the new macro too.
+
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# TEST CONTROLS
+# Shift mode selects the scan inputs of every flop, holds both clock gates
+# open and lets the reset pins reach their domains directly.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# INTERFACE
+set core_period 10000
+set cfg_period 10000
+set sample_in_delay 4000
+set sample_out_delay 4000
+set register_delay 4000
+source constraints/curassow_pdm_interface.sdc
+
+# The 256 x 256 macro has a typical view only, as the other SRAM macros,
+# so its arcs and checks get the same 10% either way.
+set wide_sram_cells [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early -cell_delay 0.90 $wide_sram_cells
+set_timing_derate -late -cell_delay 1.10 $wide_sram_cells
+set_timing_derate -early -cell_check 1.10 $wide_sram_cells
+set_timing_derate -late -cell_check 1.10 $wide_sram_cells
