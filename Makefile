@@ -39,7 +39,7 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES) tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap global_place scan_stitch place register_copy cts global_route detailed_route fill eco final ci-place early picture routed-picture versions clean FORCE
+.PHONY: all synth floorplan scan_swap global_place scan_stitch place register_copy cts global_route detailed_route fill eco final check-place early picture routed-picture versions clean FORCE
 all: final eco-views
 
 # CONTENT STAMPS
@@ -218,7 +218,7 @@ include eco.mk
 .PHONY: eco-views
 # The 1.2 layout is wired from its spare patch, not from its synthesized
 # netlist, so that netlist, which the equiv check reads, is built here.
-eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0 views-3.0
+eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0 views-3.0 views-4.0
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -226,7 +226,7 @@ eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0 views-3.0
 CHECK = openroad -no_splash -exit
 PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN).def
 
-ci-place: $(FLOW_DIR)/place/$(DESIGN).odb
+check-place: $(FLOW_DIR)/place/$(DESIGN).odb
 	DEF=$(PLACED_DEF) SDC=$(SDC_FUNC) MODE=func $(CHECK) scripts/check_constraints.tcl > $(FLOW_DIR)/check_func.log 2>&1 \
 	  || { grep -E 'FAIL|check_' $(FLOW_DIR)/check_func.log; exit 1; }
 	DEF=$(PLACED_DEF) SDC=$(SDC_SHIFT) MODE=shift $(CHECK) scripts/check_constraints.tcl > $(FLOW_DIR)/check_shift.log 2>&1 \
@@ -292,8 +292,17 @@ $(MAKE) --no-print-directory interfaces$(7) || status=1; \
 exit $$status
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0
+# make signoff ends with the rebuild check of every release: its views
+# against the checksums of its release run.
+RELEASES := 1.0 1.1 1.2 2.0 3.0 4.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0 signoff-4.0 release-checks
+signoff: $(addprefix signoff-,$(RELEASES))
+	@$(MAKE) --no-print-directory release-checks
+
+release-checks:
+	@status=0; for release in $(RELEASES); do \
+	  $(MAKE) --no-print-directory release-$$release || status=1; \
+	done; exit $$status
 
 signoff-1.0: views
 	$(call release_signoff,signoff/$(DESIGN).toml,$(DESIGN),$(FINAL_DIR),$(SYNTH_DIR),.,$(BUILD)/checks,)
@@ -315,13 +324,24 @@ signoff-2.0: views-2.0 $(E20)/synth/$(DESIGN).v
 signoff-3.0: views-3.0 $(E30)/synth/$(DESIGN).v
 	$(call release_signoff,eco/3.0/$(DESIGN)-3.0.toml,$(DESIGN)-3.0,$(E30_FINAL),$(E30)/synth,$(E30_SOURCE),$(E30)/checks,-3.0,LATENCY_CASES="workload gaps reset_core clip_reads" LATENCY_CASE_PLUSARGS=clip_reads:+cfg_phase_ps=1847 LATENCY_PLUSARGS=+period_ns=0.8 SDC_FUNC=$(E30_SDC_FUNC) OWN_CHECKS="scan known layout latency gates macro-clocks",$(E30_FLOW)/floorplan/$(DESIGN).def)
 
+# Release 4.0 has two delay macros in place of four banks, so its macro
+# clock check, its copied selects and its libraries are its own.
+E40_CHECKS := LATENCY_CASES="workload gaps reset_core clip_reads" SDC_FUNC=$(E40_SDC_FUNC) \
+  OWN_CHECKS="scan known layout latency gates macro-clocks" MACRO_CLOCK_TB=eco/4.0/tests/macro_clock_tb.sv \
+  LIB_FILES="$(E40_LIB_FILES)" LEF_FILES="$(E40_LEF_FILES)" SRAM_MODELS="$(E40_SRAM_MODELS)" \
+  COPY_REGISTERS='$(E40_COPY_REGISTERS)' COPY_REGISTER_BITS=$(E40_COPY_REGISTER_BITS)
+
+signoff-4.0: views-4.0 $(E40)/synth/$(DESIGN).v
+	$(call release_signoff,eco/4.0/$(DESIGN)-4.0.toml,$(DESIGN)-4.0,$(E40_FINAL),$(E40)/synth,$(E40_SOURCE),$(E40)/checks,-4.0,$(E40_CHECKS),$(E40_FLOW)/floorplan/$(DESIGN).def)
+
 # POWER BREAKDOWN
 # The power check alone on a release, then its power split by part, unit,
 # Vt class, register and macro. A note keeps its Plan section when it is
 # written again. Release 2.0's note reads its release run.
-.PHONY: power-breakdown-1.2 power-breakdown-2.0 power-breakdown-3.0
+.PHONY: power-breakdown-1.2 power-breakdown-2.0 power-breakdown-3.0 power-breakdown-4.0
 POWER_RUN_NOTE ?= It is the release run of make signoff-2.0.
 POWER_RUN_NOTE_3.0 ?= It is the release run of make signoff-3.0.
+POWER_RUN_NOTE_4.0 ?= It is the release run of make signoff-4.0.
 power-breakdown-1.2: views-1.2 $(E12)/synth/$(DESIGN).v
 	signoff run eco/1.2/$(DESIGN).toml --only power --out $(BUILD)/signoff/power-1.2
 	python3 scripts/power_breakdown.py $(BUILD)/signoff/power-1.2 $(E12_FINAL)/$(DESIGN).v \
@@ -343,6 +363,13 @@ power-breakdown-3.0: views-3.0
 	  --source "$(POWER_RUN_NOTE_3.0)" \
 	  --out runs/power-3.0.rst
 
+power-breakdown-4.0: views-4.0
+	test -f $(BUILD)/signoff/$(DESIGN)-4.0/report.json || { echo "power-breakdown: run make signoff-4.0 first"; exit 1; }
+	$(E40_ENV) python3 scripts/power_breakdown.py $(BUILD)/signoff/$(DESIGN)-4.0 $(E40_FINAL)/$(DESIGN).v \
+	  --config eco/4.0/$(DESIGN)-4.0.toml --work $(BUILD)/power/power-4.0 --release 4.0 \
+	  --source "$(POWER_RUN_NOTE_4.0)" \
+	  --out runs/power-4.0.rst
+
 # POWER ESTIMATE
 # A database before routing, with wires estimated from placement, on the
 # activity file of a sign-off power run of that database (ACTIVITY); the
@@ -351,8 +378,8 @@ power-breakdown-3.0: views-3.0
 TT_LIB_FILES = $(foreach vt,LVT RVT SLVT,\
   $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)) \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
-  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
-MACRO_MW = fakeram_256x128 2.5 fakeram7_64x256 1.2
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x256.lib
+MACRO_MW = fakeram_256x128 2.5 fakeram7_64x256 1.2 fakeram7_256x256 5.0
 ESTIMATE_DEF ?= $(E20_FLOW)/cts/$(DESIGN).def
 ESTIMATE_SDC ?= $(SDC_FUNC)
 ACTIVITY ?=
@@ -360,7 +387,7 @@ ACTIVITY ?=
 .PHONY: power-estimate
 power-estimate:
 	@test -f "$(ESTIMATE_DEF)" && test -f "$(ACTIVITY)" || { echo "power-estimate: needs ESTIMATE_DEF and ACTIVITY files"; exit 1; }
-	DEF=$(ESTIMATE_DEF) ACTIVITY=$(ACTIVITY) TT_LIB_FILES="$(TT_LIB_FILES)" LEF_FILES="$(LEF_FILES)" \
+	DEF=$(ESTIMATE_DEF) ACTIVITY=$(ACTIVITY) TT_LIB_FILES="$(TT_LIB_FILES)" LEF_FILES="$(E40_LEF_FILES)" \
 	  SDC=$(ESTIMATE_SDC) MACRO_MW="$(MACRO_MW)" $(CHECK) scripts/power_estimate.tcl > $(BUILD)/power_estimate.log 2>&1 \
 	  || { tail -5 $(BUILD)/power_estimate.log; exit 1; }
 	@grep '^power_estimate:' $(BUILD)/power_estimate.log

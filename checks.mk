@@ -112,6 +112,10 @@ endif
 # LAYOUT TARGETS
 # The floorplan gives the starting utilization, the layout under test the
 # rest. Clock figures need the Liberty and constraints, and SPEF if given.
+# COPY_REGISTERS and COPY_REGISTER_BITS name another release's copied
+# registers; empty, the script's own list stands.
+COPY_REGISTERS ?=
+COPY_REGISTER_BITS ?=
 check-layout:
 	@mkdir -p $(CHECKS_DIR)/layout
 	@for file in $(FLOORPLAN_DEF) $(LAYOUT_DEF) $(SDC_FUNC); do \
@@ -122,6 +126,7 @@ check-layout:
 	  $(CHECK_OPENROAD) scripts/signoff/measure_layout.tcl > $(CHECKS_DIR)/layout/start.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/layout/start.log; exit 1; }
 	PART=final DEF=$(LAYOUT_DEF) START_TABLE=$(CHECKS_DIR)/layout/start.tsv TABLE=$(CHECKS_DIR)/layout/table.tsv \
+	  COPY_REGISTERS='$(COPY_REGISTERS)' COPY_REGISTER_BITS=$(COPY_REGISTER_BITS) \
 	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" SDC=$(SDC_FUNC) SPEF=$(SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(CHECK_OPENROAD) scripts/signoff/measure_layout.tcl > $(CHECKS_DIR)/layout/final.log 2>&1; \
 	status=$$?; grep -v -E '^\[(INFO|WARNING)' $(CHECKS_DIR)/layout/final.log; exit $$status

@@ -131,16 +131,24 @@ proc sinks_of {net} {
   return $sinks
 }
 
+# A release whose selects differ gives its own list of register names
+# (COPY_REGISTERS, a regular expression) and their count in bits.
 set copy_limit 32
+set copy_registers {u_coeff\.coef_[ab]|u_ingress\.capture_lane|u_delay_buffer\.read_select}
+set copy_bits 44
+if {[info exists ::env(COPY_REGISTERS)] && $::env(COPY_REGISTERS) ne ""} {
+  set copy_registers $::env(COPY_REGISTERS)
+  set copy_bits $::env(COPY_REGISTER_BITS)
+}
 set registers [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(u_coeff\.coef_[ab]|u_ingress\.capture_lane|u_delay_buffer\.read_select)\\?\[(\d+)\\?\]} $name -> base bit]} continue
+  if {![regexp "^($copy_registers)(?:\\\\?\\\[(\\d+)\\\\?\\\]|(?=_copy|\$))" $name -> base bit]} continue
   if {[$inst findITerm D] eq "NULL"} continue
-  dict lappend registers "$base\[$bit\]" $inst
+  dict lappend registers [expr {$bit eq "" ? $base : "$base\[$bit\]"}] $inst
 }
-if {[dict size $registers] != 44} {
-  row "coefficient and lane-select registers" "[dict size $registers] bits found" "44 bits" FAIL
+if {[dict size $registers] != $copy_bits} {
+  row "coefficient and lane-select registers" "[dict size $registers] bits found" "$copy_bits bits" FAIL
 }
 set data_nets [dict create]
 dict for {register insts} $registers {
