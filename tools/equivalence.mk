@@ -211,3 +211,121 @@ equivalence-3.0: $(EQUIVALENCE_30_INPUTS)/golden.v $(EQUIVALENCE_30_INPUTS)/cand
 	  print("equivalence-3.0: %d points proved, %d outputs and %d macro pins, stores %d and %d" % ( \
 	  r["comparison"]["compare_points_compared"], c["outputs_compared"], c["box_pins_compared"], *c["stores"]))' \
 	  release_report.json
+
+# RELEASE 4.0 AGAINST 2.0
+# The 4.0 RTL is proved against the 2.0 RTL as in the 3.0 proof, but with
+# pdm_delay_buffer cut out of both sides as a black box with the same
+# ports. Its inputs are compare points and its outputs are free inputs
+# paired by name, so every point outside the buffer must be proved. The
+# points inside it are left out: its registers, its macro pins and the
+# gates of its macro and pair-register clocks. 4.0 lays the buffer's state
+# out anew, two macros of row pairs in place of four of single rows, so no
+# register or macro pin of one side has a partner in the other. The
+# buffer's equality with 2.0's is shown by its own unit bench instead.
+# The 256 x 256 macro's library is given to both sides.
+EQUIVALENCE_40_DIR ?= $(BUILD)/equivalence-4.0
+EQUIVALENCE_40_INPUTS := $(EQUIVALENCE_40_DIR)/inputs
+EQUIVALENCE_40_GOLDEN ?= $(E20)/design.json
+EQUIVALENCE_40_CANDIDATE ?= $(E40)/design.json
+EQUIVALENCE_40_BOX := pdm_delay_buffer
+EQUIVALENCE_40_LIB_FILES := $(LIB_FILES) $(LIB_DIR)/fakeram7_256x256.lib
+
+.PHONY: equivalence-4.0
+
+# SOURCE SUMS
+$(EQUIVALENCE_40_INPUTS)/golden.sum: $(EQUIVALENCE_40_GOLDEN) FORCE
+	$(call stamp,$< $(call design_files,$<),$< $(EQUIVALENCE_40_BOX) $(EQUIVALENCE_40_LIB_FILES))
+
+$(EQUIVALENCE_40_INPUTS)/candidate.sum: $(EQUIVALENCE_40_CANDIDATE) FORCE
+	$(call stamp,$< $(call design_files,$<),$< $(EQUIVALENCE_40_BOX) $(EQUIVALENCE_40_LIB_FILES))
+
+# 4.0 REFERENCES
+# Each side must keep the buffer as a box, or the proof would compare
+# nothing of it and still pass.
+$(EQUIVALENCE_40_INPUTS)/golden.v: $(EQUIVALENCE_40_INPUTS)/golden.sum tools/equivalence.mk
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_40_LIB_FILES)) --blackbox $(EQUIVALENCE_40_BOX) \
+	  --findings $(@D)/golden.findings --threads $(THREADS) -o $@ $(call design_files,$(EQUIVALENCE_40_GOLDEN)) \
+	  > $(EQUIVALENCE_40_DIR)/golden.log 2>&1 || { tail -20 $(EQUIVALENCE_40_DIR)/golden.log; exit 1; }
+	@grep -qw '$(EQUIVALENCE_40_BOX)' $@.boxes || { echo "equivalence-4.0: the golden has no box $(EQUIVALENCE_40_BOX)"; exit 1; }
+
+$(EQUIVALENCE_40_INPUTS)/candidate.gates.v: $(EQUIVALENCE_40_INPUTS)/candidate.sum tools/equivalence.mk
+	rm -f $@
+	gatesyn --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_40_LIB_FILES)) --blackbox $(EQUIVALENCE_40_BOX) --threads $(THREADS) \
+	  --dump blast=$@ --stop-after blast $(call design_files,$(EQUIVALENCE_40_CANDIDATE)) \
+	  > $(EQUIVALENCE_40_DIR)/candidate.log 2>&1 || { tail -20 $(EQUIVALENCE_40_DIR)/candidate.log; exit 1; }
+	@test -s $@ || { echo "equivalence-4.0: synthesis wrote no gates"; exit 1; }
+	@grep -qw '^ *$(EQUIVALENCE_40_BOX)' $@ || { echo "equivalence-4.0: the candidate has no box $(EQUIVALENCE_40_BOX)"; exit 1; }
+
+# 4.0 PROOF
+# The 3.0 job, with the clock gates outside the buffer compared as cells.
+equivalence-4.0: $(EQUIVALENCE_40_INPUTS)/golden.v $(EQUIVALENCE_40_INPUTS)/candidate.gates.v tools/equivalence_release.yaml
+	@liberty=$$(printf "'%s', " $(EQUIVALENCE_40_LIB_FILES)); \
+	sed -e "s|@LIBERTY@|$${liberty%, }|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	  -e 's|@NAME@|release|' -e 's|@GOLDEN@|golden.v|' -e 's|^clock_gates: .*|clock_gates: as_cells|' \
+	  tools/equivalence_release.yaml > $(EQUIVALENCE_40_DIR)/release.yaml
+	@cd "$$(readlink -f $(EQUIVALENCE_40_DIR))" || exit 1; \
+	rm -f release_report.json; \
+	$(call prove,release.yaml) > release.out 2>&1; status=$$?; \
+	grep -E 'Verdict|Found difference|points that differ' release.out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /equivalence-4.0: /'; \
+	if [ ! -s release_report.json ]; then \
+	  echo "equivalence-4.0: the proof ended with exit $$status and wrote no report"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ]; then \
+	  python3 -c 'import json, sys; failing = json.load(open(sys.argv[1])).get("diagnosis", {}).get("failing", []); \
+	    sys.stdout.write("".join("equivalence-4.0: differs at %s (golden %s)\n" % (p["candidate"], p["golden"]) for p in failing))' \
+	    release_report.json; \
+	  echo "equivalence-4.0: the proof ended with exit $$status (0 is a proof)"; exit 1; \
+	fi; \
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["counted"]; \
+	  print("equivalence-4.0: %d points proved, %d outputs and %d macro and buffer pins, stores %d and %d" % ( \
+	  r["comparison"]["compare_points_compared"], c["outputs_compared"], c["box_pins_compared"], *c["stores"]))' \
+	  release_report.json
+
+# RELEASE 4.0 PLACED NETLIST
+# The 1.0 proofs (rtl and copies) on the 4.0 placement: its placed netlist,
+# with scan flops, stitched chains and the copies of the coefficients and
+# the buffer's selects, against its own RTL with the 256 x 256 macro's
+# library. CI runs it on the release under work.
+EQUIVALENCE_P40_DIR ?= $(BUILD)/equivalence-placed-4.0
+EQUIVALENCE_P40_INPUTS := $(EQUIVALENCE_P40_DIR)/inputs
+
+.PHONY: equivalence-placed-4.0
+
+$(EQUIVALENCE_P40_INPUTS)/reference.sum: $(E40)/design.json FORCE
+	$(call stamp,$< $(call design_files,$<),$(EQUIVALENCE_40_LIB_FILES))
+
+$(EQUIVALENCE_P40_INPUTS)/reference.v: $(EQUIVALENCE_P40_INPUTS)/reference.sum tools/equivalence.mk
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_40_LIB_FILES)) --remove-port scan_out \
+	  --findings $(@D)/reference.findings --threads $(THREADS) -o $@ $(call design_files,$(E40)/design.json) \
+	  > $(EQUIVALENCE_P40_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_P40_DIR)/reference.log; exit 1; }
+
+$(EQUIVALENCE_P40_INPUTS)/single.v: $(E40_FLOW)/place/$(DESIGN).odb tools/equivalence.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< PLACED_NETLIST=$(EQUIVALENCE_P40_DIR)/$(DESIGN)_placed.v PROOF_NETLIST=$(@D)/placed.v SINGLE_NETLIST=$@ \
+	$(call layout,tools/equivalence.tcl,$(EQUIVALENCE_P40_DIR)/netlist.log) || { tail -20 $(EQUIVALENCE_P40_DIR)/netlist.log; exit 1; }
+	@grep 'register copies' $(EQUIVALENCE_P40_DIR)/netlist.log
+
+$(EQUIVALENCE_P40_INPUTS)/stages/ladder.txt: $(E40)/synth/$(DESIGN).v
+	@mkdir -p $(EQUIVALENCE_P40_INPUTS)
+	rm -rf $(EQUIVALENCE_P40_INPUTS)/stages
+	cp -r $(E40)/synth/stages $(EQUIVALENCE_P40_INPUTS)/stages
+	@test -f $@ || { echo "equivalence-placed-4.0: synthesis wrote no stages"; exit 1; }
+
+equivalence-placed-4.0: $(EQUIVALENCE_P40_INPUTS)/reference.v $(EQUIVALENCE_P40_INPUTS)/single.v $(EQUIVALENCE_P40_INPUTS)/stages/ladder.txt
+	@liberty=$$(printf "'%s', " $(EQUIVALENCE_40_LIB_FILES)); \
+	for job in $(EQUIVALENCE_JOBS); do \
+	  sed -e "s|@LIBERTY@|$${liberty%, }|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	    tools/equivalence_$$job.yaml > $(EQUIVALENCE_P40_DIR)/$$job.yaml || exit 1; \
+	done
+	@cd "$$(readlink -f $(EQUIVALENCE_P40_DIR))" || exit 1; failed=0; \
+	for job in $(EQUIVALENCE_JOBS); do \
+	  rm -f $${job}_report.json; \
+	  $(call prove,$$job.yaml) > $$job.out 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference|diagnosis' $$job.out | sed "s/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /placed-4.0 $$job: /"; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "equivalence-placed-4.0: $$job ended with exit $$status (0 is a proof)"; failed=1; \
+	  elif [ ! -s $${job}_report.json ]; then \
+	    echo "equivalence-placed-4.0: $$job wrote no report"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
