@@ -36,7 +36,13 @@ close $list
 read_rtl -top curassow_pdm $sources
 link_design
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# Constraints kept beside a release's own folder source the common
+# interface file, which SDC_READ_DIR lets them read.
+set sdc_options [list -read_dir /opt/signoff]
+if {[info exists env(SDC_READ_DIR)]} {
+  lappend sdc_options -read_dir $env(SDC_READ_DIR)
+}
+read_sdc {*}$sdc_options $sdc_file
 
 # The clock gates are instantiated in the RTL and must stay as placed.
 set_dont_touch [get_cells -hierarchical *_gate.u_icg]
