@@ -331,7 +331,7 @@ E40_SRAM_MODELS := $(E40_SOURCE)/tb/models/fakeram7_256x256.sv $(E40_SOURCE)/tb/
 # flow copies as it does the coefficients.
 E40_COPY_REGISTERS := u_coeff\.coef_[ab]|u_ingress\.capture_lane|u_delay_buffer\.read_select|u_delay_buffer\.row_select
 E40_COPY_REGISTER_BITS := 44
-E40_ENV := LIB_FILES="$(E40_LIB_FILES)" FAST_LIB_FILES="$(E40_FAST_LIB_FILES)" LEF_FILES="$(E40_LEF_FILES)"
+E40_ENV := SDC_READ_DIR=$(CURDIR)/constraints LIB_FILES="$(E40_LIB_FILES)" FAST_LIB_FILES="$(E40_FAST_LIB_FILES)" LEF_FILES="$(E40_LEF_FILES)"
 $(eval $(call eco_source,$(E40),$(E20)/src.sum,$(addprefix $(E20_SOURCE)/,$(SOURCE_PATHS)),$(E40_PATCHES)))
 $(eval $(call eco_synthesis,$(E40),$(E40_SDC_FUNC),$(E40_ENV)))
 
