@@ -214,6 +214,7 @@ interfaces: $(ROUTED_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$
 
 # LATER RELEASES
 include eco.mk
+include eco/4.0/tests.mk
 
 .PHONY: eco-views
 # The 1.2 layout is wired from its spare patch, not from its synthesized
