@@ -3,15 +3,16 @@ include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
 # Each step runs in a make of its own on at most CI_CORES cores, so one
-# failure stops none of the others. The last line counts the steps.
-CI_STEPS := model signoff place equivalence early releases
+# failure stops none of the others. The last line counts the steps. CI
+# works on the release under work; the rebuild of every release against
+# its view checksums runs in make signoff.
+CI_STEPS := model signoff place equivalence early
 CI_CORES ?= 8
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
-EARLY_DIR := $(BUILD)/signoff/early
-ECO_RELEASES := 1.1 1.2 2.0 3.0
-LAST_RELEASE := 3.0
+LAST_RELEASE := 4.0
+LAST_CONFIG := eco/4.0/$(DESIGN)-4.0.toml
 
-.PHONY: ci ci-model ci-signoff ci-equivalence ci-early ci-releases
+.PHONY: ci ci-model ci-signoff ci-place ci-equivalence ci-early
 
 ci:
 	@mkdir -p $(BUILD)
@@ -31,28 +32,22 @@ ci:
 	test $$failed -eq 0
 
 # MODEL CHECKS
-# The frozen design's model checks and unit benches, then each release's
-# on its patched copy. pytest ends with 5 when it finds no test, which
-# fails here too.
-ci-model: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.json)
+# The frozen design's model checks and sample-path bench, then those of
+# the release under work on its patched copy, with its own sample-path
+# bench and the delay buffer's equality bench and its fault runs. pytest
+# ends with 5 when it finds no test, which fails here too.
+ci-model: $(ECO_BUILD)/$(LAST_RELEASE)/design.json
 	python3 -m pytest -q tests/
 	tests/unit/samplepath/run.sh
-	@for release in $(ECO_RELEASES); do \
-	  echo "== model checks of release $$release"; \
-	  ( cd $(ECO_BUILD)/$$release/src && python3 -m pytest -q tests/ && \
-	    for bench in tests/unit/*/run.sh; do \
-	      case $$bench in */control/*|*/estimator/*|*/solver/*) continue ;; esac; \
-	      case $$release-$$bench in 2.0-tests/unit/samplepath/run.sh|3.0-tests/unit/samplepath/run.sh) continue ;; esac; \
-	      $$bench || exit 1; \
-	    done ) || exit 1; \
-	done
-	@$(MAKE) --no-print-directory -f ci.mk unit-samplepath-2.0 unit-samplepath-3.0
+	cd $(ECO_BUILD)/$(LAST_RELEASE)/src && python3 -m pytest -q tests/
+	@$(MAKE) --no-print-directory -f ci.mk unit-samplepath-$(LAST_RELEASE) buffer-equivalence-4.0 buffer-equivalence-4.0-faults
 
 # The sample path bench of 1.2 connects the delay buffer by name and lists
-# its files, and releases 2.0 and 3.0 leave that bench as 1.2 had it, so on them it
-# runs from a copy of the sources in which the bench declares scan_en low
-# and its file list gains the clock gate and the gating cell's model.
-unit-samplepath-%: $(ECO_BUILD)/%/design.json
+# its files, and releases 2.0 and 3.0 leave that bench as 1.2 had it, so on
+# them it runs from a copy of the sources in which the bench declares
+# scan_en low and its file list gains the clock gate and the gating cell's
+# model. Release 4.0 has a bench of its own.
+unit-samplepath-2.0 unit-samplepath-3.0: unit-samplepath-%: $(ECO_BUILD)/%/design.json
 	rm -rf $(ECO_BUILD)/$*/samplepath && mkdir -p $(ECO_BUILD)/$*/samplepath
 	cp -r $(ECO_BUILD)/$*/src/. $(ECO_BUILD)/$*/samplepath/
 	sed -i 's/^  pdm_delay_buffer u_buffer (\.\*);/  logic scan_en = 1'"'"'b0;\n&/' $(ECO_BUILD)/$*/samplepath/tests/unit/samplepath/tb_samplepath.sv
@@ -62,11 +57,10 @@ unit-samplepath-%: $(ECO_BUILD)/%/design.json
 	$(ECO_BUILD)/$*/samplepath/tests/unit/samplepath/run.sh
 
 # SIGN-OFF ON THE RTL
-# The lock and the bench of the frozen design, the bench of each release
-# on its patched copy, and coverage and mutants on the last release, the
-# one under work. With --only the best verdict is SIGNOFF PARTIAL, and it
-# exits 0. Nothing stands in tb/pending, so SIGNOFF OPEN, an open item on
-# the RTL, fails too.
+# The lock, the design and bench checks, coverage and mutants of the
+# release under work, on its patched copy. With --only the best verdict is
+# SIGNOFF PARTIAL, and it exits 0. Nothing stands in tb/pending, so
+# SIGNOFF OPEN, an open item on the RTL, fails too.
 # $(call ci_signoff,CONFIG,CHECKS,OUT)
 define ci_signoff
 signoff run $(1) --only $(2) -j $(CI_CORES) --out $(3) > $(3).log 2>&1; status=$$?; \
@@ -76,29 +70,37 @@ tail -1 $(3).log | grep -q '^SIGNOFF \(PASS\|PARTIAL\) ' || { echo "ci: sign-off
 test -s $(3)/report.json || { echo "ci: sign-off of $(1) wrote no report"; exit 1; }
 endef
 
-ci-signoff: $(foreach release,$(ECO_RELEASES),$(ECO_BUILD)/$(release)/design.json)
+ci-signoff: $(ECO_BUILD)/$(LAST_RELEASE)/design.json
 	@mkdir -p $(BUILD)
-	@$(call ci_signoff,signoff/$(DESIGN).toml,lock$(comma)design$(comma)bench,$(SIGNOFF_CI_DIR))
-	@for release in $(ECO_RELEASES); do \
-	  checks=design$(comma)bench; \
-	  if [ $$release = $(LAST_RELEASE) ]; then checks=$$checks$(comma)coverage$(comma)mutants; fi; \
-	  config=eco/$$release/$(DESIGN)-$$release.toml; test -f $$config || config=eco/$$release/$(DESIGN).toml; \
-	  $(call ci_signoff,$$config,$$checks,$(SIGNOFF_CI_DIR)-$$release); \
-	done
+	@$(call ci_signoff,$(LAST_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(SIGNOFF_CI_DIR)-$(LAST_RELEASE))
 
 comma := ,
 
-# The flow through placement with its constraint, floorplan and scan checks
-# is the Makefile's ci-place.
+# THE FLOW THROUGH PLACEMENT
+# The release under work from synthesis through placement, with the checks
+# of its constraints in both modes, of its floorplan and of the placed
+# design against the floorplan and scan targets.
+E40_PLACED_DEF := $(E40_FLOW)/place/$(DESIGN).def
+E40_CHECK_ENV := LEF_FILES="$(E40_LEF_FILES)" LIB_FILES="$(E40_LIB_FILES)"
 
-ci-equivalence: equivalence equivalence-2.0 equivalence-3.0
+ci-place: $(E40_FLOW)/place/$(DESIGN).odb
+	$(E40_CHECK_ENV) DEF=$(E40_PLACED_DEF) SDC=$(E40_SDC_FUNC) MODE=func $(CHECK) scripts/check_constraints.tcl > $(E40_FLOW)/check_func.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E40_FLOW)/check_func.log; exit 1; }
+	$(E40_CHECK_ENV) DEF=$(E40_PLACED_DEF) SDC=$(E40_SDC_SHIFT) MODE=shift $(CHECK) scripts/check_constraints.tcl > $(E40_FLOW)/check_shift.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E40_FLOW)/check_shift.log; exit 1; }
+	$(E40_CHECK_ENV) STAGE=floorplan DEF=$(E40_FLOW)/floorplan/$(DESIGN).def $(CHECK) eco/4.0/check_floorplan.tcl > $(E40_FLOW)/check_floorplan.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E40_FLOW)/check_floorplan.log; exit 1; }
+	$(E40_CHECK_ENV) STAGE=place DEF=$(E40_PLACED_DEF) $(CHECK) eco/4.0/check_floorplan.tcl > $(E40_FLOW)/check_place.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E40_FLOW)/check_place.log; exit 1; }
+	grep -h 'check_' $(E40_FLOW)/check_*.log
+
+# The placed netlist of that flow against its RTL, and the release's RTL
+# against the one before it.
+ci-equivalence: equivalence-placed-4.0 equivalence-4.0
 
 # EARLY SIGN-OFF ON THE PLACED DEF
-ci-early: early
-	@test -s $(EARLY_DIR)/report.json || { echo "ci: the early run wrote no report"; exit 1; }
+EARLY_4_0_DIR := $(BUILD)/signoff/early-4.0
 
-# THE RELEASES
-# The frozen design to its views, compared with the 1.0 release run's, and
-# each later release from the database or floorplan of the one before it,
-# compared with its release run's.
-ci-releases: release-1.0 release-1.1 release-1.2 release-2.0 release-3.0
+ci-early: $(E40_FLOW)/place/$(DESIGN).odb
+	signoff run $(LAST_CONFIG) --early $(E40_PLACED_DEF) --out $(EARLY_4_0_DIR)
+	@test -s $(EARLY_4_0_DIR)/report.json || { echo "ci: the early run wrote no report"; exit 1; }
