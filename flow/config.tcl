@@ -61,6 +61,10 @@ set hold_margin 10              ;# ps at the fast corner
 set tree_additions {}           ;# scripts run on the placed design first
 set sram_gate_cells {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 
+# ECO
+# Buffers before the first stage of a reset synchronizer, by name and pin
+set reset_hold_buffers {cfg_reset_hold {u_cfg_reset.meta$_DFF_P_/D}}
+
 # FILL
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

@@ -22,11 +22,13 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
-# Shift mode times cfg_rst_n into the first stage of its synchronizer for
-# hold, which the functional constraints leave out, so one buffer is added.
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins {u_cfg_reset.meta$_DFF_P_/D}] \
-  -buffer_name cfg_reset_hold -net_name cfg_reset_hold
-set_dont_touch [get_cells cfg_reset_hold*]
+# Shift mode times the reset pins into the first stage of their
+# synchronizers for hold, which the functional constraints leave out, so
+# each listed one gets a buffer.
+foreach {name pin} $reset_hold_buffers {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+  set_dont_touch [get_cells $name*]
+}
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -22,3 +22,9 @@ set spare_placement {
   }
   9
 }
+
+# ECO
+# In shift mode core_rst_n reached the first stage of its synchronizer
+# 2.2 ps short of hold at the fast corner, so it gets a buffer as cfg_rst_n
+# has.
+lappend reset_hold_buffers core_reset_hold {u_core_reset.meta$_DFF_P_/D}

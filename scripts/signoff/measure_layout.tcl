@@ -143,7 +143,7 @@ if {[info exists ::env(COPY_REGISTERS)] && $::env(COPY_REGISTERS) ne ""} {
 set registers [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp "^($copy_registers)(?:\\\\?\\\[(\\d+)\\\\?\\\]|(?=_copy|\$))" $name -> base bit]} continue
+  if {![regexp "^($copy_registers)(?:\\\\?\\\[(\\d+)\\\\?\\\]|(?=\\\$|_copy|\$))" $name -> base bit]} continue
   if {[$inst findITerm D] eq "NULL"} continue
   dict lappend registers [expr {$bit eq "" ? $base : "$base\[$bit\]"}] $inst
 }
