@@ -371,6 +371,28 @@ power-breakdown-4.0: views-4.0
 	  --source "$(POWER_RUN_NOTE_4.0)" \
 	  --out runs/power-4.0.rst
 
+# POWER AND DROP CHECK
+# Stands in for the sign-off power and drop checks where they cannot run:
+# the routed DEF with its slow SPEF (one set of RC rules serves both
+# corners) at the typical corner, on the workload activity of the
+# release's sign-off run, with the macros' fixed power of the limits, and
+# the static drop of each rail fed over its top straps.
+# make power-check-RELEASE
+POWER_CHECK_DIR = $(BUILD)/power_check/$*
+POWER_LIMIT_4.0 := 42.3
+.PHONY: power-check-2.0 power-check-4.0
+power-check-2.0 power-check-4.0: power-check-%:
+	@mkdir -p $(POWER_CHECK_DIR)
+	@test -f $(BUILD)/signoff/$(DESIGN)-$*/activity/activity.tcl || { echo "power-check: no workload activity; run make signoff-$* first"; exit 1; }
+	DEF=$(ECO_BUILD)/$*/final/$(DESIGN).def SPEF=$(ECO_BUILD)/$*/final/$(DESIGN).slow.spef \
+	  SDC=$(if $(filter 4.0,$*),$(E40_SDC_FUNC),$(SDC_FUNC)) ACTIVITY=$(BUILD)/signoff/$(DESIGN)-$*/activity/activity.tcl \
+	  TT_LIB_FILES="$(TT_LIB_FILES)" LEF_FILES="$(E40_LEF_FILES)" MACRO_MW="$(MACRO_MW)" DROP_LIMIT_PCT=3.0 WORK=$(POWER_CHECK_DIR) \
+	  $(if $(POWER_LIMIT_$*),POWER_LIMIT_MW=$(POWER_LIMIT_$*)) \
+	  $(CHECK) scripts/power_check.tcl > $(POWER_CHECK_DIR)/power_check.log 2>&1; status=$$?; \
+	  grep '^power_check:' $(POWER_CHECK_DIR)/power_check.log; \
+	  grep -q '^power_check: \(PASS\|FAIL\)$$' $(POWER_CHECK_DIR)/power_check.log || { tail -5 $(POWER_CHECK_DIR)/power_check.log; exit 1; }; \
+	  exit $$status
+
 # POWER ESTIMATE
 # A database before routing, with wires estimated from placement, on the
 # activity file of a sign-off power run of that database (ACTIVITY); the

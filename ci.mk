@@ -59,8 +59,8 @@ unit-samplepath-2.0 unit-samplepath-3.0: unit-samplepath-%: $(ECO_BUILD)/%/desig
 # SIGN-OFF ON THE RTL
 # The lock, the design and bench checks, coverage and mutants of the
 # release under work, on its patched copy. With --only the best verdict is
-# SIGNOFF PARTIAL, and it exits 0. Nothing stands in tb/pending, so
-# SIGNOFF OPEN, an open item on the RTL, fails too.
+# SIGNOFF PARTIAL, and it exits 0. tb/pending lists only items of the
+# layout, so SIGNOFF OPEN, an open item on the RTL, fails too.
 # $(call ci_signoff,CONFIG,CHECKS,OUT)
 define ci_signoff
 signoff run $(1) --only $(2) -j $(CI_CORES) --out $(3) > $(3).log 2>&1; status=$$?; \
