@@ -373,7 +373,7 @@ views-4.0: $(call view_files,$(E40_FINAL)) $(E40_FINAL)/manifest.txt
 release-4.0: views-4.0
 	python3 scripts/view_checksums.py compare $(E40_FINAL) runs/release-4.0-views.sha256
 check-views-4.0:
-	@$(call check_views,$(E40_FINAL))
+	@$(E40_ENV) $(call check_views,$(E40_FINAL))
 interfaces-4.0: $(E40_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E40_FINAL)/$(DESIGN).$(view))
 	@$(call interface_figures,$(E40_DB),$(E40_FINAL),$(E40)/interfaces,$(E40_ENV))
 

@@ -363,3 +363,81 @@ Release 2.0 reading
      - minor
      - Kept: no listed path needs more.
      - ``runs/timing-3.0.rst``, Clock tree; ``signoff-13``
+
+Release 3.0 reading
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The clips case holds its guards at 800 and 889 ps, the two periods
+       it runs at, and not at every period between, which the 3.0 order
+       asked for. The bench skips start edges within 0.15 ns of a
+       ``core_clk`` edge, so between the two periods the generator's model
+       finds 296,701 of 440,000 period and phase pairs at which an access
+       can start outside its guard.
+     - minor
+     - Listed as open in the README. The locked bench runs the case at
+       800 and 889 ps only, where all 5,000 ``cfg_clk`` phases pass on the
+       3.0 and 2.0 RTL.
+     - ``runs/clips-3.0.rst``; ``make clips-phases-3.0``
+   * - Mutant 2 of 3.0 (``negate_yx`` stuck at 0 in the 2'b00 arm's test of
+       the CORDIC) survives. In the simulated netlist that arm is consulted
+       only where the mutated test gives the same answer, so the mutant is
+       taken to change no signal. This rests on an argument, not on a
+       proof.
+     - minor
+     - Counted as a survivor and listed in the README. No better test can
+       reach it if the argument holds; no equivalence proof of the mutant
+       was run.
+     - mutants of 3.0 in ``signoff-14``; ``doc/verification.rst``
+
+Release 4.0 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 2.0 moved each scan pin pair off its banks to the nearest halo edge,
+       so its frozen north pins stand at most about 21 um apart, and a
+       33.25 um macro flush with the north edge lies under some of them.
+     - serious
+     - The pins are read from the 2.0 floorplan before the macros are
+       placed. ``scan_in`` and ``scan_out`` 7 and 8 stand over the west
+       macro and 11 to 13 over the east one; ``core_clk``,
+       ``core_rst_n``, ``scan_en`` and ``scan_mode`` stand in the channel,
+       clear of both. The floorplan check lists the pins over each macro
+       and allows only scan pins there. In the routed layout each of
+       these pins reaches its port buffer along the 2.16 um margin north
+       of the macro.
+     - ``runs/floorplan-4.0.rst``; ``eco/4.0/check_floorplan.tcl`` in CI;
+       frozen and routing checks of 4.0
+   * - 2.0 starts at 54.5% utilization against 54 +-0.5%, so any area that
+       the 4.0 buffer adds would fail the layout check.
+     - major
+     - One 256-bit capture register behind a 2:1 macro select, so the
+       buffer holds 640 data flops against 2.0's 768. 4.0 starts at 54.1%.
+     - own layout check of 4.0
+   * - CI took 44.7 minutes against its aim of 20, 21 of them in the
+       rebuild of every release.
+     - major
+     - CI works on the release under work; the rebuild of every release
+       against its view checksums runs in ``make signoff``.
+     - CI time in the README
+   * - The sample-path bench, the macro clock check and the floorplan
+       check look inside the delay buffer and are written for four banks.
+     - major
+     - 4.0 carries its own versions in ``eco/4.0``, with the same vectors
+       and figures and only what the two-macro schedule needs, each seen
+       to fail on a bad buffer or floorplan.
+     - CI's model and place steps; ``make signoff-4.0``

@@ -84,3 +84,19 @@ curassow_pdm-3.0,setup_slack_ns,0.016675
 curassow_pdm-3.0,synth_cells,40952
 curassow_pdm-3.0,timed_endpoints,26888
 curassow_pdm-3.0,wire_length_um,296973
+curassow_pdm-4.0,bench_cycles,3997
+curassow_pdm-4.0,bench_matrix_latency_cycles,140
+curassow_pdm-4.0,bench_sample_latency_cycles,655
+curassow_pdm-4.0,bench_throughput_samples_per_cycle,4
+curassow_pdm-4.0,cell_area_um2,6605.94
+curassow_pdm-4.0,core_area_um2,26467.9
+curassow_pdm-4.0,die_area_um2,27923.6
+curassow_pdm-4.0,excepted_endpoints,1508
+curassow_pdm-4.0,exceptions,12
+curassow_pdm-4.0,hold_slack_ns,0.009359
+curassow_pdm-4.0,max_delays_ns,15.889
+curassow_pdm-4.0,period_ns,0.889
+curassow_pdm-4.0,setup_slack_ns,0.017957
+curassow_pdm-4.0,synth_cells,40799
+curassow_pdm-4.0,timed_endpoints,26448
+curassow_pdm-4.0,wire_length_um,283580
