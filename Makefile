@@ -260,7 +260,7 @@ routed-picture: $(FINAL_DIR)/$(DESIGN).def
 UNIT_PICTURE := runs/$(DESIGN)_floorplan.png
 .PHONY: unit-picture
 unit-picture: $(LAST_FINAL)/$(DESIGN).def flow/unit_picture.py
-	$(PYTHON) flow/unit_picture.py $< $(UNIT_PICTURE) > $(FLOW_DIR)/unit_picture.log 2>&1 \
+	LEF_FILES="$(E40_LEF_FILES)" $(PYTHON) flow/unit_picture.py $< $(UNIT_PICTURE) > $(FLOW_DIR)/unit_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/unit_picture.log; exit 1; }
 	convert $(UNIT_PICTURE) -colors 16 $(UNIT_PICTURE)
 

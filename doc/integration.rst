@@ -559,6 +559,115 @@ input delay moves the slack one for one. The crossing's wire from timing
 recovery does not shrink with the clock, so a parent that needs more than
 520 ps for it must register the bus or take the slower grade.
 
+Release 4.0, two 256 x 256 delay macros
+---------------------------------------
+
+Release 4.0 takes the slot of 2.0 with the same outline, ports, pins, pin
+order, port budgets, clocks and latencies (655 and 140 cycles), so a
+parent that placed 2.0 places 4.0 unchanged. Only the inside differs: the
+delay buffer keeps its rows in two ``fakeram7_256x256`` macros instead of
+four ``fakeram_256x128`` banks, which makes two memory instances fewer per
+copy and 32 fewer on the die. Cells, clock tree and wires are new, so the
+timing views and the figures below are new. They come from ``make
+interfaces-4.0`` on the layout of commit 554b3ce, which ``signoff-15``
+rebuilt with equal views.
+
+The two macros stand flush with the north edge as a facing pair, the west
+one mirrored, with one 21.2 um channel between their pin edges. Five scan
+pin pairs of the frozen north edge stand over them: ``scan_in`` and
+``scan_out`` 7 and 8 over the west macro and 11 to 13 over the east one.
+The macros block M1 to M4 only, and each of these pins reaches its port
+buffer along the 2.16 um margin north of the macro. ``core_clk``,
+``core_rst_n``, ``scan_en`` and ``scan_mode`` stand in the channel, clear
+of both macros. A parent sees the same pins as in 2.0.
+
+.. list-table:: Port paths of 4.0, worst slack in ps (``make interfaces-4.0``)
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - func setup, SS
+     - func hold, FF
+     - shift hold, FF
+   * - ``in_*``
+     - input delay 578 ps
+     - +59.9
+     - +25.7
+     - +25.7
+   * - ``out_*``
+     - output delay 400 ps
+     - +251.2
+     - +40.5
+     - +40.5
+   * - ``reg_*`` in, ``cfg_rst_n``
+     - 2.5 ns
+     - +1,914.1
+     - +14.5
+     - +9.3
+   * - ``reg_*`` out
+     - 2.5 ns
+     - +2,162.8
+     - +54.8
+     - +54.8
+   * - ``scan_in*``
+     - 40% of the period
+     - +280.9 (func)
+     - +19.9
+     - +19.9
+   * - ``scan_out*``
+     - 40% of the period
+     - +262.0 (func)
+     - +27.5
+     - +27.5
+
+.. list-table:: Insertion delay from the clock pin, func mode, 4.0 (``make interfaces-4.0``)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Sinks
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``core_clk``, SS
+     - 5,980 registers
+     - 166.0
+     - 179.8
+     - 171.4
+     - 13.8
+   * - ``core_clk``, SS
+     - 4 SRAM clock pins
+     - 109.3
+     - 147.4
+     - 126.9
+     - 38.0
+   * - ``core_clk``, FF
+     - 5,980 registers
+     - 104.0
+     - 117.7
+     - 110.7
+     - 13.7
+   * - ``cfg_clk``, SS
+     - 73 registers
+     - 47.5
+     - 48.7
+     - 48.3
+     - 1.2
+   * - ``cfg_clk``, FF
+     - 73 registers
+     - 30.4
+     - 31.8
+     - 31.2
+     - 1.4
+
+- A parent balances its flops against the ``core_clk`` pin plus the mean
+  above: 171 ps at SS and 111 ps at FF.
+- The delay macros lead the register mean by 62.1 and 59.8 ps at SS, as
+  planned. The window macros lead it by 24.1 and 32.3 ps (2.0: 43.9 and
+  52.4); their reads keep +70.2 and +84.7 ps of setup and their inputs
+  +23.5 and +22.1 ps of hold.
+- The input bus keeps +59.9 ps, 14.8 ps less than 2.0 at the same budget.
+
 Not checked
 -----------
 

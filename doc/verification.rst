@@ -629,3 +629,50 @@ patch, and runs at 800 ps.
   655 and 140. At the default phase the case's first read misses its
   guard; ``clip_reads`` is the bench's, which the 3.0 test patch leaves
   as it is.
+
+Release 4.0
+-----------
+
+Release 4.0 is 2.0 with its delay buffer in two 256 x 256 macros. Pair p,
+the rows of port cycles 2p and 2p+1, is one word of macro p mod 2 at
+address (p >> 1) mod 256, written at edge 2p+4 and read at edge 2p+649,
+so writes fall on even edges and reads on odd ones. Outside the buffer
+the RTL is 2.0's, and the bench is 2.0's; the test patch adds only the
+new macro's model (``eco/4.0/tests.patch``).
+
+- **Equivalence with 2.0** (``make -f ci.mk equivalence-4.0``) proves
+  every point outside the delay buffer, with the buffer a box on both
+  sides: 853 points, the 179 outputs and the pins of the window macros and
+  of the buffer among them. The buffer's registers, macro pins and clock
+  gates are left out, as 4.0 lays them out anew. A copy with one
+  derotator bit inverted failed it.
+- **Buffer equality bench** (``make buffer-equivalence-4.0``,
+  ``eco/4.0/tests/buffer_equivalence``) runs 2.0's and 4.0's buffers side
+  by side for 96 runs: random streams with random valid gaps, core resets
+  of one and of several cycles at each of the four phases of the macro
+  cycle, and scan shift between runs. It compares ``der_valid`` in every
+  cycle and ``der_data`` in every valid cycle: 270,458 cycles and 88,753
+  valid ones, no difference. ``der_data`` is not compared from the first
+  shift edge to the next reset, since with ``scan_en`` high the pair
+  registers' gates are open and both buffers hold shifted data; 2,403
+  valid cycles fall there at seed 1. ``make buffer-equivalence-4.0-faults``
+  runs the bench on two bad buffers, a row one cycle late and the two rows
+  of a pair swapped, and fails unless the bench fails on both; it does.
+- **Sample path unit bench**, 4.0's own version
+  (``make unit-samplepath-4.0``): 2.0's vectors, output check and figures,
+  with the pin monitor of the two macros (one write at each even edge,
+  one read at each odd one from edge 4, the macros in turn, a distance of
+  645 edges, ``read_select`` naming the macro read). 3,786 outputs and
+  4,508 rows of 2,254 macro reads, no error; a buffer that reads at every
+  edge and the two bad buffers above each failed it.
+- **Macro clock check**, 4.0's own version
+  (``eco/4.0/tests/macro_clock_tb.sv``), on the RTL, the synthesized and
+  the layout netlist in ``make signoff-4.0``: four macros, each clock edge
+  against the macro's enable in function and shift, and each delay macro
+  clocked at half the functional edges (0.500 a cycle over 2,203 steady
+  edges). The buffer that reads at every edge failed it.
+- **Locked bench, coverage and mutants**: all 16 bench items on the RTL and
+  24 gate-simulation items pass; lines 99.777% (893 of 895), branches
+  99.722% (359 of 360); mutants 29 of 30 and 18 of 20 in control logic.
+  The survivors are 26, 104 and 106, outside the buffer; the three mutants
+  drawn in the buffer and its wrapper were caught.
