@@ -715,6 +715,24 @@ delay buffer's depth, the bank schedule and the solver's three bounds are
 those of 2.0. The release takes the slot of 2.0 and must draw at most
 57.1 mW on the workload at 1.25 GHz, release 1.2's figure.
 
+Release 4.0 is 2.0 with its delay buffer in two ``fakeram7_256x256``
+macros (33.25 x 84.0 um) instead of four 256 x 128 banks, with 2.0's
+function, ports, pins, budgets and latencies in every cycle. Pair p, the
+rows of port cycles 2p and 2p+1, is one 256-bit word of macro p mod 2 at
+address (p >> 1) mod 256. It is written at edge 2p+4 from a first-row
+register and 2.0's write register, and read at edge 2p+649 into one
+256-bit capture register behind a 2:1 macro select (``read_select``),
+which loads at the next edge and holds the pair for two cycles while the
+output register takes the first row and then the second
+(``row_select``). Writes fall on even edges and reads on odd ones, so no
+macro is written and read at one edge, and each macro sees an edge at
+every second cycle: 1.0 clock events a cycle for the buffer against
+about 1.94. The first-row and capture registers load behind gates of
+their own. The buffer holds 640 data flops against 768, and the valid
+line is 2.0's. The two macros stand flush north as a facing pair, the
+west one mirrored, with one channel between their pin edges; the
+release must draw at most 42.3 mW on the workload.
+
 Verification plan
 -----------------
 

@@ -37,3 +37,11 @@ rev30-2,rtl eco/3.0 (CORDIC sums formed ahead of its sign decisions) synthesized
 rev30-2,the same routed: SLVT 36.0% of cells against the bar of 28%,sign-off,16.7,0.0,8.8,0,0,,46174,48.98
 rev30-3,the same with SLVT cells swapped to LVT after routing down to 26.0% (setup floor 8 ps),sign-off,9.6,0.0,8.9,0,0,,46174,48.62
 rev30-4,the same with the swap giving up no setup slack (the release 3.0 layout),sign-off,16.7,0.0,8.9,0,0,,46174,48.61
+rev40-1,rtl eco/4.0 (delay buffer in two 256 x 256 macros) with the macros as a facing pair,placement,18.6,0.0,17.2,,,15085,,
+rev40-1,the same,clock tree,19.3,0.0,10.0,,,15358,,
+rev40-1,the same,global route,10.2,0.0,9.6,0,,15381,,
+rev40-2,rtl eco/4.0 with the macros back to back,placement,-25.6,-25.6,15.7,,,15087,,
+rev40-2,the same,clock tree,15.2,0.0,10.1,,,15344,,
+rev40-2,the same,global route,9.1,0.0,9.4,0,,15362,,
+rev40-1,the facing pair routed (the 4.0 layout of 554b3ce),fill and eco,13.0,0.0,12.2,0,0,15412,,
+rev40-1,the same (power from make power-check-4.0; the sign-off power check is open),sign-off,18.0,0.0,9.4,0,0,,45823,40.88
