@@ -352,9 +352,9 @@ E40_FLOW := $(E40)/flow$(if $(E40_TRY),-$(E40_TRY))
 E40_SETTINGS := eco/4.0/flow.tcl
 E40_SCRIPTS := eco/1.1/spare_cells.tcl scripts/floorplan_def.py eco/4.0/floorplan_def.py
 
-$(E40_FLOW)/start/$(DESIGN).def: $(FLOW_DIR)/floorplan/$(DESIGN).def scripts/floorplan_def.py eco/4.0/floorplan_def.py $(E40)/synth/$(DESIGN).v FORCE
+$(E40_FLOW)/start/$(DESIGN).def: $(FLOW_DIR)/floorplan/$(DESIGN).odb scripts/floorplan_def.py eco/4.0/floorplan_def.py $(E40)/synth/$(DESIGN).v FORCE
 	@mkdir -p $(@D)
-	python3 scripts/floorplan_def.py $< $(@D)/window.def --macro fakeram7_64x256
+	python3 scripts/floorplan_def.py $(FLOW_DIR)/floorplan/$(DESIGN).def $(@D)/window.def --macro fakeram7_64x256
 	python3 eco/4.0/floorplan_def.py $(@D)/window.def $@.new --netlist $(E40)/synth/$(DESIGN).v \
 	  --lef $(PLATFORM_DIR)/lef/$(E40_MACRO).lef --placement $(E40_PLACEMENT) --report $(@D)/pins_over_macros.txt
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
