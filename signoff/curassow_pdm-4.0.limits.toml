@@ -3,7 +3,7 @@
 # instead of four fakeram_256x128. Every bar is that of the 1.125 GHz block;
 # the new macro's fixed power is that of the 256x128 scaled by its bits
 # (2.5 mW for 32 kbit, 5.0 mW for 64 kbit), as 1.2 mW is for the 16 kbit
-# window macro.
+# window macro. The 256x128 is not in this layout, so it has no entry.
 kind = "block"
 kit = "asap7"
 cells = 104000                        # twice the planned 52,000
@@ -16,7 +16,6 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power.macro_mw]
-fakeram_256x128 = 2.5
 fakeram7_64x256 = 1.2
 fakeram7_256x256 = 5.0
 
