@@ -96,6 +96,7 @@ curassow_pdm-4.0,exceptions,12
 curassow_pdm-4.0,hold_slack_ns,0.009359
 curassow_pdm-4.0,max_delays_ns,15.889
 curassow_pdm-4.0,period_ns,0.889
+curassow_pdm-4.0,power_mw,40.7297
 curassow_pdm-4.0,setup_slack_ns,0.017957
 curassow_pdm-4.0,synth_cells,40799
 curassow_pdm-4.0,timed_endpoints,26448
