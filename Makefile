@@ -371,6 +371,26 @@ power-breakdown-4.0: views-4.0
 	  --source "$(POWER_RUN_NOTE_4.0)" \
 	  --out runs/power-4.0.rst
 
+# 4.0 AGAINST 2.0
+# Power and drop of both releases side by side from their sign-off runs,
+# with the own check beside them, and the slack at the pins that 4.0 moved:
+# the scan pins over the delay macros in shift mode, and the window
+# macros' pins in func mode. Run after make signoff-2.0, signoff-4.0 and
+# power-check-2.0 and -4.0 of the same build.
+SCAN_OVER_MACROS := scan_(in|out)\[(7|8|11|12|13)\]
+.PHONY: power-compare-4.0 pin-slack-4.0
+power-compare-4.0:
+	python3 scripts/power_compare.py \
+	  2.0=$(BUILD)/signoff/$(DESIGN)-2.0,$(E20_FINAL)/$(DESIGN).v,eco/2.0/$(DESIGN).toml,$(BUILD)/power_check/2.0/power_check.log \
+	  4.0=$(BUILD)/signoff/$(DESIGN)-4.0,$(E40_FINAL)/$(DESIGN).v,eco/4.0/$(DESIGN)-4.0.toml,$(BUILD)/power_check/4.0/power_check.log \
+	  --work $(BUILD)/power/compare-4.0 --threads $(THREADS) $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef $(E40_MACRO).lef) \
+	  --out $(BUILD)/power/compare-4.0.rst
+
+pin-slack-4.0:
+	python3 scripts/pin_slack.py $(BUILD)/signoff/$(DESIGN)-4.0 --mode shift --each --group 'scan=$(SCAN_OVER_MACROS)'
+	python3 scripts/pin_slack.py $(BUILD)/signoff/$(DESIGN)-4.0 --group 'moments_window=u_moments\.u_window\.u_macro/.*' \
+	  --group 'pilot_window=u_pilot_sums\.u_window\.u_macro/.*'
+
 # POWER AND DROP CHECK
 # Stands in for the sign-off power and drop checks where they cannot run:
 # the routed DEF with its slow SPEF (one set of RC rules serves both
