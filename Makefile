@@ -375,7 +375,7 @@ power-breakdown-4.0: views-4.0
 # Power and drop of both releases side by side from their sign-off runs,
 # with the own check beside them, and the slack at the pins that 4.0 moved:
 # the scan pins over the delay macros in shift mode, and the window
-# macros' pins in func mode. Run after make signoff-2.0, signoff-4.0 and
+# macros' pins in func mode; and where the routes of those scan pins run. Run after make signoff-2.0, signoff-4.0 and
 # power-check-2.0 and -4.0 of the same build.
 SCAN_OVER_MACROS := scan_(in|out)\[(7|8|11|12|13)\]
 .PHONY: power-compare-4.0 pin-slack-4.0
@@ -390,6 +390,8 @@ pin-slack-4.0:
 	python3 scripts/pin_slack.py $(BUILD)/signoff/$(DESIGN)-4.0 --mode shift --each --group 'scan=$(SCAN_OVER_MACROS)'
 	python3 scripts/pin_slack.py $(BUILD)/signoff/$(DESIGN)-4.0 --group 'moments_window=u_moments\.u_window\.u_macro/.*' \
 	  --group 'pilot_window=u_pilot_sums\.u_window\.u_macro/.*'
+	python3 scripts/port_routes.py $(E40_FINAL)/$(DESIGN).def '$(SCAN_OVER_MACROS)' \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef $(E40_MACRO).lef)
 
 # POWER AND DROP CHECK
 # Stands in for the sign-off power and drop checks where they cannot run:
