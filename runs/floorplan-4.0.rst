@@ -318,6 +318,9 @@ Not run
 - The power estimate, which needs the activity of a sign-off power run
   of the database. None was made for 4.0.
 - Sign-off's drop analysis on the routed layout. The estimate above has
-  no workload activity.
+  no workload activity. It ran later, in the release run ``signoff-16``
+  on the same layout: 1.63% on VDD and 1.36% on VSS, with the facing
+  channel's worst points at 6.76 and 7.03 mV, 4 mV under each rail's
+  worst (``runs/power-4.0.rst``, Plan).
 - Any placement blockage in the facing channel. The Stokes units in its
   north end routed clean and met timing, so none was added.

@@ -45,3 +45,4 @@ rev40-2,the same,clock tree,15.2,0.0,10.1,,,15344,,
 rev40-2,the same,global route,9.1,0.0,9.4,0,,15362,,
 rev40-1,the facing pair routed (the 4.0 layout of 554b3ce),fill and eco,13.0,0.0,12.2,0,0,15412,,
 rev40-1,the same (power from make power-check-4.0; the sign-off power check is open),sign-off,18.0,0.0,9.4,0,0,,45823,40.88
+signoff-16,release run of 6bcff44: the 4.0 layout of 554b3ce on the corrected 4.0 limits,sign-off,18.0,0.0,9.4,0,0,,45823,40.73
