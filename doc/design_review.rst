@@ -441,3 +441,15 @@ Release 4.0 plan review
        and figures and only what the two-macro schedule needs, each seen
        to fail on a bad buffer or floorplan.
      - CI's model and place steps; ``make signoff-4.0``
+   * - The specification's 4.0 limits gave a fixed power for
+       ``fakeram_256x128``, a macro that the 4.0 layout does not contain.
+       The sign-off command refuses a listed macro that the layout lacks,
+       so the power and drop checks and the power goal of 4.0 could not
+       run.
+     - serious
+     - The 4.0 limits were corrected to list only the two macros that 4.0
+       holds (``fakeram7_64x256`` and ``fakeram7_256x256``); nothing else
+       in them changed, and no check of the command was at fault. The
+       three open rows that stood for those checks were removed.
+     - power, ir and goals of 4.0 in ``signoff-16``
+       (``runs/signoff-16.rst``)

@@ -577,9 +577,42 @@ one mirrored, with one 21.2 um channel between their pin edges. Five scan
 pin pairs of the frozen north edge stand over them: ``scan_in`` and
 ``scan_out`` 7 and 8 over the west macro and 11 to 13 over the east one.
 The macros block M1 to M4 only, and each of these pins reaches its port
-buffer along the 2.16 um margin north of the macro. ``core_clk``,
+buffer along the 2.16 um margin north of the macro rather than across it:
+a short M5 drop from the pin (M7 for ``scan_in[11]``), a run of 15 to
+20 um along the margin on M4 (on M6 for ``scan_in[11]``), and M3 down to
+the buffer, which stands in the channel or beside the macro's outer edge.
+No wire of these nets runs over a macro (``make pin-slack-4.0``, which
+reads the routed DEF with ``scripts/port_routes.py``). ``core_clk``,
 ``core_rst_n``, ``scan_en`` and ``scan_mode`` stand in the channel, clear
 of both macros. A parent sees the same pins as in 2.0.
+
+Their shift-mode slack in the sign-off run ``signoff-16`` (``make
+pin-slack-4.0``, from the run's timing tables; shift runs at 10 ns) is,
+worst over the five pins of each kind:
+
+.. list-table:: Scan pins over the delay macros, shift mode, slack in ps (``signoff-16``)
+   :header-rows: 1
+
+   * - Pins
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``scan_in`` 7, 8, 11 to 13
+     - +5,774.7
+     - +67.0
+     - +5,872.3
+     - +26.4
+   * - ``scan_out`` 7, 8, 11 to 13
+     - +5,815.2
+     - +90.2
+     - +5,888.8
+     - +42.3
+
+The worst of each is ``scan_in[7]`` and ``scan_out[8]`` at FF hold and
+``scan_in[11]`` and ``scan_out[11]`` at SS setup. The same ten pins in
+2.0 give at least +18.8 ps (``scan_in``) and +61.2 ps (``scan_out``) of
+hold at FF in the same run.
 
 .. list-table:: Port paths of 4.0, worst slack in ps (``make interfaces-4.0``)
    :header-rows: 1
@@ -664,9 +697,51 @@ of both macros. A parent sees the same pins as in 2.0.
   above: 171 ps at SS and 111 ps at FF.
 - The delay macros lead the register mean by 62.1 and 59.8 ps at SS, as
   planned. The window macros lead it by 24.1 and 32.3 ps (2.0: 43.9 and
-  52.4); their reads keep +70.2 and +84.7 ps of setup and their inputs
-  +23.5 and +22.1 ps of hold.
+  52.4), under the plan's aim of at least 40 ps for them.
 - The input bus keeps +59.9 ps, 14.8 ps less than 2.0 at the same budget.
+
+The window macros' smaller lead moves slack from their read paths and
+input hold to their input setup. The sign-off run gives, at their pins
+(``make pin-slack-4.0``, func mode):
+
+.. list-table:: Window macro pins, func mode, worst slack in ps (``signoff-16``, 2.0 and 4.0)
+   :header-rows: 1
+
+   * - Paths
+     - moments, 4.0
+     - moments, 2.0
+     - pilots, 4.0
+     - pilots, 2.0
+   * - reads (from ``rd_out``), setup at SS
+     - +72.1
+     - +101.2
+     - +89.2
+     - +90.7
+   * - inputs, setup at SS
+     - +498.1
+     - +478.9
+     - +496.8
+     - +476.8
+   * - inputs, hold at FF
+     - +20.3
+     - +26.1
+     - +21.3
+     - +22.8
+
+The timing tables keep the worst path of each endpoint, and no read path
+is the worst hold path at its endpoint; those endpoints hold +43.3 and
++40.6 ps at FF, a bound from below for the reads.
+
+The smaller lead is not a risk at the sign-off views. The two figures
+that it costs, read setup at SS and input hold at FF, stay at four and
+two times the block's worst setup (+18.0 ps) and hold (+9.4 ps), with the
+10% derate of the macros' typical views and the 8 ps hold uncertainty
+already in them, so the lead was not restored in the clock tree stage.
+What it does cost is margin against the macro views themselves: the
+moments read path has 29 ps less than in 2.0, so a macro whose clock to
+output at SS exceeded its derated view by more than 72 ps would fail
+there, where 2.0 would allow 101 ps. That margin rests on the
+typical-only views, as listed below.
 
 Not checked
 -----------
