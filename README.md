@@ -347,10 +347,9 @@ its constraint, floorplan and scan checks; equivalence of that placed
 netlist with its RTL and of the 4.0 RTL with the 2.0 RTL; and the early
 sign-off on the placed layout. The rebuild of every release against its
 checksums runs in `make signoff`, not in CI. CI (`.ci/run`, empty home)
-in a clone of commit 6a3b927 with no history passed its five steps in
-9.9 minutes (model 47 s, sign-off on the RTL 250 s, place 148 s,
-equivalence 54 s, early 97 s), with the release run `signoff-15` using
-eight cores beside it; the aim is 20 minutes.
+in a clone of commit 42da713 with no history passed its five steps in
+8.5 minutes (model 41 s, sign-off on the RTL 223 s, place 121 s,
+equivalence 47 s, early 74 s), with no other run beside it; the aim is 20 minutes.
 
 Sign-off is the installed `signoff` command, which the project needs. Each
 release has its configuration; 1.0 to 2.0 include the locked limits
