@@ -329,3 +329,155 @@ equivalence-placed-4.0: $(EQUIVALENCE_P40_INPUTS)/reference.v $(EQUIVALENCE_P40_
 	  fi; \
 	done; \
 	exit $$failed
+
+# RELEASE 5.0 PLACED NETLIST
+# The same proofs on the 5.0 placement, against the 5.0 RTL with the
+# libraries of its three macros. CI runs it on the release under work.
+EQUIVALENCE_P50_DIR ?= $(BUILD)/equivalence-placed-5.0
+EQUIVALENCE_P50_INPUTS := $(EQUIVALENCE_P50_DIR)/inputs
+
+.PHONY: equivalence-placed-5.0
+
+$(EQUIVALENCE_P50_INPUTS)/reference.sum: $(E50)/design.json FORCE
+	$(call stamp,$< $(call design_files,$<),$(EQUIVALENCE_50_LIB_FILES))
+
+$(EQUIVALENCE_P50_INPUTS)/reference.v: $(EQUIVALENCE_P50_INPUTS)/reference.sum tools/equivalence.mk
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_50_LIB_FILES)) --remove-port scan_out \
+	  --findings $(@D)/reference.findings --threads $(THREADS) -o $@ $(call design_files,$(E50)/design.json) \
+	  > $(EQUIVALENCE_P50_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_P50_DIR)/reference.log; exit 1; }
+
+$(EQUIVALENCE_P50_INPUTS)/single.v: $(E50_FLOW)/place/$(DESIGN).odb tools/equivalence.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< PLACED_NETLIST=$(EQUIVALENCE_P50_DIR)/$(DESIGN)_placed.v PROOF_NETLIST=$(@D)/placed.v SINGLE_NETLIST=$@ \
+	$(call layout,tools/equivalence.tcl,$(EQUIVALENCE_P50_DIR)/netlist.log) || { tail -20 $(EQUIVALENCE_P50_DIR)/netlist.log; exit 1; }
+	@grep 'register copies' $(EQUIVALENCE_P50_DIR)/netlist.log
+
+$(EQUIVALENCE_P50_INPUTS)/stages/ladder.txt: $(E50)/synth/$(DESIGN).v
+	@mkdir -p $(EQUIVALENCE_P50_INPUTS)
+	rm -rf $(EQUIVALENCE_P50_INPUTS)/stages
+	cp -r $(E50)/synth/stages $(EQUIVALENCE_P50_INPUTS)/stages
+	@test -f $@ || { echo "equivalence-placed-5.0: synthesis wrote no stages"; exit 1; }
+
+equivalence-placed-5.0: $(EQUIVALENCE_P50_INPUTS)/reference.v $(EQUIVALENCE_P50_INPUTS)/single.v $(EQUIVALENCE_P50_INPUTS)/stages/ladder.txt
+	@liberty=$$(printf "'%s', " $(EQUIVALENCE_50_LIB_FILES)); \
+	for job in $(EQUIVALENCE_JOBS); do \
+	  sed -e "s|@LIBERTY@|$${liberty%, }|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	    tools/equivalence_$$job.yaml > $(EQUIVALENCE_P50_DIR)/$$job.yaml || exit 1; \
+	done
+	@cd "$$(readlink -f $(EQUIVALENCE_P50_DIR))" || exit 1; failed=0; \
+	for job in $(EQUIVALENCE_JOBS); do \
+	  rm -f $${job}_report.json; \
+	  $(call prove,$$job.yaml) > $$job.out 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference|diagnosis' $$job.out | sed "s/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /placed-5.0 $$job: /"; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "equivalence-placed-5.0: $$job ended with exit $$status (0 is a proof)"; failed=1; \
+	  elif [ ! -s $${job}_report.json ]; then \
+	    echo "equivalence-placed-5.0: $$job wrote no report"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# RELEASE 5.0 AGAINST 4.0
+# The 5.0 RTL is proved against the 4.0 RTL as in the 4.0 proof, with the
+# window path (pdm_moments, pdm_pilot_sums and pdm_window_ctrl) cut out of
+# both sides as black boxes. eqcheck pairs a box only with one of the same
+# module and pins, and 5.0 has changed these units' ports, so each box gets
+# the ports that both releases declare alike, and the other connections of
+# the box instances are cut from both netlists (tools/equivalence_boxes.py,
+# which stops where such a pin drives anything but another cut pin). Every
+# point outside the window path must then be proved: the outputs, the
+# registers, the delay macros' pins and the shared box inputs. The shared
+# box outputs (est_clk_en, solve_start, fill, win_add, win_sub, win_keep,
+# pilot_close and the moment and pilot sums) are free inputs paired by name.
+# Left out are the registers inside the boxes, the window macros with their
+# pins and clock gates, which lie inside the boxes on both sides, and the
+# pins of one side only: 4.0's macro controls and update and close strobes,
+# 5.0's word strobes and window words, all of which run only between the
+# boxes, and 5.0's scan_en into the window control. The window path's
+# equality with 4.0's, solve_start and fill included, is shown by the window
+# unit bench instead. Every macro library is given to both sides.
+EQUIVALENCE_50_DIR ?= $(BUILD)/equivalence-5.0
+EQUIVALENCE_50_INPUTS := $(EQUIVALENCE_50_DIR)/inputs
+EQUIVALENCE_50_GOLDEN ?= $(E40)/design.json
+EQUIVALENCE_50_CANDIDATE ?= $(E50)/design.json
+EQUIVALENCE_50_BOXES := pdm_moments pdm_pilot_sums pdm_window_ctrl
+EQUIVALENCE_50_LIB_FILES := $(EQUIVALENCE_40_LIB_FILES)
+
+.PHONY: equivalence-5.0
+
+# SOURCE SUMS
+$(EQUIVALENCE_50_INPUTS)/golden.sum: $(EQUIVALENCE_50_GOLDEN) FORCE
+	$(call stamp,$< $(call design_files,$<),$< $(EQUIVALENCE_50_BOXES) $(EQUIVALENCE_50_LIB_FILES))
+
+$(EQUIVALENCE_50_INPUTS)/candidate.sum: $(EQUIVALENCE_50_CANDIDATE) FORCE
+	$(call stamp,$< $(call design_files,$<),$< $(EQUIVALENCE_50_BOXES) $(EQUIVALENCE_50_LIB_FILES))
+
+# 5.0 REFERENCES
+# Each side must keep all three boxes. The candidate's reference is written
+# for the ports of its boxes alone.
+$(EQUIVALENCE_50_INPUTS)/golden.v: $(EQUIVALENCE_50_INPUTS)/golden.sum tools/equivalence.mk
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_50_LIB_FILES)) $(addprefix --blackbox ,$(EQUIVALENCE_50_BOXES)) \
+	  --findings $(@D)/golden.findings --threads $(THREADS) -o $@ $(call design_files,$(EQUIVALENCE_50_GOLDEN)) \
+	  > $(EQUIVALENCE_50_DIR)/golden.log 2>&1 || { tail -20 $(EQUIVALENCE_50_DIR)/golden.log; exit 1; }
+	@for box in $(EQUIVALENCE_50_BOXES); do \
+	  grep -qw "$$box" $@.boxes || { echo "equivalence-5.0: the golden has no box $$box"; exit 1; }; \
+	done
+
+$(EQUIVALENCE_50_INPUTS)/candidate.v: $(EQUIVALENCE_50_INPUTS)/candidate.sum tools/equivalence.mk
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_50_LIB_FILES)) $(addprefix --blackbox ,$(EQUIVALENCE_50_BOXES)) \
+	  --findings $(@D)/candidate.findings --threads $(THREADS) -o $@ $(call design_files,$(EQUIVALENCE_50_CANDIDATE)) \
+	  > $(EQUIVALENCE_50_DIR)/candidate_ref.log 2>&1 || { tail -20 $(EQUIVALENCE_50_DIR)/candidate_ref.log; exit 1; }
+	@for box in $(EQUIVALENCE_50_BOXES); do \
+	  grep -qw "$$box" $@.boxes || { echo "equivalence-5.0: the candidate has no box $$box"; exit 1; }; \
+	done
+
+$(EQUIVALENCE_50_INPUTS)/candidate.gates.v: $(EQUIVALENCE_50_INPUTS)/candidate.sum tools/equivalence.mk
+	rm -f $@
+	gatesyn --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_50_LIB_FILES)) $(addprefix --blackbox ,$(EQUIVALENCE_50_BOXES)) --threads $(THREADS) \
+	  --dump blast=$@ --stop-after blast $(call design_files,$(EQUIVALENCE_50_CANDIDATE)) \
+	  > $(EQUIVALENCE_50_DIR)/candidate.log 2>&1 || { tail -20 $(EQUIVALENCE_50_DIR)/candidate.log; exit 1; }
+	@test -s $@ || { echo "equivalence-5.0: synthesis wrote no gates"; exit 1; }
+	@for box in $(EQUIVALENCE_50_BOXES); do \
+	  grep -qw "^ *$$box" $@ || { echo "equivalence-5.0: the candidate has no box $$box"; exit 1; }; \
+	done
+
+# SHARED BOX PORTS
+# boxes.txt lists the shared ports of each box and every pin left out.
+$(EQUIVALENCE_50_INPUTS)/common.boxes: $(EQUIVALENCE_50_INPUTS)/golden.v $(EQUIVALENCE_50_INPUTS)/candidate.v \
+  $(EQUIVALENCE_50_INPUTS)/candidate.gates.v tools/equivalence_boxes.py
+	rm -f $@
+	python3 tools/equivalence_boxes.py --golden $(@D)/golden.v --golden-boxes $(@D)/golden.v.boxes \
+	  --candidate $(@D)/candidate.gates.v --candidate-boxes $(@D)/candidate.v.boxes \
+	  --boxes-out $@.new --golden-out $(@D)/golden.boxed.v --candidate-out $(@D)/candidate.boxed.v \
+	  > $(EQUIVALENCE_50_DIR)/boxes.txt || exit 1
+	mv $@.new $@
+
+# 5.0 PROOF
+# The 4.0 job on the cut netlists and the shared boxes.
+equivalence-5.0: $(EQUIVALENCE_50_INPUTS)/common.boxes tools/equivalence_release.yaml
+	@liberty=$$(printf "'%s', " $(EQUIVALENCE_50_LIB_FILES)); \
+	sed -e "s|@LIBERTY@|$${liberty%, }|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	  -e 's|@NAME@|release|' -e 's|@GOLDEN@|golden.boxed.v|' -e 's|inputs/candidate.gates.v|inputs/candidate.boxed.v|' \
+	  -e 's|inputs/golden.v.boxes|inputs/common.boxes|g' -e 's|^clock_gates: .*|clock_gates: as_cells|' \
+	  tools/equivalence_release.yaml > $(EQUIVALENCE_50_DIR)/release.yaml
+	@grep -qF "['inputs/golden.boxed.v', 'inputs/common.boxes']" $(EQUIVALENCE_50_DIR)/release.yaml && \
+	  grep -qF "['inputs/candidate.boxed.v', 'inputs/common.boxes']" $(EQUIVALENCE_50_DIR)/release.yaml || \
+	  { echo "equivalence-5.0: the job does not read the cut netlists with the shared boxes"; exit 1; }
+	@echo "equivalence-5.0: $$(grep -c '^left out:' $(EQUIVALENCE_50_DIR)/boxes.txt) box ports of one side left out (boxes.txt)"
+	@cd "$$(readlink -f $(EQUIVALENCE_50_DIR))" || exit 1; \
+	rm -f release_report.json; \
+	$(call prove,release.yaml) > release.out 2>&1; status=$$?; \
+	grep -E 'Verdict|Found difference|points that differ' release.out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /equivalence-5.0: /'; \
+	if [ ! -s release_report.json ]; then \
+	  echo "equivalence-5.0: the proof ended with exit $$status and wrote no report"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ]; then \
+	  python3 -c 'import json, sys; failing = json.load(open(sys.argv[1])).get("diagnosis", {}).get("failing", []); \
+	    sys.stdout.write("".join("equivalence-5.0: differs at %s (golden %s)\n" % (p["candidate"], p["golden"]) for p in failing))' \
+	    release_report.json; \
+	  echo "equivalence-5.0: the proof ended with exit $$status (0 is a proof)"; exit 1; \
+	fi; \
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["counted"]; \
+	  print("equivalence-5.0: %d points proved, %d outputs and %d macro and box pins, stores %d and %d" % ( \
+	  r["comparison"]["compare_points_compared"], c["outputs_compared"], c["box_pins_compared"], *c["stores"]))' \
+	  release_report.json

@@ -48,7 +48,12 @@ read_sdc {*}$sdc_options $sdc_file
 set_dont_touch [get_cells -hierarchical *_gate.u_icg]
 
 # SYNTHESIS
-synthesize -effort medium -stages $out_dir/stages
+# A release may ask for more effort, which spends run time on area.
+set effort medium
+if {[info exists env(SYNTH_EFFORT)]} {
+  set effort $env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
