@@ -48,12 +48,18 @@ read_sdc {*}$sdc_options $sdc_file
 set_dont_touch [get_cells -hierarchical *_gate.u_icg]
 
 # SYNTHESIS
-# A release may ask for more effort, which spends run time on area.
+# A release may ask for more effort, or for several builds from other
+# seeds of which the best by the estimate stands; both spend run time on
+# area.
 set effort medium
 if {[info exists env(SYNTH_EFFORT)]} {
   set effort $env(SYNTH_EFFORT)
 }
-synthesize -effort $effort -stages $out_dir/stages
+set tries {}
+if {[info exists env(SYNTH_TRIES)]} {
+  set tries [list -tries $env(SYNTH_TRIES)]
+}
+synthesize -effort $effort {*}$tries -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
