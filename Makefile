@@ -215,11 +215,12 @@ interfaces: $(ROUTED_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$
 # LATER RELEASES
 include eco.mk
 include eco/4.0/tests.mk
+include eco/5.0/tests.mk
 
 .PHONY: eco-views
 # The 1.2 layout is wired from its spare patch, not from its synthesized
 # netlist, so that netlist, which the equiv check reads, is built here.
-eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0 views-3.0 views-4.0
+eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0 views-3.0 views-4.0 views-5.0
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -260,7 +261,7 @@ routed-picture: $(FINAL_DIR)/$(DESIGN).def
 UNIT_PICTURE := runs/$(DESIGN)_floorplan.png
 .PHONY: unit-picture
 unit-picture: $(LAST_FINAL)/$(DESIGN).def flow/unit_picture.py
-	LEF_FILES="$(E40_LEF_FILES)" $(PYTHON) flow/unit_picture.py $< $(UNIT_PICTURE) > $(FLOW_DIR)/unit_picture.log 2>&1 \
+	LEF_FILES="$(E50_LEF_FILES)" $(PYTHON) flow/unit_picture.py $< $(UNIT_PICTURE) > $(FLOW_DIR)/unit_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/unit_picture.log; exit 1; }
 	convert $(UNIT_PICTURE) -colors 16 $(UNIT_PICTURE)
 
@@ -295,8 +296,8 @@ endef
 
 # make signoff ends with the rebuild check of every release: its views
 # against the checksums of its release run.
-RELEASES := 1.0 1.1 1.2 2.0 3.0 4.0
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0 signoff-4.0 release-checks
+RELEASES := 1.0 1.1 1.2 2.0 3.0 4.0 5.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0 signoff-4.0 signoff-5.0 release-checks
 signoff: $(addprefix signoff-,$(RELEASES))
 	@$(MAKE) --no-print-directory release-checks
 
@@ -334,6 +335,16 @@ E40_CHECKS := LATENCY_CASES="workload gaps reset_core clip_reads" SDC_FUNC=$(E40
 
 signoff-4.0: views-4.0 $(E40)/synth/$(DESIGN).v
 	$(call release_signoff,eco/4.0/$(DESIGN)-4.0.toml,$(DESIGN)-4.0,$(E40_FINAL),$(E40)/synth,$(E40_SOURCE),$(E40)/checks,-4.0,$(E40_CHECKS),$(E40_FLOW)/floorplan/$(DESIGN).def)
+
+# Release 5.0 has one window macro in place of two, so its macro clock
+# check and its floorplan are its own; the rest is 4.0's.
+E50_CHECKS := LATENCY_CASES="workload gaps reset_core clip_reads" SDC_FUNC=$(E50_SDC_FUNC) \
+  OWN_CHECKS="scan known layout latency gates macro-clocks" MACRO_CLOCK_TB=eco/5.0/tests/macro_clock_tb.sv \
+  LIB_FILES="$(E50_LIB_FILES)" LEF_FILES="$(E50_LEF_FILES)" SRAM_MODELS="$(E50_SRAM_MODELS)" \
+  COPY_REGISTERS='$(E40_COPY_REGISTERS)' COPY_REGISTER_BITS=$(E40_COPY_REGISTER_BITS)
+
+signoff-5.0: views-5.0 $(E50)/synth/$(DESIGN).v
+	$(call release_signoff,eco/5.0/$(DESIGN)-5.0.toml,$(DESIGN)-5.0,$(E50_FINAL),$(E50)/synth,$(E50_SOURCE),$(E50)/checks,-5.0,$(E50_CHECKS),$(E50_FLOW)/floorplan/$(DESIGN).def)
 
 # POWER BREAKDOWN
 # The power check alone on a release, then its power split by part, unit,

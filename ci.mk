@@ -9,8 +9,8 @@ include tools/equivalence.mk
 CI_STEPS := model signoff place equivalence early
 CI_CORES ?= 8
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
-LAST_RELEASE := 4.0
-LAST_CONFIG := eco/4.0/$(DESIGN)-4.0.toml
+LAST_RELEASE := 5.0
+LAST_CONFIG := eco/5.0/$(DESIGN)-5.0.toml
 
 .PHONY: ci ci-model ci-signoff ci-place ci-equivalence ci-early
 
@@ -33,14 +33,16 @@ ci:
 
 # MODEL CHECKS
 # The frozen design's model checks and sample-path bench, then those of
-# the release under work on its patched copy, with its own sample-path
-# bench and the delay buffer's equality bench and its fault runs. pytest
-# ends with 5 when it finds no test, which fails here too.
+# the release under work on its patched copy: the window path's equality
+# bench with its fault runs and the estimator bench of 5.0, and the delay
+# buffer's sample-path and equality benches of 4.0, whose buffer 5.0
+# keeps. pytest ends with 5 when it finds no test, which fails here too.
 ci-model: $(ECO_BUILD)/$(LAST_RELEASE)/design.json
 	python3 -m pytest -q tests/
 	tests/unit/samplepath/run.sh
 	cd $(ECO_BUILD)/$(LAST_RELEASE)/src && python3 -m pytest -q tests/
-	@$(MAKE) --no-print-directory -f ci.mk unit-samplepath-$(LAST_RELEASE) buffer-equivalence-4.0 buffer-equivalence-4.0-faults
+	@$(MAKE) --no-print-directory -f ci.mk window-equivalence-5.0 window-equivalence-5.0-faults unit-estimator-5.0 \
+	  unit-samplepath-4.0 buffer-equivalence-4.0 buffer-equivalence-4.0-faults
 
 # The sample path bench of 1.2 connects the delay buffer by name and lists
 # its files, and releases 2.0 and 3.0 leave that bench as 1.2 had it, so on
@@ -80,27 +82,27 @@ comma := ,
 # The release under work from synthesis through placement, with the checks
 # of its constraints in both modes, of its floorplan and of the placed
 # design against the floorplan and scan targets.
-E40_PLACED_DEF := $(E40_FLOW)/place/$(DESIGN).def
-E40_CHECK_ENV := LEF_FILES="$(E40_LEF_FILES)" LIB_FILES="$(E40_LIB_FILES)"
+E50_PLACED_DEF := $(E50_FLOW)/place/$(DESIGN).def
+E50_CHECK_ENV := LEF_FILES="$(E50_LEF_FILES)" LIB_FILES="$(E50_LIB_FILES)"
 
-ci-place: $(E40_FLOW)/place/$(DESIGN).odb
-	$(E40_CHECK_ENV) DEF=$(E40_PLACED_DEF) SDC=$(E40_SDC_FUNC) MODE=func $(CHECK) scripts/check_constraints.tcl > $(E40_FLOW)/check_func.log 2>&1 \
-	  || { grep -E 'FAIL|check_' $(E40_FLOW)/check_func.log; exit 1; }
-	$(E40_CHECK_ENV) DEF=$(E40_PLACED_DEF) SDC=$(E40_SDC_SHIFT) MODE=shift $(CHECK) scripts/check_constraints.tcl > $(E40_FLOW)/check_shift.log 2>&1 \
-	  || { grep -E 'FAIL|check_' $(E40_FLOW)/check_shift.log; exit 1; }
-	$(E40_CHECK_ENV) STAGE=floorplan DEF=$(E40_FLOW)/floorplan/$(DESIGN).def $(CHECK) eco/4.0/check_floorplan.tcl > $(E40_FLOW)/check_floorplan.log 2>&1 \
-	  || { grep -E 'FAIL|check_' $(E40_FLOW)/check_floorplan.log; exit 1; }
-	$(E40_CHECK_ENV) STAGE=place DEF=$(E40_PLACED_DEF) $(CHECK) eco/4.0/check_floorplan.tcl > $(E40_FLOW)/check_place.log 2>&1 \
-	  || { grep -E 'FAIL|check_' $(E40_FLOW)/check_place.log; exit 1; }
-	grep -h 'check_' $(E40_FLOW)/check_*.log
+ci-place: $(E50_FLOW)/place/$(DESIGN).odb
+	$(E50_CHECK_ENV) DEF=$(E50_PLACED_DEF) SDC=$(E50_SDC_FUNC) MODE=func $(CHECK) scripts/check_constraints.tcl > $(E50_FLOW)/check_func.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E50_FLOW)/check_func.log; exit 1; }
+	$(E50_CHECK_ENV) DEF=$(E50_PLACED_DEF) SDC=$(E50_SDC_SHIFT) MODE=shift $(CHECK) scripts/check_constraints.tcl > $(E50_FLOW)/check_shift.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E50_FLOW)/check_shift.log; exit 1; }
+	$(E50_CHECK_ENV) STAGE=floorplan DEF=$(E50_FLOW)/floorplan/$(DESIGN).def $(CHECK) eco/5.0/check_floorplan.tcl > $(E50_FLOW)/check_floorplan.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E50_FLOW)/check_floorplan.log; exit 1; }
+	$(E50_CHECK_ENV) STAGE=place DEF=$(E50_PLACED_DEF) $(CHECK) eco/5.0/check_floorplan.tcl > $(E50_FLOW)/check_place.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E50_FLOW)/check_place.log; exit 1; }
+	grep -h 'check_' $(E50_FLOW)/check_*.log
 
 # The placed netlist of that flow against its RTL, and the release's RTL
 # against the one before it.
-ci-equivalence: equivalence-placed-4.0 equivalence-4.0
+ci-equivalence: equivalence-placed-5.0 equivalence-5.0
 
 # EARLY SIGN-OFF ON THE PLACED DEF
-EARLY_4_0_DIR := $(BUILD)/signoff/early-4.0
+EARLY_DIR := $(BUILD)/signoff/early-$(LAST_RELEASE)
 
-ci-early: $(E40_FLOW)/place/$(DESIGN).odb
-	signoff run $(LAST_CONFIG) --early $(E40_PLACED_DEF) --out $(EARLY_4_0_DIR)
-	@test -s $(EARLY_4_0_DIR)/report.json || { echo "ci: the early run wrote no report"; exit 1; }
+ci-early: $(E50_FLOW)/place/$(DESIGN).odb
+	signoff run $(LAST_CONFIG) --early $(E50_PLACED_DEF) --out $(EARLY_DIR)
+	@test -s $(EARLY_DIR)/report.json || { echo "ci: the early run wrote no report"; exit 1; }

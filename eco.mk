@@ -377,4 +377,78 @@ check-views-4.0:
 interfaces-4.0: $(E40_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E40_FINAL)/$(DESIGN).$(view))
 	@$(call interface_figures,$(E40_DB),$(E40_FINAL),$(E40)/interfaces,$(E40_ENV))
 
-LAST_FINAL := $(E40_FINAL)
+
+# RELEASE 5.0
+# Release 4.0 with its area recovered: the moment and pilot windows in one
+# 256 x 128 macro, its RTL patch on the 4.0 sources. The bench, the models
+# and the constraints are 4.0's.
+E50 := $(ECO_BUILD)/5.0
+E50_SOURCE := $(E50)/src
+E50_PATCHES := eco/5.0/rtl.patch
+E50_CONSTRAINTS := $(E40_CONSTRAINTS)
+E50_SDC_FUNC := $(E40_SDC_FUNC)
+E50_SDC_SHIFT := $(E40_SDC_SHIFT)
+E50_LIB_FILES := $(E40_LIB_FILES)
+E50_FAST_LIB_FILES := $(E40_FAST_LIB_FILES)
+E50_LEF_FILES := $(E40_LEF_FILES)
+E50_SRAM_MODELS := $(E50_SOURCE)/tb/models/fakeram7_256x256.sv $(E50_SOURCE)/tb/models/fakeram_256x128.sv
+E50_ENV := $(E40_ENV)
+$(eval $(call eco_source,$(E50),$(E40)/src.sum,$(addprefix $(E40_SOURCE)/,$(SOURCE_PATHS)),$(E50_PATCHES)))
+# Synthesis at high effort, four builds from other seeds, of which the
+# best by the estimate stands: 1.9% less cell area than one build.
+$(eval $(call eco_synthesis,$(E50),$(E50_SDC_FUNC),$(E50_ENV) SYNTH_EFFORT=high SYNTH_TRIES=4))
+
+$(E50)/src.sum: $(E40)/design.json
+
+# Layout
+# The whole flow runs again in the 5.0 folder. eco/5.0/floorplan_start.tcl
+# sets the smaller outline from 5.0's synthesized cells, places the three
+# macros and lays the pins anew in the edge order of the 1.0 floorplan,
+# which 2.0 and 4.0 kept. E50_WINDOW puts the window macro north or south;
+# E50_TRY runs a trial in a folder of its own.
+E50_WINDOW ?= north
+E50_TRY ?=
+E50_FLOW := $(E50)/flow$(if $(E50_TRY),-$(E50_TRY))
+E50_SETTINGS := eco/5.0/flow.tcl
+E50_SCRIPTS := eco/1.1/spare_cells.tcl eco/5.0/floorplan_start.tcl eco/5.0/pin_order.py
+E50_FLOW_ENV := $(E50_ENV) WINDOW_PLACE=$(E50_WINDOW)
+
+$(E50_FLOW)/start/start.sum: $(E50)/synth/inputs.sum $(FLOW_DIR)/floorplan/inputs.sum FORCE
+	$(call stamp,$(E50)/synth/inputs.sum $(FLOW_DIR)/floorplan/inputs.sum $(E50_SETTINGS) $(E50_SCRIPTS) $(FLOW_COMMON),$(E50_FLOW_ENV))
+
+$(E50_FLOW)/start/$(DESIGN).def: $(E50_FLOW)/start/start.sum | $(E50)/synth/$(DESIGN).v $(FLOW_DIR)/floorplan/$(DESIGN).odb
+	python3 eco/5.0/pin_order.py $(FLOW_DIR)/floorplan/$(DESIGN).def $(@D)/pins.order
+	$(E50_FLOW_ENV) NETLIST=$(E50)/synth/$(DESIGN).v SDC=$(E50_SDC_FUNC) FLOW_SETTINGS=$(E50_SETTINGS) FLOW_DIR=$(E50_FLOW) \
+	  PIN_ORDER=$(@D)/pins.order OUT_DEF=$@.new \
+	  $(call layout,eco/5.0/floorplan_start.tcl,$(@D)/start.log) || { tail -20 $(@D)/start.log; exit 1; }
+	@grep '^floorplan:' $(@D)/start.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E50_FLOW)/start/inputs.sum: $(E50)/synth/inputs.sum $(E50_FLOW)/start/$(DESIGN).def FORCE
+	$(call stamp,$(E50)/synth/inputs.sum $(E50_FLOW)/start/$(DESIGN).def,)
+
+$(eval $(call stages,$(E50_FLOW)/start/inputs.sum,$(E50)/synth/$(DESIGN).v,$(E50_FLOW),$(E50_SETTINGS),-5.0,$(E50_SCRIPTS),$(E50_SDC_FUNC),$(E50_FLOW_ENV)))
+
+E50_FINAL := $(E50)/final
+E50_DB := $(E50_FLOW)/eco/$(DESIGN).odb
+$(eval $(call hand_off_views,5.0,$(E50_DB),$(E50_FLOW)/eco/$(DESIGN).def,$(E50_FINAL),$(E50)/views,$(E50_CONSTRAINTS),$(E50_ENV)))
+
+.PHONY: views-5.0 release-5.0 check-views-5.0 interfaces-5.0
+views-5.0: $(call view_files,$(E50_FINAL)) $(E50_FINAL)/manifest.txt
+release-5.0: views-5.0
+	python3 scripts/view_checksums.py compare $(E50_FINAL) runs/release-5.0-views.sha256
+check-views-5.0:
+	@$(E50_ENV) $(call check_views,$(E50_FINAL))
+interfaces-5.0: $(E50_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E50_FINAL)/$(DESIGN).$(view))
+	@$(call interface_figures,$(E50_DB),$(E50_FINAL),$(E50)/interfaces,$(E50_ENV))
+
+# Figures of a try at global route: the worst setup slack into and out of
+# each macro kind and the sample ports, with the whole design's setup and
+# hold.
+.PHONY: try-figures-5.0
+try-figures-5.0: $(E50_FLOW)/global_route/$(DESIGN).odb
+	$(E50_FLOW_ENV) IN_DB=$< SDC=$(E50_SDC_FUNC) REPORTS=$(E50_FLOW)/reports FLOW_SETTINGS=$(E50_SETTINGS) FLOW_DIR=$(E50_FLOW) \
+	  $(call layout,eco/5.0/try_figures.tcl,$(E50_FLOW)/try_figures.log) || { tail -5 $(E50_FLOW)/try_figures.log; exit 1; }
+	@grep '^try_figures:' $(E50_FLOW)/try_figures.log
+
+LAST_FINAL := $(E50_FINAL)

@@ -37,6 +37,8 @@ set scan_chain_limit 440
 
 # PLACEMENT
 set place_density 0.62
+set usable_cells {}             ;# cells taken back from the dont-use list
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set tap_distance 25
 
 # REGISTER COPIES

@@ -30,6 +30,107 @@ foreach {name pin} $reset_hold_buffers {
   set_dont_touch [get_cells $name*]
 }
 
+# DOWNSIZING
+# A release that sets downsize_slack gives cells back the size that the
+# repairs left beyond their need. Each pass lists the cells whose setup
+# slack is at least that much, most slack first, and takes them in batches
+# down to the next smaller drive of the same cell. A batch that takes setup
+# below the floor, or hold below where it stood or the hold margin if that
+# is less, is undone and split, and a single cell that does so keeps its
+# size. The next pass lists the cells again, so a cell can fall by more
+# than one size.
+if {[info exists downsize_slack]} {
+  proc smaller_master {name} {
+    if {![regexp {^(.*x)([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> base drive strong vt]} { return "" }
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells -quiet */${base}*_ASAP7_75t_$vt] {
+      set other [get_name $cell]
+      if {![regexp "^${base}(\[0-9\]+)f?_ASAP7_75t_$vt\$" $other -> size]} continue
+      if {$size >= $drive || $size <= $best_drive || [get_property $cell dont_use]} continue
+      set best $other
+      set best_drive $size
+    }
+    return $best
+  }
+
+  proc downsize_candidates {block kept} {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch] || [dict exists $kept [$inst getName]]} continue
+      if {[string match spare_* [$inst getName]] || [string match ICG* [$master getName]]} continue
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+      }
+      if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} continue
+      set smaller [smaller_master [$master getName]]
+      if {$smaller eq ""} continue
+      set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+      if {$slack eq "INF" || $slack > 1e6 || $slack < $::downsize_slack} continue
+      lappend found [list $slack $inst $smaller]
+    }
+    lmap entry [lsort -real -decreasing -index 0 $found] { lrange $entry 1 2 }
+  }
+
+  proc area_of {name} {
+    set master [[ord::get_db] findMaster $name]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {[$master getWidth] * [$master getHeight] / double($unit * $unit)}
+  }
+
+  proc timing_holds {} {
+    expr {[sta::worst_slack_cmd max] * 1e12 >= $::downsize_setup_floor && [sta::worst_slack_cmd min] * 1e12 >= $::downsize_hold_floor}
+  }
+
+  # Swaps a group, and undoes and splits it where timing breaks; returns
+  # the cells that kept their new size.
+  proc downsize_group {group kept_name} {
+    upvar $kept_name kept
+    set undo {}
+    foreach entry $group {
+      lassign $entry inst smaller
+      lappend undo [list $inst [[$inst getMaster] getName]]
+      $inst swapMaster [[ord::get_db] findMaster $smaller]
+    }
+    if {[timing_holds]} { return $undo }
+    foreach entry $undo {
+      lassign $entry inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[llength $group] == 1} {
+      dict set kept [[lindex $group 0 0] getName] 1
+      return {}
+    }
+    set half [expr {[llength $group] / 2}]
+    concat [downsize_group [lrange $group 0 [expr {$half - 1}]] kept] [downsize_group [lrange $group $half end] kept]
+  }
+
+  set downsize_setup_floor [expr {min($downsize_setup_margin, [sta::worst_slack_cmd max] * 1e12)}]
+  set downsize_hold_floor [expr {min($hold_margin, [sta::worst_slack_cmd min] * 1e12)}]
+  set kept {}
+  set saved 0.0
+  set resized 0
+  for {set pass 1} {$pass <= $downsize_passes} {incr pass} {
+    set candidates [downsize_candidates $block $kept]
+    if {![llength $candidates]} break
+    set taken 0
+    for {set first 0} {$first < [llength $candidates]} {incr first $downsize_batch} {
+      foreach entry [downsize_group [lrange $candidates $first [expr {$first + $downsize_batch - 1}]] kept] {
+        lassign $entry inst master
+        set saved [expr {$saved + [area_of $master] - [area_of [[$inst getMaster] getName]]}]
+        incr taken
+      }
+    }
+    incr resized $taken
+    puts [format "eco: downsizing pass %d, %d of %d cells smaller" $pass $taken [llength $candidates]]
+    if {!$taken} break
+  }
+  puts [format "eco: %d cells downsized, %.2f um2 less, %d kept by their paths, setup slack %.1f ps, hold slack %.1f ps" \
+    $resized $saved [dict size $kept] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

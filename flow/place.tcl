@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 # PORT BUFFERS
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # The test controls are under case analysis, which buffer_ports passes
 # over, so each gets its root buffer here; repair then builds the scan_en

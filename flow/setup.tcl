@@ -25,6 +25,9 @@ if {![info exists ::env(IN_DB)]} {
 }
 read_sdc $::env(SDC)
 set_dont_use $::env(DONT_USE)
+if {[llength $usable_cells]} {
+  unset_dont_use [get_lib_cells $usable_cells]
+}
 
 # WIRES
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -132,6 +132,8 @@ for name, box in macros:
         lines = ["moments", "window"]
     elif name.startswith("u_pilot_sums"):
         lines = ["pilot sums", "window"]
+    elif name.startswith("u_window_ctrl"):
+        lines = ["moments and", "pilot sums", "window"]
     else:
         lines = [name.split(".")[0]]
     label(lines, box.center().x, box.center().y, 3.0)

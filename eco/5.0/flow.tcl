@@ -1,0 +1,54 @@
+# FLOORPLAN
+# Outline, macros and pins of eco/5.0/floorplan_start.tcl: the smallest
+# die within the utilization and aspect bounds, the delay pair facing and
+# flush north, the window macro north or south in the west column.
+set floorplan_from $::env(FLOW_DIR)/start/curassow_pdm.def
+set window_place [expr {[info exists ::env(WINDOW_PLACE)] ? $::env(WINDOW_PLACE) : "north"}]
+set east_strip 25.0             ;# least width east of the delay pair
+set delay_channel 21.168        ;# release 4.0's facing channel, 1,046 macro wires
+set macro_grid_cells {fakeram7_256x256 fakeram_256x128}
+
+# AREA RECOVERY
+# Port buffers of the smallest size that drives the port loads, and the
+# hold buffers of the kit, which give more delay for their area than the
+# plain buffers do.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set usable_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
+# REGISTER COPIES
+# The macro select steers all 256 capture multiplexers and the row select
+# the 128 output multiplexers and the capture clock gate. Two sinks are
+# kept in hand under the 32-sink rule: the scan input of the next flop and
+# one for repair.
+set copy_registers {u_coeff.coef_* u_delay_buffer.read_select* u_delay_buffer.row_select*}
+set copy_sink_limit 30
+
+# CLOCK TREE
+# Spare clusters as in release 4.0, placed once the scan chains are final
+set tree_additions {eco/1.1/spare_cells.tcl}
+set spare_placement {
+  {
+    "register port" {u_reg_port* u_regs*}   3
+    derotator       {u_derotator*}          5
+    solver          {u_solver*}             5
+  }
+  9
+}
+
+# HOLD
+# Sign-off read hold 2.8 ps under the router on release 4.0 (+9.4 against
+# +12.2 ps), so 4 ps in hand at the fast corner keeps it above zero.
+set hold_margin 4
+
+# ECO
+# Cells with 25 ps of setup slack or more go down a drive size after
+# routing, in batches that keep setup at 15 ps and hold at the margin.
+set downsize_slack 25.0
+set downsize_setup_margin 15.0
+set downsize_batch 200
+set downsize_passes 3
+
+# In shift mode core_rst_n reached the first stage of its synchronizer
+# 2.2 ps short of hold at the fast corner, so it gets a buffer as cfg_rst_n
+# has.
+lappend reset_hold_buffers core_reset_hold {u_core_reset.meta$_DFF_P_/D}
