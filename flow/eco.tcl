@@ -36,8 +36,8 @@ foreach {name pin} $reset_hold_buffers {
 # slack is at least that much, most slack first, and takes them in batches
 # down to the next smaller drive of the same cell. A batch that takes setup
 # below the floor, or hold below where it stood or the hold margin if that
-# is less, is undone and split, and a single cell that does so keeps its
-# size. The next pass lists the cells again, so a cell can fall by more
+# is less, or that adds a slew or load violation, is undone and split, and
+# a single cell that does so keeps its size. The next pass lists the cells again, so a cell can fall by more
 # than one size.
 if {[info exists downsize_slack]} {
   proc smaller_master {name} {
@@ -81,7 +81,8 @@ if {[info exists downsize_slack]} {
   }
 
   proc timing_holds {} {
-    expr {[sta::worst_slack_cmd max] * 1e12 >= $::downsize_setup_floor && [sta::worst_slack_cmd min] * 1e12 >= $::downsize_hold_floor}
+    expr {[sta::worst_slack_cmd max] * 1e12 >= $::downsize_setup_floor && [sta::worst_slack_cmd min] * 1e12 >= $::downsize_hold_floor
+      && [sta::max_slew_violation_count] <= $::downsize_slew_misses && [sta::max_capacitance_violation_count] <= $::downsize_load_misses}
   }
 
   # Swaps a group, and undoes and splits it where timing breaks; returns
@@ -109,6 +110,8 @@ if {[info exists downsize_slack]} {
 
   set downsize_setup_floor [expr {min($downsize_setup_margin, [sta::worst_slack_cmd max] * 1e12)}]
   set downsize_hold_floor [expr {min($hold_margin, [sta::worst_slack_cmd min] * 1e12)}]
+  set downsize_slew_misses [sta::max_slew_violation_count]
+  set downsize_load_misses [sta::max_capacitance_violation_count]
   set kept {}
   set saved 0.0
   set resized 0
@@ -127,8 +130,9 @@ if {[info exists downsize_slack]} {
     puts [format "eco: downsizing pass %d, %d of %d cells smaller" $pass $taken [llength $candidates]]
     if {!$taken} break
   }
-  puts [format "eco: %d cells downsized, %.2f um2 less, %d kept by their paths, setup slack %.1f ps, hold slack %.1f ps" \
-    $resized $saved [dict size $kept] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  puts [format "eco: %d cells downsized, %.2f um2 less, %d kept by their paths, setup slack %.1f ps, hold slack %.1f ps, %d slew and %d load violations (%d and %d before)" \
+    $resized $saved [dict size $kept] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $downsize_slew_misses $downsize_load_misses]
 }
 
 set locked {}

@@ -17,10 +17,11 @@ set usable_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75
 
 # REGISTER COPIES
 # The macro select steers all 256 capture multiplexers and the row select
-# the 128 output multiplexers and the capture clock gate. Two sinks are
-# kept in hand under the 32-sink rule: the scan input of the next flop and
-# one for repair.
-set copy_registers {u_coeff.coef_* u_delay_buffer.read_select* u_delay_buffer.row_select*}
+# the 128 output multiplexers and the capture clock gate. Synthesis builds
+# 5.0's pilot lane select as one level of 67 gates, so it is copied too.
+# Two sinks are kept in hand under the 32-sink rule: the scan input of the
+# next flop and one for repair.
+set copy_registers {u_coeff.coef_* u_ingress.capture_lane* u_delay_buffer.read_select* u_delay_buffer.row_select*}
 set copy_sink_limit 30
 
 # CLOCK TREE
@@ -42,9 +43,10 @@ set hold_margin 4
 
 # ECO
 # Cells with 25 ps of setup slack or more go down a drive size after
-# routing, in batches that keep setup at 15 ps and hold at the margin.
+# routing, in batches that keep setup at 20 ps and hold at the margin,
+# since the rerouting of the changed nets takes about 10 ps back.
 set downsize_slack 25.0
-set downsize_setup_margin 15.0
+set downsize_setup_margin 20.0
 set downsize_batch 200
 set downsize_passes 3
 
