@@ -404,6 +404,34 @@ pin-slack-4.0:
 	python3 scripts/port_routes.py $(E40_FINAL)/$(DESIGN).def '$(SCAN_OVER_MACROS)' \
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef $(E40_MACRO).lef)
 
+# 5.0 AGAINST 4.0
+# Power and drop of both releases side by side from their sign-off runs,
+# and the cell area of each by kind and unit against its synthesized
+# netlist and its sign-off figure. Run after make signoff-4.0 and
+# signoff-5.0 of the same build.
+AREA_LEF_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: power-breakdown-5.0 power-compare-5.0 area-breakdown-4.0 area-breakdown-5.0
+POWER_RUN_NOTE_5.0 ?= It is the release run of make signoff-5.0.
+power-breakdown-5.0: views-5.0
+	test -f $(BUILD)/signoff/$(DESIGN)-5.0/report.json || { echo "power-breakdown: run make signoff-5.0 first"; exit 1; }
+	$(E50_ENV) python3 scripts/power_breakdown.py $(BUILD)/signoff/$(DESIGN)-5.0 $(E50_FINAL)/$(DESIGN).v \
+	  --config eco/5.0/$(DESIGN)-5.0.toml --work $(BUILD)/power/power-5.0 --release 5.0 \
+	  --source "$(POWER_RUN_NOTE_5.0)" \
+	  --out runs/power-5.0.rst
+
+power-compare-5.0:
+	python3 scripts/power_compare.py \
+	  4.0=$(BUILD)/signoff/$(DESIGN)-4.0,$(E40_FINAL)/$(DESIGN).v,eco/4.0/$(DESIGN)-4.0.toml \
+	  5.0=$(BUILD)/signoff/$(DESIGN)-5.0,$(E50_FINAL)/$(DESIGN).v,eco/5.0/$(DESIGN)-5.0.toml \
+	  --work $(BUILD)/power/compare-5.0 --threads $(THREADS) $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef $(E40_MACRO).lef) \
+	  --out $(BUILD)/power/compare-5.0.rst
+
+area-breakdown-4.0 area-breakdown-5.0: area-breakdown-%:
+	@mkdir -p $(BUILD)/area-$*
+	python3 scripts/area_breakdown.py --synth $(ECO_BUILD)/$*/synth/$(DESIGN).v --final $(ECO_BUILD)/$*/final/$(DESIGN).def \
+	  --lef $(AREA_LEF_FILES) $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef $(E40_MACRO).lef) \
+	  --report $(BUILD)/signoff/$(DESIGN)-$*/report.json --out $(BUILD)/area-$*/breakdown.txt --cells $(BUILD)/area-$*/cells.tsv
+
 # POWER AND DROP CHECK
 # Stands in for the sign-off power and drop checks where they cannot run:
 # the routed DEF with its slow SPEF (one set of RC rules serves both

@@ -453,3 +453,73 @@ Release 4.0 plan review
        three open rows that stood for those checks were removed.
      - power, ir and goals of 4.0 in ``signoff-16``
        (``runs/signoff-16.rst``)
+
+Release 5.0 plan review
+-----------------------
+
+The first three rows are the findings of the plan's review of release
+5.0 (Curassow-PDM design review, section on release 5.0), and the last is
+from the reading of the 4.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The cell-area goal was set from a 5% cut of what the flow adds,
+       but about 625 um2 of it is set by the design: the scan swap, the
+       copies that the 32-sink rule needs and the spares.
+     - serious
+     - The goal is 6,500 um2. 4.0's breakdown measured those groups at
+       418.7, 140.7 and 63.2 um2 and the flow's groups at 390.5 um2
+       (``runs/area-4.0.rst``). 5.0 took its measures from it: four
+       synthesis builds (108 um2 less before layout), port buffers of the
+       smallest size, the kit's hold cells, a 4 ps hold margin, 30 sinks a
+       copy and one drive size less after routing where 25 ps of slack
+       allow.
+     - breakdown of 4.0; cell area of 5.0 in its sign-off record
+       (``runs/floorplan-5.0.rst`` gives each try)
+   * - A close register of all four words (414 bits) was twice its need,
+       since the first words can be written from the partials at their
+       closes.
+     - major
+     - A 207-bit hold register for the second words, one access a cycle:
+       reads at phases 1, 2, 3 and 6, writes at 4, 5, 7 and 8. Pilot sums
+       are exact from phase 5 and moment sums from 9, before the solver's
+       reads at 11 to 13. An assertion in the window control fails a cycle
+       that asks the macro for two accesses.
+     - ``make window-equivalence-5.0`` (392,730 cycles against 4.0, 0
+       mismatches) and its two bad copies, both caught; the assertion in
+       the locked bench and the unit benches
+   * - If an area or power goal stayed missed, 5.0 could never pass
+       ``--release``, so the one run with every configuration at
+       ``--release`` and exit status 0 could not happen.
+     - major
+     - In that case 5.0 runs at the plain bars and must give SIGNOFF OPEN
+       on the listed goal alone, and the README says it is not signed off.
+       5.0 met both goals, so the fallback was not needed and ``make
+       signoff`` judges all seven configurations at ``--release``.
+     - ``make signoff``
+   * - The window macros of 4.0 lead the registers by 24.1 and 32.3 ps
+       against the 60 ps aim, because each macro's gate hangs on the
+       estimator's gated clock; this left 121 hold buffers at their inputs
+       and less read margin against a slower SRAM than 2.0's.
+     - minor
+     - 5.0's window macro gate takes ``core_clk`` with the estimator's
+       enable folded into its own, which gives the macro an edge exactly
+       where the estimator clock would, one gate after the root. The tree
+       then hangs it 59.1 ps ahead of the register mean at the slow corner
+       (45.7 at the fast).
+     - clock figures of the 5.0 layout (``runs/floorplan-5.0.rst``);
+       window equality bench; macro clock check of 5.0
+
+Minor points of the review: the flow took the width midway between exact
+utilization and exact ratio, which would exceed the die bound above about
+5,900 um2 of synthesized cells, so 5.0 takes the smallest die that passes
+both checks; at exactly 1.5:1 the first outline would start at 53.3%, so
+the outline uses the 1% that the layout check allows on the ratio; the
+power estimate of 40.87 mW stood close to the 41.0 mW goal before the
+shorter wires were counted.

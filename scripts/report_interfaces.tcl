@@ -49,7 +49,7 @@ if {![info exists ::env(CORNER)]} {
     }
   }
 
-  lappend lines "" "Window macros (fakeram7_64x256), func mode: clock lead on the core_clk register mean"
+  lappend lines "" "Window macros, func mode: clock lead on the core_clk register mean"
   lappend lines [format "%-32s %8s %8s %14s %14s" Macro "Lead SS" "Lead FF" "Read setup SS" "Input hold FF"]
   set macros {}
   foreach part {func.slow func.fast} {
@@ -121,7 +121,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [string map {\\ ""} [$inst getName]]
   lappend sram_pins [get_pins $name/clk]
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend windows $name }
+  if {[string match *.u_window.u_macro $name]} { lappend windows $name }
 }
 proc arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
