@@ -75,6 +75,26 @@ window-equivalence-5.0-faults: $(foreach fault,$(WINDOW_FAULTS),$(WINDOW_FAULTS_
 	echo "window equivalence faults: $$caught of $(words $(WINDOW_FAULTS)) caught"; \
 	test $$caught -eq $(words $(WINDOW_FAULTS))
 
+# Survivors of the locked bench
+# The three window-path mutants that the locked bench leaves alive, run
+# the same way. The target fails unless the bench catches all three; the
+# inverted clock of the moment hold register is a known miss, since in a
+# simulation without delays the register then loads the same partials half
+# a cycle early.
+WINDOW_MUTANTS := reset_sum_bit pilot_update_sense hold_clock_inverted
+.PHONY: window-equivalence-5.0-mutants
+window-equivalence-5.0-mutants: $(foreach fault,$(WINDOW_MUTANTS),$(WINDOW_FAULTS_DIR)/$(fault)/bench.log)
+	@caught=0; for fault in $(WINDOW_MUTANTS); do \
+	  log=$(WINDOW_FAULTS_DIR)/$$fault/bench.log; \
+	  if grep -qx 'WINDOW EQUIVALENCE FAIL' $$log && grep -q -E 'cycles compared, .* [1-9][0-9]* mismatches$$' $$log; then \
+	    caught=$$((caught + 1)); echo "$$fault: caught"; \
+	  else \
+	    echo "$$fault: missed (see $$log)"; \
+	  fi; \
+	done; \
+	echo "window path survivors: $$caught of $(words $(WINDOW_MUTANTS)) caught"; \
+	test $$caught -eq $(words $(WINDOW_MUTANTS))
+
 # ESTIMATOR
 # 5.0's copy of the sources with the 5.0 estimator bench and script in
 # place of 4.0's, run on the two-state and the four-state simulator.

@@ -32,6 +32,22 @@ FAULTS = {
         (r"write_request\[MOMENT_SECOND\] = \(phase == MOMENT_SECOND_CLOSE - 6'd1\)",
          "write_request[MOMENT_SECOND] = (phase == MOMENT_SECOND_READ - 6'd1)"),
     ]),
+    # The mutants of 5.0's window path that the locked bench leaves alive:
+    # a window sum that resets to 1 (mutant 11), the first pilot update
+    # taken when no slot leaves the window (108), and the clock of the
+    # moment hold register inverted (16).
+    "reset_sum_bit": ("pdm_pilot_sums.sv", [
+        (r"if \(!rst_n \|\| freeze\) begin\n        window_sum\[j\] <= 27'sd0;",
+         "if (!rst_n || freeze) begin\n        window_sum[j] <= 27'sd1;"),
+    ]),
+    "pilot_update_sense": ("pdm_pilot_sums.sv", [
+        (r"component_update\[j\] = update_first && win_sub;",
+         "component_update[j] = update_first && !win_sub;"),
+    ]),
+    "hold_clock_inverted": ("pdm_moments.sv", [
+        (r"pdm_clock_gate u_hold_gate \(\n    \.clk         \(clk\),",
+         "pdm_clock_gate u_hold_gate (\n    .clk         (~clk),"),
+    ]),
 }
 
 
