@@ -407,8 +407,8 @@ pin-slack-4.0:
 # 5.0 AGAINST 4.0
 # Power and drop of both releases side by side from their sign-off runs,
 # and the cell area of each by kind and unit against its synthesized
-# netlist and its sign-off figure. Run after make signoff-4.0 and
-# signoff-5.0 of the same build.
+# netlist and its sign-off figure. Run after make signoff-4.0,
+# signoff-5.0, power-check-4.0 and power-check-5.0 of the same build.
 AREA_LEF_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 .PHONY: power-breakdown-5.0 power-compare-5.0 area-breakdown-4.0 area-breakdown-5.0
 POWER_RUN_NOTE_5.0 ?= It is the release run of make signoff-5.0.
@@ -421,8 +421,8 @@ power-breakdown-5.0: views-5.0
 
 power-compare-5.0:
 	python3 scripts/power_compare.py \
-	  4.0=$(BUILD)/signoff/$(DESIGN)-4.0,$(E40_FINAL)/$(DESIGN).v,eco/4.0/$(DESIGN)-4.0.toml \
-	  5.0=$(BUILD)/signoff/$(DESIGN)-5.0,$(E50_FINAL)/$(DESIGN).v,eco/5.0/$(DESIGN)-5.0.toml \
+	  4.0=$(BUILD)/signoff/$(DESIGN)-4.0,$(E40_FINAL)/$(DESIGN).v,eco/4.0/$(DESIGN)-4.0.toml,$(BUILD)/power_check/4.0/power_check.log \
+	  5.0=$(BUILD)/signoff/$(DESIGN)-5.0,$(E50_FINAL)/$(DESIGN).v,eco/5.0/$(DESIGN)-5.0.toml,$(BUILD)/power_check/5.0/power_check.log \
 	  --work $(BUILD)/power/compare-5.0 --threads $(THREADS) $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef $(E40_MACRO).lef) \
 	  --out $(BUILD)/power/compare-5.0.rst
 
@@ -441,12 +441,13 @@ area-breakdown-4.0 area-breakdown-5.0: area-breakdown-%:
 # make power-check-RELEASE
 POWER_CHECK_DIR = $(BUILD)/power_check/$*
 POWER_LIMIT_4.0 := 42.3
-.PHONY: power-check-2.0 power-check-4.0
-power-check-2.0 power-check-4.0: power-check-%:
+POWER_LIMIT_5.0 := 41.0
+.PHONY: power-check-2.0 power-check-4.0 power-check-5.0
+power-check-2.0 power-check-4.0 power-check-5.0: power-check-%:
 	@mkdir -p $(POWER_CHECK_DIR)
 	@test -f $(BUILD)/signoff/$(DESIGN)-$*/activity/activity.tcl || { echo "power-check: no workload activity; run make signoff-$* first"; exit 1; }
 	DEF=$(ECO_BUILD)/$*/final/$(DESIGN).def SPEF=$(ECO_BUILD)/$*/final/$(DESIGN).slow.spef \
-	  SDC=$(if $(filter 4.0,$*),$(E40_SDC_FUNC),$(SDC_FUNC)) ACTIVITY=$(BUILD)/signoff/$(DESIGN)-$*/activity/activity.tcl \
+	  SDC=$(if $(filter 4.0 5.0,$*),$(E40_SDC_FUNC),$(SDC_FUNC)) ACTIVITY=$(BUILD)/signoff/$(DESIGN)-$*/activity/activity.tcl \
 	  TT_LIB_FILES="$(TT_LIB_FILES)" LEF_FILES="$(E40_LEF_FILES)" MACRO_MW="$(MACRO_MW)" DROP_LIMIT_PCT=3.0 WORK=$(POWER_CHECK_DIR) \
 	  $(if $(POWER_LIMIT_$*),POWER_LIMIT_MW=$(POWER_LIMIT_$*)) \
 	  $(CHECK) scripts/power_check.tcl > $(POWER_CHECK_DIR)/power_check.log 2>&1; status=$$?; \
