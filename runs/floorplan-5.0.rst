@@ -51,8 +51,8 @@ and the east one in R0, with 4.0's channel of 21.168 um between the pin
 edges (1,082 crossing tracks for 1,046 wires). The window macro stands in
 the west column at x 29.376 um, east of the accumulator strip, whose
 width is that of 4.0 (25.1 um between the core edge and the halo). The
-delay pair follows 9.936 um east of it (two halos and the routing gap),
-from x 55.728 to 143.396 um, and leaves 45 um of core east of it for the
+delay pair follows 9.632 um east of it (two halos and the routing gap),
+from x 55.728 to 143.396 um, and leaves 44.5 um of core east of its halo for the
 derotator.
 
 Pins

@@ -46,3 +46,26 @@ rev40-2,the same,global route,9.1,0.0,9.4,0,,15362,,
 rev40-1,the facing pair routed (the 4.0 layout of 554b3ce),fill and eco,13.0,0.0,12.2,0,0,15412,,
 rev40-1,the same (power from make power-check-4.0; the sign-off power check is open),sign-off,18.0,0.0,9.4,0,0,,45823,40.88
 signoff-16,release run of 6bcff44: the 4.0 layout of 554b3ce on the corrected 4.0 limits,sign-off,18.0,0.0,9.4,0,0,,45823,40.73
+rev50-1,rtl eco/5.0 (windows in one 256 x 128 macro) one build at medium effort with 4.0's flow settings and the window macro flush north,placement,29.9,0.0,16.9,,,13490,,
+rev50-1,the same,clock tree,19.8,0.0,10.0,,,13681,,
+rev50-1,the same,global route,14.0,0.0,9.8,0,,13681,,
+rev50-2,the same with the window macro flush south,placement,25.4,0.0,15.8,,,13482,,
+rev50-2,the same,clock tree,15.6,0.0,10.0,,,13674,,
+rev50-2,the same,global route,12.7,0.0,10.0,0,,13687,,
+rev50-3,rev50-1 on one build at high effort,placement,43.3,0.0,13.5,,,13488,,
+rev50-3,the same,global route,11.6,0.0,9.5,0,,13684,,
+rev50-3,the same,fill and eco,17.0,0.0,12.0,0,0,13720,,
+rev50-gp,rev50-3 with placement keeping none of its repairs,global route,10.4,0.0,-2.3,0,,13679,,
+rev50-spend,rev50-3 with placement and repair spending slack on area,global route,12.3,0.0,10.1,0,,13686,,
+rev50-t2a,rev50-3 with BUFx2 port buffers; the kit's hold cells; 30 sinks a copy; cells with 40 ps one size down after routing,fill and eco,13.6,0.0,12.1,0,0,13667,,
+rev50-t2b,rev50-t2a with a 5 ps hold margin,fill and eco,21.7,0.0,7.5,0,0,13644,,
+rev50-t3,rev50-t2b with 25 ps; a 15 ps floor; a 4 ps hold margin,fill and eco,11.3,0.0,7.6,0,0,13604,,
+rev50-t4,rev50-t3 with 15 ps and a 10 ps floor,fill and eco,7.5,0.0,8.0,0,0,13615,,
+rev50-t4b,rev50-t3 with 20 ps and a 12 ps floor,fill and eco,8.4,0.0,8.0,0,0,13614,,
+rev50-4,rev50-t3 on the best of four builds at high effort (the smaller outline) with the window macro flush north,global route,11.3,0.0,5.6,0,,13523,,
+rev50-5,the same with the window macro flush south,global route,9.6,0.0,6.7,0,,13532,,
+rev50-4,rev50-4 routed (the first 5.0 layout),fill and eco,10.9,0.0,7.7,0,0,13503,,
+rev50-4,the same (sign-off at the plain bars),sign-off,17.1,0.0,5.7,0,0,,,40.099
+rev50-6,rev50-4 with the lane select copied; downsizing refusing new slew or load violations with a 20 ps floor (the layout of 3725a99),fill and eco,13.4,0.0,6.3,0,0,13495,,
+rev50-6,the same (record run with --record),sign-off,18.7,0.0,6.2,0,0,,43932,39.861
+signoff-17,release run of 8ee984a: the 5.0 layout of 3725a99,sign-off,18.7,0.0,6.2,0,0,,43932,39.861
