@@ -92,10 +92,11 @@ each release beside sign-off (``make power-check-4.0`` and
 ``power-check-5.0``), the worst path of each unit from
 ``scripts/unit_slack.py`` on each sign-off run, and ports, clocks and
 window macro from ``make interfaces-4.0`` and ``interfaces-5.0``, all on
-the run's build folder. The area, power-check and compare targets were
-added after commit 8ee984a, so they ran from the next commit's Makefile
-with ``BUILD`` set to the run's folder; the working build, whose 4.0 and
-5.0 views equal the run's, gave the same tables.
+the run's build folder. The area targets ran in the run's clone. The
+5.0 power check and the own checks in the compare came after commit
+8ee984a, so those two ran from commit 9d0aa1a's Makefile with ``BUILD``
+set to the run's folder; the working build, whose 4.0 and 5.0 views equal
+the run's, gave the same tables.
 
 Overview
 ~~~~~~~~
