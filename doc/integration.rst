@@ -760,3 +760,147 @@ Not checked
   the release run, and two further draws of 59 on the same GDS, whose
   overlap with it was not measured. None found a violation. The SRAMs
   have no layout in the kit and are checked as their LEF pins.
+
+Release 5.0, area recovery in a smaller slot
+--------------------------------------------
+
+Release 5.0 is release 4.0 in a smaller slot. The function, the port
+names, the edge of each port and the order of the ports along each edge,
+the port budgets, the clocks and both latencies (655 and 140 cycles) are
+those of 4.0. The moment and pilot windows share one ``fakeram_256x128``
+in place of two ``fakeram7_64x256``, and the block is laid out anew: a
+parent that placed 4.0 needs a new slot and new pin positions, and
+nothing else. The figures below come from ``make interfaces-5.0`` on the
+layout of commit 3725a99, which the release run rebuilt with equal views.
+
+The block is a rectangle of 192.24 x 127.44 um (24,499 um^2, 1.5085:1),
+12.3% smaller than 4.0's 205.20 x 136.08 um. The core starts 2.16 um
+inside each edge, as before. The pins stand on the same layers as in 4.0,
+and no pin stands over a macro.
+
+.. list-table:: Pins of 5.0 by edge (positions along the edge from the lower left corner)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - west
+     - ``in_*``
+     - 134
+     - 40.40
+     - 119.29
+   * - east
+     - ``out_*``
+     - 129
+     - 9.37
+     - 50.96
+   * - south
+     - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - 85
+     - 8.41
+     - 116.27
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``scan_*``
+     - 38
+     - 9.28
+     - 182.99
+
+On the north edge the three macros stand flush with the core edge from x
+29.38 to 46.10 um (window) and 55.73 to 143.40 um (the delay pair with its
+channel), so the scan pin pairs are grouped in the free stretches: chains
+0 to 3 west of the window macro, 4 to 8 over the delay channel and 9 to 16
+east of the pair. ``scan_en``, ``scan_mode``, ``core_rst_n`` and
+``core_clk`` stand at x 150.67, 151.36, 151.45 and 154.09 um. The exact
+position of every pin is in the hand-off DEF and LEF.
+
+.. list-table:: Port paths of 5.0, worst slack in ps (``make interfaces-5.0``)
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - func setup, SS
+     - func hold, FF
+     - shift hold, FF
+   * - ``in_*``
+     - input delay 578 ps
+     - +43.8
+     - +17.8
+     - +17.8
+   * - ``out_*``
+     - output delay 400 ps
+     - +177.0
+     - +49.9
+     - +49.9
+   * - ``reg_*`` in, ``cfg_rst_n``
+     - 2.5 ns
+     - +1,952.0
+     - +7.7
+     - +7.7
+   * - ``reg_*`` out
+     - 2.5 ns
+     - +2,095.3
+     - +67.7
+     - +67.7
+   * - ``scan_in*``
+     - 40% of the period
+     - +292.1 (func)
+     - +18.4
+     - +18.4
+   * - ``scan_out*``
+     - 40% of the period
+     - +155.0 (func)
+     - +44.6
+     - +44.6
+
+.. list-table:: Insertion delay from the clock pin, func mode, 5.0 (``make interfaces-5.0``)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Sinks
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``core_clk``, SS
+     - 6,017 registers
+     - 173.6
+     - 194.2
+     - 183.4
+     - 20.6
+   * - ``core_clk``, SS
+     - 3 SRAM clock pins
+     - 124.3
+     - 130.9
+     - 126.7
+     - 6.7
+   * - ``core_clk``, FF
+     - 6,017 registers
+     - 110.0
+     - 130.7
+     - 121.0
+     - 20.6
+   * - ``cfg_clk``, SS
+     - 73 registers
+     - 50.2
+     - 51.6
+     - 51.1
+     - 1.3
+   * - ``cfg_clk``, FF
+     - 73 registers
+     - 32.0
+     - 33.4
+     - 32.9
+     - 1.4
+
+- A parent balances its flops against the ``core_clk`` pin plus the mean
+  above: 183 ps at SS and 121 ps at FF, 12 and 10 ps later than 4.0.
+- The window macro leads the register mean by 59.2 ps at SS and 45.7 ps at
+  FF, as the delay macros do, because its gate takes ``core_clk`` with the
+  estimator's enable folded in. Its read setup at SS is +44.3 ps and its
+  input hold at FF +41.7 ps (4.0's two window macros: +72.1 and +89.2 ps,
+  and +20.3 and +21.3 ps).
+- The input ports keep 43.8 ps of setup at the 578 ps budget against 4.0's
+  59.9: the hold padding that their minimum input delay of 0 needs lies
+  on the same paths, and 5.0 pads them with the kit's hold cells.

@@ -733,6 +733,31 @@ line is 2.0's. The two macros stand flush north as a facing pair, the
 west one mirrored, with one channel between their pin edges; the
 release must draw at most 42.3 mW on the workload.
 
+Release 5.0 is 4.0 with its area recovered, in a smaller slot, with 4.0's
+function, port names, edges and order along each edge, budgets and
+latencies in every cycle. The moment and pilot windows share one
+``fakeram_256x128`` in the window control: slot s holds words 4s to 4s+3,
+moment terms 0 to 2 and 3 to 5 (81 bits each) and pilot sums 0 to 5 and 6
+to 11 (126 bits each). The macro makes one access a cycle. It reads the
+oldest slot's first pilot, second pilot and first moment words at phases
+1, 2 and 3, writes the first pilot and moment words straight from the
+partials at their close edges (phases 4 and 5), reads the oldest second
+moment word at 6 and writes the second pilot and moment words at 7 and 8
+from a 207-bit hold register, which loads at the closes behind gates of
+its own. Each word leaves the low bits of its sums in the cycle after its
+read, and moment terms 3 to 5 close from the hold register at 8, so the
+pilot sums are exact from phase 5 and the moment sums from 9, before the
+solver reads them at 11 to 13. Each word of the oldest slot is read
+before the same word of the closing slot is written, so a window of 64
+works, and a freeze after the first moment update also drops the second
+word's update and close. The macro's gate takes ``core_clk`` with the
+estimator clock's enable folded into its own, so it sees an edge exactly
+where the estimator clock would pass one and its clock can lead the
+registers by about 60 ps. The outline is the smallest die within 54
++-0.5% starting utilization and 1% of 1.5:1, from the synthesized cells;
+the release must hold its final cells to at most 6,500 um2, its die to at
+most 25,200 um2 and its power on the workload to at most 41.0 mW.
+
 Verification plan
 -----------------
 
