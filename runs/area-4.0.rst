@@ -17,17 +17,19 @@ with the sign-off report:
 ::
 
     python3 scripts/area_breakdown.py \
-      --synth /var/cache/curassow_pdm/signoff-16/eco/4.0/synth/curassow_pdm.v \
-      --final /var/cache/curassow_pdm/signoff-16/eco/4.0/final/curassow_pdm.def \
+      --synth RUN/eco/4.0/synth/curassow_pdm.v \
+      --final RUN/eco/4.0/final/curassow_pdm.def \
       --lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
             /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
             /opt/orfs/flow/platforms/asap7/lef/fakeram7_64x256.lef \
             /opt/orfs/flow/platforms/asap7/lef/fakeram7_256x256.lef \
-      --report /var/cache/curassow_pdm/signoff-16/signoff/curassow_pdm-4.0/report.json \
+      --report RUN/signoff/curassow_pdm-4.0/report.json \
       --out build/area-4.0/breakdown.txt --cells build/area-4.0/cells.tsv
 
-It runs in about 8 seconds. The final netlist can stand in for the DEF
+with RUN the build folder of signoff-16 and the LEFs those of the kit
+(``make area-breakdown-4.0`` runs the same on a build folder). It runs
+in about 8 seconds. The final netlist can stand in for the DEF
 and gives the same figures, less the taps, which it does not hold.
 
 Method
