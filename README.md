@@ -433,11 +433,11 @@ its constraint, floorplan and scan checks; equivalence of that placed
 netlist with its RTL and of the 5.0 RTL with the 4.0 RTL; and the early
 sign-off on the placed layout. The rebuild of every release against its
 checksums runs in `make signoff`, not in CI. CI (`.ci/run`, empty home)
-in a clone of commit 8ee984a with no history passed its five steps in
-13.5 minutes (model 55 s, sign-off on the RTL 288 s, place 306 s with the
-four synthesis builds of 5.0, equivalence 60 s, early 94 s), with the
-release run `signoff-17` beside it on the same machine; the aim is 20
-minutes. On 4.0, with no other run beside it, it took 8.5 minutes.
+in a clone of commit 08eb302 with no history passed its five steps in
+10.7 minutes (model 48 s, sign-off on the RTL 236 s, place 238 s with the
+four synthesis builds of 5.0, equivalence 50 s, early 65 s), with no
+other run beside it; the aim is 20 minutes. In a clone of 8ee984a, beside
+the release run `signoff-17`, it took 13.5 minutes.
 
 Sign-off is the installed `signoff` command, which the project needs. Each
 release has its configuration; 1.0 to 2.0 include the locked limits
