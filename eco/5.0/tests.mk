@@ -77,10 +77,9 @@ window-equivalence-5.0-faults: $(foreach fault,$(WINDOW_FAULTS),$(WINDOW_FAULTS_
 
 # Survivors of the locked bench
 # The three window-path mutants that the locked bench leaves alive, run
-# the same way. The target fails unless the bench catches all three; the
-# inverted clock of the moment hold register is a known miss, since in a
-# simulation without delays the register then loads the same partials half
-# a cycle early.
+# the same way. The target fails unless the bench catches all three. The
+# inverted clock of the moment hold register leaves the sums exact, so the
+# bench catches it by the hold register changing away from a rising edge.
 WINDOW_MUTANTS := reset_sum_bit pilot_update_sense hold_clock_inverted
 .PHONY: window-equivalence-5.0-mutants
 window-equivalence-5.0-mutants: $(foreach fault,$(WINDOW_MUTANTS),$(WINDOW_FAULTS_DIR)/$(fault)/bench.log)

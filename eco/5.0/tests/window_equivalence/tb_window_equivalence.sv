@@ -243,6 +243,60 @@ module tb_window_equivalence;
     end
   end
 
+  // HOLD REGISTER EDGES
+  // 5.0's hold register (moment terms 3 to 5, pilot sums 6 to 11) must load
+  // only at a rising edge of clk. An inverted gate clock loads the same
+  // partials half a cycle early and leaves the sums exact, so the register
+  // is sampled after each rising edge and checked after the falling edge and
+  // before the next rising edge. 4.0 has no such register.
+  logic [80:0]  moment_hold_after_rise;
+  logic [125:0] pilot_hold_after_rise;
+  realtime      hold_rise_time = 0.0;
+  bit           hold_sampled = 1'b0;
+
+  function automatic logic [80:0] moment_hold();
+    return {u_candidate.u_moments.hold[2], u_candidate.u_moments.hold[1], u_candidate.u_moments.hold[0]};
+  endfunction
+
+  function automatic logic [125:0] pilot_hold();
+    logic [125:0] value;
+    for (int j = 0; j < 6; j++) value[21 * j +: 21] = u_candidate.u_pilot_sums.hold[j];
+    return value;
+  endfunction
+
+  task automatic check_hold(input string when);
+    logic [80:0]  moment_now;
+    logic [125:0] pilot_now;
+    moment_now = moment_hold();
+    pilot_now = pilot_hold();
+    if (!hold_sampled) return;
+    if (moment_now !== moment_hold_after_rise) begin
+      mismatch("moment_hold", $sformatf("changed from %h to %h by %.3f ns (%s), after the rising edge at %.3f ns",
+               moment_hold_after_rise, moment_now, $realtime, when, hold_rise_time));
+      moment_hold_after_rise = moment_now;
+    end
+    if (pilot_now !== pilot_hold_after_rise) begin
+      mismatch("pilot_hold", $sformatf("changed from %h to %h by %.3f ns (%s), after the rising edge at %.3f ns",
+               pilot_hold_after_rise, pilot_now, $realtime, when, hold_rise_time));
+      pilot_hold_after_rise = pilot_now;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    hold_rise_time = $realtime;
+    #(PERIOD / 8.0);
+    moment_hold_after_rise = moment_hold();
+    pilot_hold_after_rise = pilot_hold();
+    hold_sampled = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    #(PERIOD / 8.0);
+    check_hold("after the falling edge");
+    #(PERIOD / 4.0);
+    check_hold("before the rising edge");
+  end
+
   // DRIVE
   // Every input changes at the falling edge. Samples are drawn in every
   // cycle, valid or not, with gaps at a rate and length drawn for each run.
