@@ -34,6 +34,7 @@ set clock_layers M4-M7
 # SCAN
 set scan_core_chains 16
 set scan_chain_limit 440
+set scan_port_edge top          ;# edge of the scan ports, top or right
 
 # PLACEMENT
 set place_density 0.62

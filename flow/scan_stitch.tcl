@@ -73,26 +73,40 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS
-# The core flops are cut into vertical stripes of equal count, west to
-# east. Each chain runs down the west half of its stripe and back up the
-# east half, so it starts and ends near the north edge, where its ports are.
+# The core flops are cut into stripes of equal count across the edge that
+# holds the scan ports, in the order of the ports along it. Each chain runs
+# away from that edge along one half of its stripe and back along the
+# other, so it starts and ends near its ports. With the ports on the north
+# edge the stripes stand upright, west to east; on the east edge they lie
+# flat, north to south.
+proc along_edge {location} {
+  global scan_port_edge
+  lassign $location x y
+  expr {$scan_port_edge eq "right" ? -$y : $x}
+}
+
+proc from_edge {location} {
+  global scan_port_edge
+  lassign $location x y
+  expr {$scan_port_edge eq "right" ? -$x : -$y}
+}
+
 proc stripe_order {insts} {
   set placed {}
   foreach inst $insts {
-    lassign [$inst getLocation] x y
-    lappend placed [list $x $y $inst]
+    set location [$inst getLocation]
+    lappend placed [list [along_edge $location] [from_edge $location] $inst]
   }
   set placed [lsort -integer -index 0 $placed]
   set half [expr {[llength $placed] / 2}]
-  set down [lsort -integer -decreasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 1 [lrange $placed $half end]]
+  set down [lsort -integer -increasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]
+  set up [lsort -integer -decreasing -index 1 [lrange $placed $half end]]
   lmap entry [concat $down $up] { lindex $entry 2 }
 }
 
 set core_flops {}
 foreach inst [dict get $flops core_clk] {
-  lassign [$inst getLocation] x y
-  lappend core_flops [list $x $inst]
+  lappend core_flops [list [along_edge [$inst getLocation]] $inst]
 }
 set core_flops [lmap entry [lsort -integer -index 0 $core_flops] { lindex $entry 1 }]
 set count [llength $core_flops]
@@ -107,15 +121,15 @@ if {$longest > $scan_chain_limit} {
   puts "scan: WARNING $count core_clk flops give chains of $longest, over the limit of $scan_chain_limit"
 }
 
-# Stripes go to chains in the order of their ports along the north edge.
-proc port_x {name} {
+# Stripes go to chains in the order of their ports along the edge.
+proc port_along {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  expr {([$box xMin] + [$box xMax]) / 2}
+  along_edge [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set by_port {}
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
-  lappend by_port [list [port_x "scan_in\[$chain\]"] $chain]
+  lappend by_port [list [port_along "scan_in\[$chain\]"] $chain]
 }
 set stitched {}
 foreach entry [lsort -integer -index 0 $by_port] stripe_chain $chains {
