@@ -108,6 +108,11 @@ if {[info exists downsize_slack]} {
     concat [downsize_group [lrange $group 0 [expr {$half - 1}]] kept] [downsize_group [lrange $group $half end] kept]
   }
 
+  # Sign-off read up to 1% more slew than the router on a long net after
+  # downsizing, so a release may hold the downsized nets to a lower limit.
+  if {[info exists downsize_slew_limit]} {
+    set_max_transition $downsize_slew_limit [current_design]
+  }
   set downsize_setup_floor [expr {min($downsize_setup_margin, [sta::worst_slack_cmd max] * 1e12)}]
   set downsize_hold_floor [expr {min($hold_margin, [sta::worst_slack_cmd min] * 1e12)}]
   set downsize_slew_misses [sta::max_slew_violation_count]
