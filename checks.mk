@@ -114,8 +114,10 @@ endif
 # rest. Clock figures need the Liberty and constraints, and SPEF if given.
 # COPY_REGISTERS and COPY_REGISTER_BITS name another release's copied
 # registers; empty, the script's own list stands.
+# SLOT_SETTINGS names a derivative's slot (aspect ratio and pin edges).
 COPY_REGISTERS ?=
 COPY_REGISTER_BITS ?=
+SLOT_SETTINGS ?=
 check-layout:
 	@mkdir -p $(CHECKS_DIR)/layout
 	@for file in $(FLOORPLAN_DEF) $(LAYOUT_DEF) $(SDC_FUNC); do \
@@ -126,7 +128,7 @@ check-layout:
 	  $(CHECK_OPENROAD) scripts/signoff/measure_layout.tcl > $(CHECKS_DIR)/layout/start.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/layout/start.log; exit 1; }
 	PART=final DEF=$(LAYOUT_DEF) START_TABLE=$(CHECKS_DIR)/layout/start.tsv TABLE=$(CHECKS_DIR)/layout/table.tsv \
-	  COPY_REGISTERS='$(COPY_REGISTERS)' COPY_REGISTER_BITS=$(COPY_REGISTER_BITS) \
+	  COPY_REGISTERS='$(COPY_REGISTERS)' COPY_REGISTER_BITS=$(COPY_REGISTER_BITS) SLOT_SETTINGS=$(SLOT_SETTINGS) \
 	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" SDC=$(SDC_FUNC) SPEF=$(SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(CHECK_OPENROAD) scripts/signoff/measure_layout.tcl > $(CHECKS_DIR)/layout/final.log 2>&1; \
 	status=$$?; grep -v -E '^\[(INFO|WARNING)' $(CHECKS_DIR)/layout/final.log; exit $$status

@@ -91,14 +91,33 @@ if {$::env(PART) eq "start"} {
 }
 row "utilization final (%)" [format %.1f $utilization] - ok
 
+# SLOT
+# The requirements' slot: 1.5:1, samples in at the west edge and out at the
+# east. A derivative for another slot gives its own in SLOT_SETTINGS.
+set slot_aspect 1.5
+set slot_aspect_text 1.5
+set slot_aspect_label "west to east"
+set slot_sides {
+  in_*        west
+  out_*       east
+  reg_*       south
+  cfg_*       south
+  core_clk    north
+  core_rst_n  north
+  scan_*      north
+}
+if {[info exists ::env(SLOT_SETTINGS)] && $::env(SLOT_SETTINGS) ne ""} {
+  source $::env(SLOT_SETTINGS)
+}
+
 # OUTLINE
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 set die_aspect [expr {$die_width / $die_height}]
 row "die (um)" [format "%.2f x %.2f" $die_width $die_height] - ok
-row "die aspect ratio, west to east" [format %.4f $die_aspect] "1.5 +-1%" \
-  [expr {abs($die_aspect / 1.5 - 1) <= 0.01 ? "ok" : "MISS"}]
+row "die aspect ratio, $slot_aspect_label" [format %.4f $die_aspect] "$slot_aspect_text +-1%" \
+  [expr {abs($die_aspect / $slot_aspect - 1) <= 0.01 ? "ok" : "MISS"}]
 row "cells" $cells - ok
 row "SLVT share of cells (%)" [format %.1f [expr {100.0 * $slvt_cells / $cells}]] "<= 28" \
   [expr {100.0 * $slvt_cells / $cells <= 28.0 ? "ok" : "MISS"}]
@@ -181,15 +200,7 @@ foreach register [lsort -dictionary [dict keys $registers]] {
 }
 
 # PIN SIDES
-set sides {
-  in_*        west
-  out_*       east
-  reg_*       south
-  cfg_*       south
-  core_clk    north
-  core_rst_n  north
-  scan_*      north
-}
+set sides $slot_sides
 set die [$block getDieArea]
 set placed [dict create]
 set wrong [dict create]
