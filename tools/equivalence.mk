@@ -377,6 +377,53 @@ equivalence-placed-5.0: $(EQUIVALENCE_P50_INPUTS)/reference.v $(EQUIVALENCE_P50_
 	done; \
 	exit $$failed
 
+# RELEASE 6.0 PLACED NETLIST
+# The same proofs on the 6.0 placement in the tall slot, against the 5.0
+# RTL that 6.0 builds. CI runs it on the release under work.
+EQUIVALENCE_P60_DIR ?= $(BUILD)/equivalence-placed-6.0
+EQUIVALENCE_P60_INPUTS := $(EQUIVALENCE_P60_DIR)/inputs
+
+.PHONY: equivalence-placed-6.0
+
+$(EQUIVALENCE_P60_INPUTS)/reference.sum: $(E50)/design.json FORCE
+	$(call stamp,$< $(call design_files,$<),$(EQUIVALENCE_50_LIB_FILES))
+
+$(EQUIVALENCE_P60_INPUTS)/reference.v: $(EQUIVALENCE_P60_INPUTS)/reference.sum tools/equivalence.mk
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_50_LIB_FILES)) --remove-port scan_out \
+	  --findings $(@D)/reference.findings --threads $(THREADS) -o $@ $(call design_files,$(E50)/design.json) \
+	  > $(EQUIVALENCE_P60_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_P60_DIR)/reference.log; exit 1; }
+
+$(EQUIVALENCE_P60_INPUTS)/single.v: $(E60_FLOW)/place/$(DESIGN).odb tools/equivalence.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< PLACED_NETLIST=$(EQUIVALENCE_P60_DIR)/$(DESIGN)_placed.v PROOF_NETLIST=$(@D)/placed.v SINGLE_NETLIST=$@ \
+	$(call layout,tools/equivalence.tcl,$(EQUIVALENCE_P60_DIR)/netlist.log) || { tail -20 $(EQUIVALENCE_P60_DIR)/netlist.log; exit 1; }
+	@grep 'register copies' $(EQUIVALENCE_P60_DIR)/netlist.log
+
+$(EQUIVALENCE_P60_INPUTS)/stages/ladder.txt: $(E50)/synth/$(DESIGN).v
+	@mkdir -p $(EQUIVALENCE_P60_INPUTS)
+	rm -rf $(EQUIVALENCE_P60_INPUTS)/stages
+	cp -r $(E50)/synth/stages $(EQUIVALENCE_P60_INPUTS)/stages
+	@test -f $@ || { echo "equivalence-placed-6.0: synthesis wrote no stages"; exit 1; }
+
+equivalence-placed-6.0: $(EQUIVALENCE_P60_INPUTS)/reference.v $(EQUIVALENCE_P60_INPUTS)/single.v $(EQUIVALENCE_P60_INPUTS)/stages/ladder.txt
+	@liberty=$$(printf "'%s', " $(EQUIVALENCE_50_LIB_FILES)); \
+	for job in $(EQUIVALENCE_JOBS); do \
+	  sed -e "s|@LIBERTY@|$${liberty%, }|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	    tools/equivalence_$$job.yaml > $(EQUIVALENCE_P60_DIR)/$$job.yaml || exit 1; \
+	done
+	@cd "$$(readlink -f $(EQUIVALENCE_P60_DIR))" || exit 1; failed=0; \
+	for job in $(EQUIVALENCE_JOBS); do \
+	  rm -f $${job}_report.json; \
+	  $(call prove,$$job.yaml) > $$job.out 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference|diagnosis' $$job.out | sed "s/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /placed-6.0 $$job: /"; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "equivalence-placed-6.0: $$job ended with exit $$status (0 is a proof)"; failed=1; \
+	  elif [ ! -s $${job}_report.json ]; then \
+	    echo "equivalence-placed-6.0: $$job wrote no report"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # RELEASE 5.0 AGAINST 4.0
 # The 5.0 RTL is proved against the 4.0 RTL as in the 4.0 proof, with the
 # window path (pdm_moments, pdm_pilot_sums and pdm_window_ctrl) cut out of
