@@ -216,11 +216,12 @@ interfaces: $(ROUTED_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$
 include eco.mk
 include eco/4.0/tests.mk
 include eco/5.0/tests.mk
+include eco/6.0/checks.mk
 
 .PHONY: eco-views
 # The 1.2 layout is wired from its spare patch, not from its synthesized
 # netlist, so that netlist, which the equiv check reads, is built here.
-eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0 views-3.0 views-4.0 views-5.0
+eco-views: views-1.1 views-1.2 $(E12)/synth/$(DESIGN).v views-2.0 views-3.0 views-4.0 views-5.0 views-6.0
 
 # CHECKS
 # Each mode's constraints name only what exists and leave no endpoint
@@ -296,8 +297,8 @@ endef
 
 # make signoff ends with the rebuild check of every release: its views
 # against the checksums of its release run.
-RELEASES := 1.0 1.1 1.2 2.0 3.0 4.0 5.0
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0 signoff-4.0 signoff-5.0 release-checks
+RELEASES := 1.0 1.1 1.2 2.0 3.0 4.0 5.0 6.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-3.0 signoff-4.0 signoff-5.0 signoff-6.0 release-checks
 signoff: $(addprefix signoff-,$(RELEASES))
 	@$(MAKE) --no-print-directory release-checks
 
@@ -345,6 +346,13 @@ E50_CHECKS := LATENCY_CASES="workload gaps reset_core clip_reads" SDC_FUNC=$(E50
 
 signoff-5.0: views-5.0 $(E50)/synth/$(DESIGN).v
 	$(call release_signoff,eco/5.0/$(DESIGN)-5.0.toml,$(DESIGN)-5.0,$(E50_FINAL),$(E50)/synth,$(E50_SOURCE),$(E50)/checks,-5.0,$(E50_CHECKS),$(E50_FLOW)/floorplan/$(DESIGN).def)
+
+# Release 6.0 is 5.0 in a tall slot, so its layout check takes the slot's
+# aspect ratio and pin edges; the rest is 5.0's.
+E60_CHECKS := $(E50_CHECKS) SLOT_SETTINGS=eco/6.0/slot.tcl
+
+signoff-6.0: views-6.0 $(E60_NETLIST)
+	$(call release_signoff,eco/6.0/$(DESIGN)-6.0.toml,$(DESIGN)-6.0,$(E60_FINAL),$(E50)/synth,$(E60_SOURCE),$(E60)/checks,-6.0,$(E60_CHECKS),$(E60_FLOW)/floorplan/$(DESIGN).def)
 
 # POWER BREAKDOWN
 # The power check alone on a release, then its power split by part, unit,

@@ -9,8 +9,11 @@ include tools/equivalence.mk
 CI_STEPS := model signoff place equivalence early
 CI_CORES ?= 8
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
-LAST_RELEASE := 5.0
-LAST_CONFIG := eco/5.0/$(DESIGN)-5.0.toml
+LAST_RELEASE := 6.0
+LAST_CONFIG := eco/6.0/$(DESIGN)-6.0.toml
+# Release 6.0 builds 5.0's RTL, so its design and sources are 5.0's.
+LAST_DESIGN := $(E50)/design.json
+LAST_SOURCE := $(E50_SOURCE)
 
 .PHONY: ci ci-model ci-signoff ci-place ci-equivalence ci-early
 
@@ -34,14 +37,15 @@ ci:
 # MODEL CHECKS
 # The frozen design's model checks and sample-path bench, then those of
 # the release under work on its patched copy: the window path's equality
-# bench with its fault runs and the estimator bench of 5.0, and the delay
+# bench with its fault and survivor runs and the estimator bench of 5.0,
+# which 6.0 builds, and the delay
 # buffer's sample-path and equality benches of 4.0, whose buffer 5.0
 # keeps. pytest ends with 5 when it finds no test, which fails here too.
-ci-model: $(ECO_BUILD)/$(LAST_RELEASE)/design.json
+ci-model: $(LAST_DESIGN)
 	python3 -m pytest -q tests/
 	tests/unit/samplepath/run.sh
-	cd $(ECO_BUILD)/$(LAST_RELEASE)/src && python3 -m pytest -q tests/
-	@$(MAKE) --no-print-directory -f ci.mk window-equivalence-5.0 window-equivalence-5.0-faults unit-estimator-5.0 \
+	cd $(LAST_SOURCE) && python3 -m pytest -q tests/
+	@$(MAKE) --no-print-directory -f ci.mk window-equivalence-5.0 window-equivalence-5.0-faults window-equivalence-5.0-mutants unit-estimator-5.0 \
 	  unit-samplepath-4.0 buffer-equivalence-4.0 buffer-equivalence-4.0-faults
 
 # The sample path bench of 1.2 connects the delay buffer by name and lists
@@ -72,7 +76,7 @@ tail -1 $(3).log | grep -q '^SIGNOFF \(PASS\|PARTIAL\) ' || { echo "ci: sign-off
 test -s $(3)/report.json || { echo "ci: sign-off of $(1) wrote no report"; exit 1; }
 endef
 
-ci-signoff: $(ECO_BUILD)/$(LAST_RELEASE)/design.json
+ci-signoff: $(LAST_DESIGN)
 	@mkdir -p $(BUILD)
 	@$(call ci_signoff,$(LAST_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(SIGNOFF_CI_DIR)-$(LAST_RELEASE))
 
@@ -82,27 +86,27 @@ comma := ,
 # The release under work from synthesis through placement, with the checks
 # of its constraints in both modes, of its floorplan and of the placed
 # design against the floorplan and scan targets.
-E50_PLACED_DEF := $(E50_FLOW)/place/$(DESIGN).def
-E50_CHECK_ENV := LEF_FILES="$(E50_LEF_FILES)" LIB_FILES="$(E50_LIB_FILES)"
+E60_PLACED_DEF := $(E60_FLOW)/place/$(DESIGN).def
+E60_CHECK_ENV := LEF_FILES="$(E60_LEF_FILES)" LIB_FILES="$(E60_LIB_FILES)" EARLIER_DEF=$(E50_FINAL)/$(DESIGN).def
 
-ci-place: $(E50_FLOW)/place/$(DESIGN).odb
-	$(E50_CHECK_ENV) DEF=$(E50_PLACED_DEF) SDC=$(E50_SDC_FUNC) MODE=func $(CHECK) scripts/check_constraints.tcl > $(E50_FLOW)/check_func.log 2>&1 \
-	  || { grep -E 'FAIL|check_' $(E50_FLOW)/check_func.log; exit 1; }
-	$(E50_CHECK_ENV) DEF=$(E50_PLACED_DEF) SDC=$(E50_SDC_SHIFT) MODE=shift $(CHECK) scripts/check_constraints.tcl > $(E50_FLOW)/check_shift.log 2>&1 \
-	  || { grep -E 'FAIL|check_' $(E50_FLOW)/check_shift.log; exit 1; }
-	$(E50_CHECK_ENV) STAGE=floorplan DEF=$(E50_FLOW)/floorplan/$(DESIGN).def $(CHECK) eco/5.0/check_floorplan.tcl > $(E50_FLOW)/check_floorplan.log 2>&1 \
-	  || { grep -E 'FAIL|check_' $(E50_FLOW)/check_floorplan.log; exit 1; }
-	$(E50_CHECK_ENV) STAGE=place DEF=$(E50_PLACED_DEF) $(CHECK) eco/5.0/check_floorplan.tcl > $(E50_FLOW)/check_place.log 2>&1 \
-	  || { grep -E 'FAIL|check_' $(E50_FLOW)/check_place.log; exit 1; }
-	grep -h 'check_' $(E50_FLOW)/check_*.log
+ci-place: $(E60_FLOW)/place/$(DESIGN).odb
+	$(E60_CHECK_ENV) DEF=$(E60_PLACED_DEF) SDC=$(E60_SDC_FUNC) MODE=func $(CHECK) scripts/check_constraints.tcl > $(E60_FLOW)/check_func.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E60_FLOW)/check_func.log; exit 1; }
+	$(E60_CHECK_ENV) DEF=$(E60_PLACED_DEF) SDC=$(E60_SDC_SHIFT) MODE=shift $(CHECK) scripts/check_constraints.tcl > $(E60_FLOW)/check_shift.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E60_FLOW)/check_shift.log; exit 1; }
+	$(E60_CHECK_ENV) STAGE=floorplan DEF=$(E60_FLOW)/floorplan/$(DESIGN).def $(CHECK) eco/6.0/check_floorplan.tcl > $(E60_FLOW)/check_floorplan.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E60_FLOW)/check_floorplan.log; exit 1; }
+	$(E60_CHECK_ENV) STAGE=place DEF=$(E60_PLACED_DEF) $(CHECK) eco/6.0/check_floorplan.tcl > $(E60_FLOW)/check_place.log 2>&1 \
+	  || { grep -E 'FAIL|check_' $(E60_FLOW)/check_place.log; exit 1; }
+	grep -h 'check_' $(E60_FLOW)/check_*.log
 
-# The placed netlist of that flow against its RTL, and the release's RTL
-# against the one before it.
-ci-equivalence: equivalence-placed-5.0 equivalence-5.0
+# The placed netlist of that flow against its RTL, and that RTL (5.0's)
+# against 4.0's.
+ci-equivalence: equivalence-placed-6.0 equivalence-5.0
 
 # EARLY SIGN-OFF ON THE PLACED DEF
 EARLY_DIR := $(BUILD)/signoff/early-$(LAST_RELEASE)
 
-ci-early: $(E50_FLOW)/place/$(DESIGN).odb
-	signoff run $(LAST_CONFIG) --early $(E50_PLACED_DEF) --out $(EARLY_DIR)
+ci-early: $(E60_FLOW)/place/$(DESIGN).odb
+	signoff run $(LAST_CONFIG) --early $(E60_PLACED_DEF) --out $(EARLY_DIR)
 	@test -s $(EARLY_DIR)/report.json || { echo "ci: the early run wrote no report"; exit 1; }

@@ -451,4 +451,66 @@ try-figures-5.0: $(E50_FLOW)/global_route/$(DESIGN).odb
 	  $(call layout,eco/5.0/try_figures.tcl,$(E50_FLOW)/try_figures.log) || { tail -5 $(E50_FLOW)/try_figures.log; exit 1; }
 	@grep '^try_figures:' $(E50_FLOW)/try_figures.log
 
-LAST_FINAL := $(E50_FINAL)
+
+# RELEASE 6.0
+# Release 5.0 for a tall slot: 5.0's RTL and synthesized netlist, laid out
+# anew in an outline of 1:1.5 with 5.0's pins turned a quarter clockwise.
+# eco/6.0/turn_pins.py turns the pin order of 5.0's final layout, and
+# eco/6.0/floorplan_start.tcl sets the outline and places the macros as
+# the stacked column or the facing pair (E60_PLACE). E60_TRY runs a trial
+# in a folder of its own.
+E60 := $(ECO_BUILD)/6.0
+E60_SOURCE := $(E50_SOURCE)
+E60_CONSTRAINTS := $(E50_CONSTRAINTS)
+E60_SDC_FUNC := $(E50_SDC_FUNC)
+E60_SDC_SHIFT := $(E50_SDC_SHIFT)
+E60_LIB_FILES := $(E50_LIB_FILES)
+E60_FAST_LIB_FILES := $(E50_FAST_LIB_FILES)
+E60_LEF_FILES := $(E50_LEF_FILES)
+E60_SRAM_MODELS := $(E50_SRAM_MODELS)
+E60_ENV := $(E50_ENV)
+E60_NETLIST := $(E50)/synth/$(DESIGN).v
+E60_PLACE ?= pair
+E60_TRY ?=
+E60_FLOW := $(E60)/flow$(if $(E60_TRY),-$(E60_TRY))
+E60_SETTINGS := eco/6.0/flow.tcl
+E60_SCRIPTS := eco/1.1/spare_cells.tcl eco/6.0/floorplan_start.tcl eco/5.0/pin_order.py eco/6.0/turn_pins.py
+E60_FLOW_ENV := $(E60_ENV) MACRO_PLACE=$(E60_PLACE)
+E60_PIN_SOURCE := $(E50_FINAL)/$(DESIGN).def
+
+$(E60_FLOW)/start/start.sum: $(E50)/synth/inputs.sum $(E60_PIN_SOURCE) FORCE
+	$(call stamp,$(E50)/synth/inputs.sum $(E60_PIN_SOURCE) $(E60_SETTINGS) $(E60_SCRIPTS) $(FLOW_COMMON),$(E60_FLOW_ENV))
+
+$(E60_FLOW)/start/$(DESIGN).def: $(E60_FLOW)/start/start.sum | $(E60_NETLIST)
+	python3 eco/5.0/pin_order.py $(E60_PIN_SOURCE) $(@D)/pins-5.0.order
+	python3 eco/6.0/turn_pins.py $(@D)/pins-5.0.order $(@D)/pins.order
+	$(E60_FLOW_ENV) NETLIST=$(E60_NETLIST) SDC=$(E60_SDC_FUNC) FLOW_SETTINGS=$(E60_SETTINGS) FLOW_DIR=$(E60_FLOW) \
+	  PIN_ORDER=$(@D)/pins.order OUT_DEF=$@.new \
+	  $(call layout,eco/6.0/floorplan_start.tcl,$(@D)/start.log) || { tail -20 $(@D)/start.log; exit 1; }
+	@grep '^floorplan:' $(@D)/start.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E60_FLOW)/start/inputs.sum: $(E50)/synth/inputs.sum $(E60_FLOW)/start/$(DESIGN).def FORCE
+	$(call stamp,$(E50)/synth/inputs.sum $(E60_FLOW)/start/$(DESIGN).def,)
+
+$(eval $(call stages,$(E60_FLOW)/start/inputs.sum,$(E60_NETLIST),$(E60_FLOW),$(E60_SETTINGS),-6.0,$(E60_SCRIPTS),$(E60_SDC_FUNC),$(E60_FLOW_ENV)))
+
+E60_FINAL := $(E60)/final
+E60_DB := $(E60_FLOW)/eco/$(DESIGN).odb
+$(eval $(call hand_off_views,6.0,$(E60_DB),$(E60_FLOW)/eco/$(DESIGN).def,$(E60_FINAL),$(E60)/views,$(E60_CONSTRAINTS),$(E60_ENV)))
+
+.PHONY: views-6.0 release-6.0 check-views-6.0 interfaces-6.0 try-figures-6.0
+views-6.0: $(call view_files,$(E60_FINAL)) $(E60_FINAL)/manifest.txt
+release-6.0: views-6.0
+	python3 scripts/view_checksums.py compare $(E60_FINAL) runs/release-6.0-views.sha256
+check-views-6.0:
+	@$(E60_ENV) $(call check_views,$(E60_FINAL))
+interfaces-6.0: $(E60_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,$(E60_FINAL)/$(DESIGN).$(view))
+	@$(call interface_figures,$(E60_DB),$(E60_FINAL),$(E60)/interfaces,$(E60_ENV))
+
+try-figures-6.0: $(E60_FLOW)/global_route/$(DESIGN).odb
+	$(E60_FLOW_ENV) IN_DB=$< SDC=$(E60_SDC_FUNC) REPORTS=$(E60_FLOW)/reports FLOW_SETTINGS=$(E60_SETTINGS) FLOW_DIR=$(E60_FLOW) \
+	  $(call layout,eco/6.0/try_figures.tcl,$(E60_FLOW)/try_figures.log) || { tail -5 $(E60_FLOW)/try_figures.log; exit 1; }
+	@grep '^try_figures:' $(E60_FLOW)/try_figures.log
+
+LAST_FINAL := $(E60_FINAL)

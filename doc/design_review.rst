@@ -523,3 +523,61 @@ both checks; at exactly 1.5:1 the first outline would start at 53.3%, so
 the outline uses the 1% that the layout check allows on the ratio; the
 power estimate of 40.87 mW stood close to the 41.0 mW goal before the
 shorter wires were counted.
+
+Release 6.0 plan review
+-----------------------
+
+The first two rows are the findings of the plan's review of release 6.0
+(Curassow-PDM design review, section on release 6.0), and the last is
+from the reading of the 5.0 layout and its survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MX and R180 put every M4 pin centre of a macro 24 nm off the
+       tracks, and 5.0's floorplan check tests only the macro's lower edge
+       against the 48 nm grid, so a delay macro flipped to MX flush north
+       would pass it with every pin between tracks.
+     - serious
+     - MX and R180 macros stand 24 nm off the 48 nm grid, 24 nm short of
+       flush. 6.0's window macro is R180 at y 106.056 um. The 6.0
+       floorplan check tests every macro pin centre against the M4 tracks.
+     - ``eco/6.0/check_floorplan.tcl`` in CI, seen to fail on a delay
+       macro in MX flush north (``make check-floorplan-6.0-faults``)
+   * - In the facing pair a window macro flush north would share at least
+       8.7 um of rows with the pair and leave an accumulator strip of at
+       most 12.25 um, against about 1,889 um2 of moment and pilot sums.
+     - serious
+     - In that starting point the window macro stands in R180 in the
+       northwest, pins east with its read pins at the top, and the
+       accumulators take the 104 um wide region east of it above the pair.
+       It shares 10.34 um of rows with the pair and its halos.
+     - ``runs/floorplan-6.0.rst``; 6.0 floorplan check
+   * - Mutant 16 of the locked bench (the moment hold register's clock
+       inverted) survived every bench, since it loads the same partials
+       half a cycle early in a simulation without delays.
+     - minor
+     - The window equality bench checks that both hold registers (moments
+       and pilot sums) keep the value that they took just after a rising
+       edge of the core clock through the falling edge and up to the next
+       rising edge. The mutant now fails with 7,726 mismatches. The check
+       before the rising edge has not been seen to fail alone, and a
+       register that holds unknown values is not checked.
+     - ``make window-equivalence-5.0-mutants`` (3 of 3 caught), in CI
+
+Minor points of the review, all fixed in the plan: with ``keep =
+["ports"]`` the frozen check no longer holds the pin order, so the 6.0
+floorplan check compares each pin's edge and rank with 5.0's final DEF
+under the quarter turn (seen to fail on two pins swapped); the plan names
+all four departures from the requirements (input, output and register
+edges, and the long axis); the input budget is 284 ps after the setup
+uncertainty and about 255 ps of data delay after the derates; 15.6 um of
+the 19.92 um between the stacked delay macros are clear of both halos.
+The reviewer's request for a drop limit below 3% was not taken, since the
+requirements give this block 3% per rail; the integration notes give the
+drop that 6.0 leaves to the die's grid.

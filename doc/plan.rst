@@ -758,6 +758,29 @@ registers by about 60 ps. The outline is the smallest die within 54
 the release must hold its final cells to at most 6,500 um2, its die to at
 most 25,200 um2 and its power on the workload to at most 41.0 mW.
 
+Release 6.0 is 5.0 for a tall slot, 1:1.5 with the long axis south to
+north, for a die plan that stands the sixteen copies in one row with the
+channelizer to their north and the equalizers to their south. It builds
+5.0's RTL and starts from 5.0's synthesized netlist, so its function,
+port names, budgets and latencies are 5.0's. The kit's rows and the
+macros' M4 pins fix the block's orientation, so the block is laid out
+anew rather than turned. The outline is the smallest die within 54
++-0.5% starting utilization and 1% of 1:1.5, with the core height in
+steps of 2.16 um along the long axis and the width in steps of eight
+sites. On 5.0's 5,588.8 um2 of cells and 6,990.5 um2 of macros that is a
+core of 123.12 x 187.92 um and a die of 127.44 x 192.24 um (24,499 um2,
+54.37% at the start), 5.0's die turned. The ports turn with the block, a
+quarter clockwise: ``in_*`` on the north edge, ``out_*`` on the south
+edge, ``reg_*``, ``cfg_clk`` and ``cfg_rst_n`` on the west edge, and
+``core_clk``, ``core_rst_n`` and ``scan_*`` on the east edge, each edge in
+5.0's order turned the same way. The requirements name the west, east
+and south edges for these ports and a long axis west to east; 6.0 departs
+from all four as a derivative for another die plan. Macros in MX or R180
+stand 24 nm off the 48 nm grid so that their M4 pins stay on the tracks.
+The scan chains lie in horizontal stripes with their ports on the east
+edge. The release must hold its final cells to at most 6,500 um2, its die
+to at most 25,200 um2 and its power on the workload to at most 41.0 mW.
+
 Verification plan
 -----------------
 

@@ -69,3 +69,12 @@ rev50-4,the same (sign-off at the plain bars),sign-off,17.1,0.0,5.7,0,0,,,40.099
 rev50-6,rev50-4 with the lane select copied; downsizing refusing new slew or load violations with a 20 ps floor (the layout of 3725a99),fill and eco,13.4,0.0,6.3,0,0,13495,,
 rev50-6,the same (record run with --record),sign-off,18.7,0.0,6.2,0,0,,43932,39.861
 signoff-17,release run of 8ee984a: the 5.0 layout of 3725a99,sign-off,18.7,0.0,6.2,0,0,,43932,39.861
+rev60-column,5.0 netlist in the tall slot: delay macros stacked flush east with the window macro R0 flush north in the west (E60_PLACE=column),placement,18.9,0.0,9.7,,,13349,,
+rev60-column,the same,clock tree,15.6,0.0,5.3,,,13482,,
+rev60-column,the same,global route,11.2,0.0,5.5,0,,13511,,
+rev60-pair,5.0 netlist in the tall slot: facing pair flush east between the ingress and derotator bands with the window macro R180 in the northwest (E60_PLACE=pair),placement,24.1,0.0,19.9,,,13316,,
+rev60-pair,the same,clock tree,16.2,0.0,5.2,,,13462,,
+rev60-pair,the same,global route,12.7,0.0,6.9,0,,13485,,
+rev60-1,rev60-pair routed (the first 6.0 layout),fill and eco,12.2,0.0,5.3,0,0,13449,,
+rev60-1,the same (make signoff-6.0 SIGNOFF_ARGS=--record): electrical failed on one downsized write data net at 323 ps against 320 and the own layout check on 29.5% SLVT against 28%,sign-off,19.3,0.0,5.2,0,0,,,39.795
+rev60-2,rev60-1 with downsized nets held to 300 ps and SLVT cells back to LVT down to 26%,fill and eco,12.3,0.0,5.4,0,0,13449,,

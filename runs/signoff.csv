@@ -118,3 +118,20 @@ curassow_pdm-5.0,setup_slack_ns,0.018732
 curassow_pdm-5.0,synth_cells,39695
 curassow_pdm-5.0,timed_endpoints,26010
 curassow_pdm-5.0,wire_length_um,289205
+curassow_pdm-6.0,bench_cycles,3997
+curassow_pdm-6.0,bench_matrix_latency_cycles,140
+curassow_pdm-6.0,bench_sample_latency_cycles,655
+curassow_pdm-6.0,bench_throughput_samples_per_cycle,4
+curassow_pdm-6.0,cell_area_um2,6373.14
+curassow_pdm-6.0,core_area_um2,23136.7
+curassow_pdm-6.0,die_area_um2,24499.1
+curassow_pdm-6.0,excepted_endpoints,1508
+curassow_pdm-6.0,exceptions,12
+curassow_pdm-6.0,hold_slack_ns,0.005198
+curassow_pdm-6.0,max_delays_ns,15.889
+curassow_pdm-6.0,period_ns,0.889
+curassow_pdm-6.0,power_mw,39.7158
+curassow_pdm-6.0,setup_slack_ns,0.018347
+curassow_pdm-6.0,synth_cells,39695
+curassow_pdm-6.0,timed_endpoints,26010
+curassow_pdm-6.0,wire_length_um,268595
