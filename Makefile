@@ -434,6 +434,24 @@ power-compare-5.0:
 	  --work $(BUILD)/power/compare-5.0 --threads $(THREADS) $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef $(E40_MACRO).lef) \
 	  --out $(BUILD)/power/compare-5.0.rst
 
+# 6.0 AGAINST 5.0
+# The same tables for the tall slot, after make signoff-5.0, signoff-6.0,
+# power-check-5.0 and power-check-6.0 of the same build. 6.0's synthesized
+# netlist is 5.0's.
+.PHONY: power-compare-6.0 area-breakdown-6.0
+power-compare-6.0:
+	python3 scripts/power_compare.py \
+	  5.0=$(BUILD)/signoff/$(DESIGN)-5.0,$(E50_FINAL)/$(DESIGN).v,eco/5.0/$(DESIGN)-5.0.toml,$(BUILD)/power_check/5.0/power_check.log \
+	  6.0=$(BUILD)/signoff/$(DESIGN)-6.0,$(E60_FINAL)/$(DESIGN).v,eco/6.0/$(DESIGN)-6.0.toml,$(BUILD)/power_check/6.0/power_check.log \
+	  --work $(BUILD)/power/compare-6.0 --threads $(THREADS) $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef $(E40_MACRO).lef) \
+	  --out $(BUILD)/power/compare-6.0.rst
+
+area-breakdown-6.0:
+	@mkdir -p $(BUILD)/area-6.0
+	python3 scripts/area_breakdown.py --synth $(E60_NETLIST) --final $(E60_FINAL)/$(DESIGN).def \
+	  --lef $(AREA_LEF_FILES) $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef $(E40_MACRO).lef) \
+	  --report $(BUILD)/signoff/$(DESIGN)-6.0/report.json --out $(BUILD)/area-6.0/breakdown.txt --cells $(BUILD)/area-6.0/cells.tsv
+
 area-breakdown-4.0 area-breakdown-5.0: area-breakdown-%:
 	@mkdir -p $(BUILD)/area-$*
 	python3 scripts/area_breakdown.py --synth $(ECO_BUILD)/$*/synth/$(DESIGN).v --final $(ECO_BUILD)/$*/final/$(DESIGN).def \
@@ -450,12 +468,13 @@ area-breakdown-4.0 area-breakdown-5.0: area-breakdown-%:
 POWER_CHECK_DIR = $(BUILD)/power_check/$*
 POWER_LIMIT_4.0 := 42.3
 POWER_LIMIT_5.0 := 41.0
-.PHONY: power-check-2.0 power-check-4.0 power-check-5.0
-power-check-2.0 power-check-4.0 power-check-5.0: power-check-%:
+POWER_LIMIT_6.0 := 41.0
+.PHONY: power-check-2.0 power-check-4.0 power-check-5.0 power-check-6.0
+power-check-2.0 power-check-4.0 power-check-5.0 power-check-6.0: power-check-%:
 	@mkdir -p $(POWER_CHECK_DIR)
 	@test -f $(BUILD)/signoff/$(DESIGN)-$*/activity/activity.tcl || { echo "power-check: no workload activity; run make signoff-$* first"; exit 1; }
 	DEF=$(ECO_BUILD)/$*/final/$(DESIGN).def SPEF=$(ECO_BUILD)/$*/final/$(DESIGN).slow.spef \
-	  SDC=$(if $(filter 4.0 5.0,$*),$(E40_SDC_FUNC),$(SDC_FUNC)) ACTIVITY=$(BUILD)/signoff/$(DESIGN)-$*/activity/activity.tcl \
+	  SDC=$(if $(filter 4.0 5.0 6.0,$*),$(E40_SDC_FUNC),$(SDC_FUNC)) ACTIVITY=$(BUILD)/signoff/$(DESIGN)-$*/activity/activity.tcl \
 	  TT_LIB_FILES="$(TT_LIB_FILES)" LEF_FILES="$(E40_LEF_FILES)" MACRO_MW="$(MACRO_MW)" DROP_LIMIT_PCT=3.0 WORK=$(POWER_CHECK_DIR) \
 	  $(if $(POWER_LIMIT_$*),POWER_LIMIT_MW=$(POWER_LIMIT_$*)) \
 	  $(CHECK) scripts/power_check.tcl > $(POWER_CHECK_DIR)/power_check.log 2>&1; status=$$?; \
