@@ -226,6 +226,10 @@ expected line:
 - a delay macro flipped to MX flush north: ``523 of 523 M4 signal pins of
   u_delay_buffer.g_bank\[0\].u_sram.u_macro are off the M4 tracks``.
 
+The macro clock bench and the interface figures know no positions, so
+6.0 runs 5.0's. The port route and pin slack scripts of 4.0 measure pins
+that stand over a macro, and 6.0 has none, so they were not run for it.
+
 The own layout check takes the slot from ``eco/6.0/slot.tcl``
 (``SLOT_SETTINGS``). On 5.0's final layout with 6.0's slot it reports the
 ratio (1.5085 against 1:1.5) and all seven pin groups as misses.

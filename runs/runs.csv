@@ -78,3 +78,4 @@ rev60-pair,the same,global route,12.7,0.0,6.9,0,,13485,,
 rev60-1,rev60-pair routed (the first 6.0 layout),fill and eco,12.2,0.0,5.3,0,0,13449,,
 rev60-1,the same (make signoff-6.0 SIGNOFF_ARGS=--record): electrical failed on one downsized write data net at 323 ps against 320 and the own layout check on 29.5% SLVT against 28%,sign-off,19.3,0.0,5.2,0,0,,,39.795
 rev60-2,rev60-1 with downsized nets held to 300 ps and SLVT cells back to LVT down to 26%,fill and eco,12.3,0.0,5.4,0,0,13449,,
+signoff-18,release run of 19da1f5: the 6.0 layout (rev60-2),sign-off,18.3,0.0,5.2,0,0,,43571,39.716
