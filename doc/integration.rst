@@ -904,3 +904,185 @@ position of every pin is in the hand-off DEF and LEF.
 - The input ports keep 43.8 ps of setup at the 578 ps budget against 4.0's
   59.9: the hold padding that their minimum input delay of 0 needs lies
   on the same paths, and 5.0 pads them with the kit's hold cells.
+
+Release 6.0, the block in a tall slot
+-------------------------------------
+
+Release 6.0 is release 5.0 for a tall slot, for a die plan that stands
+the sixteen copies side by side in one row with the channelizer to their
+north and the equalizers to their south. The netlist, the function, the
+port names, the budgets, the clocks and both latencies (655 and 140
+cycles) are those of 5.0. The block cannot be 5.0 turned in the parent,
+since the kit's rows and routing directions are fixed and the SRAM
+macros' pins must face east or west, so it is laid out anew. The figures
+below come from ``make interfaces-6.0`` on the layout of commit 19da1f5,
+whose views the release run ``signoff-18`` rebuilt equal to their
+checksums.
+
+The block is a rectangle of 127.44 x 192.24 um (24,499 um^2, width over
+height 0.6629, 1:1.5085), 5.0's outline turned. The core starts 2.16 um
+inside each edge. The ports turn with the block, a quarter clockwise, and
+each edge keeps 5.0's order turned the same way: 5.0's west edge from
+south to north is the north edge from west to east, its north edge from
+west to east the east edge from north to south, its east edge from north
+to south the south edge from east to west, and its south edge from east
+to west the west edge from south to north. A parent that turns its bus
+plan with the block therefore needs no crossing between the buses and
+the pins: the channelizer's sample bus arrives at the north edge in the
+order that reached 5.0's west edge, the output bus leaves the south edge
+towards the equalizers, and the register and test buses keep their
+order. Each pin stands on the layer of the other direction next to its
+5.0 layer (M5 and M7 on the north and south edges, M4 and M6 on the
+east and west), and no pin stands over a macro.
+
+.. list-table:: Pins of 6.0 by edge (positions along the edge from the lower left corner)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - north
+     - ``in_*``
+     - 134
+     - 52.05
+     - 116.60
+   * - south
+     - ``out_*``
+     - 129
+     - 13.16
+     - 51.92
+   * - west
+     - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - 85
+     - 44.75
+     - 101.00
+   * - east
+     - ``core_clk``, ``core_rst_n``, ``scan_*``
+     - 38
+     - 9.90
+     - 182.36
+
+The window macro stands in the northwest corner and blocks the west edge
+above y 103.9 um and the north edge west of x 21.0 um. The delay pair
+stands flush east from y 28.08 to 112.08 um, so the east pins lie below
+and above it: ``core_clk`` at y 23.92 um and ``core_rst_n`` at 25.21 um,
+below the pair, and the scan pin pairs in the order of their chains from
+the north end down. The exact position of every pin is in the hand-off
+DEF and LEF.
+
+.. list-table:: Port paths of 6.0, worst slack in ps (``make interfaces-6.0``)
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - func setup, SS
+     - func hold, FF
+     - shift hold, FF
+   * - ``in_*`` (north)
+     - input delay 578 ps
+     - +69.5
+     - +15.8
+     - +15.8
+   * - ``out_*`` (south)
+     - output delay 400 ps
+     - +112.9
+     - +52.5
+     - +52.5
+   * - ``reg_*`` in, ``cfg_rst_n``
+     - 2.5 ns
+     - +1,862.1
+     - +6.4
+     - +6.4
+   * - ``reg_*`` out
+     - 2.5 ns
+     - +2,109.2
+     - +69.0
+     - +69.0
+   * - ``scan_in*``
+     - 40% of the period
+     - +224.1 (func)
+     - +14.7
+     - +14.7
+   * - ``scan_out*``
+     - 40% of the period
+     - +199.2 (func)
+     - +34.6
+     - +34.6
+
+.. list-table:: Insertion delay from the clock pin, func mode, 6.0 (``make interfaces-6.0``)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Sinks
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``core_clk``, SS
+     - 6,017 registers
+     - 182.0
+     - 194.9
+     - 188.6
+     - 12.9
+   * - ``core_clk``, SS
+     - 3 SRAM clock pins
+     - 121.0
+     - 131.7
+     - 127.3
+     - 10.7
+   * - ``core_clk``, FF
+     - 6,017 registers
+     - 119.2
+     - 130.2
+     - 125.4
+     - 11.0
+   * - ``cfg_clk``, SS
+     - 73 registers
+     - 46.8
+     - 47.8
+     - 47.3
+     - 1.0
+   * - ``cfg_clk``, FF
+     - 73 registers
+     - 30.0
+     - 30.9
+     - 30.5
+     - 0.9
+
+- A parent balances its flops against the ``core_clk`` pin plus the mean
+  above: 189 ps at SS and 125 ps at FF, 5 and 4 ps later than 5.0.
+- The window macro leads the register mean by 67.6 ps at SS and 46.2 ps at
+  FF. Its read setup at SS is +52.8 ps and its input hold at FF +31.7 ps
+  (5.0: +44.3 and +41.7 ps).
+- The sample inputs keep 69.5 ps of setup at the 578 ps budget (5.0:
+  43.8), since the ingress band lies right under the north pins.
+
+.. list-table:: Power and drop of 6.0 (``signoff-18``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 6.0
+     - Release 5.0
+   * - power on the workload, TT, one copy
+     - 39.7 mW
+     - 39.9 mW
+   * - sixteen copies
+     - 635 mW
+     - 638 mW
+   * - SRAM power assumed for the drop
+     - 2.5 mW the 256x128, 5.0 mW each 256x256
+     - the same
+   * - static drop inside the block, worst rail
+     - 1.11% (VDD), 1.10% (VSS)
+     - 1.95% (VSS), 1.50% (VDD)
+   * - share of the die-level 3% per rail
+     - 37%, leaving 1.89% for the chip grid and bumps
+     - 65%, leaving 1.05%
+
+The drop is solved with the block's M9 straps as ideal sources, as for
+the earlier releases, and the chip grid's own drop adds to it. 6.0 keeps
+5.0's grid layers and pitches on the new outline. Its worst point is a
+clock buffer in the delay channel near the pair's south end, where 5.0's
+was between the window macro and the west delay macro at the north edge.

@@ -676,3 +676,38 @@ new macro's model (``eco/4.0/tests.patch``).
   99.722% (359 of 360); mutants 29 of 30 and 18 of 20 in control logic.
   The survivors are 26, 104 and 106, outside the buffer; the three mutants
   drawn in the buffer and its wrapper were caught.
+
+Releases 5.0 and 6.0
+--------------------
+
+Release 5.0 keeps the moment and pilot windows in one 256 x 128 macro
+with a 207-bit hold register (81 bits of moment terms in the moments unit
+and 126 bits of pilot sums in the pilot unit, each behind its own gate).
+Release 6.0 builds the same RTL in a tall slot, so its function checks
+are 5.0's.
+
+- **Window equality bench** (``make window-equivalence-5.0``,
+  ``eco/5.0/tests/window_equivalence``) runs 4.0's and 5.0's window paths
+  side by side: 392,730 cycles, 18,178 sum compares (710 at a full window
+  of 64), no difference. It also checks that each hold register keeps the
+  value that it took just after a rising edge of the core clock through
+  the falling edge and up to the next rising edge. ``make
+  window-equivalence-5.0-faults`` fails unless the bench fails on a word
+  written to the wrong slot and on a read after its write; it does.
+- **Survivors of the locked bench** (``make
+  window-equivalence-5.0-mutants``): the bench catches three of the
+  window path's survivors on 5.0 and 6.0. Mutant 11 (a constant bit in
+  the pilot sums' reset branch) and 108 (the pilot update's sub-block
+  sense) change the sums. Mutant 16, the moments hold gate's clock
+  inverted, loads the same partials half a cycle early, which the
+  comparison cannot see in a simulation without delays; the hold register
+  check sees the register change after the falling edge (7,726 cycles).
+  Checked by hand once, the same inversion in the pilot unit's hold gate
+  fails it in 4,468 cycles. Survivors 106 and 109 lie outside the window
+  path.
+- **Floorplan check of 6.0** (``eco/6.0/check_floorplan.tcl``, in CI)
+  holds each pin's edge and rank against 5.0's final layout under the
+  quarter turn and every macro pin on the M4 tracks; ``make
+  check-floorplan-6.0-faults`` fails unless it fails on a pin on the wrong
+  edge, two pins swapped and a delay macro flipped to MX flush north; it
+  does.
