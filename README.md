@@ -510,7 +510,10 @@ in `make signoff`, not in CI. CI (`.ci/run`, empty home) in a clone of
 commit 19da1f5 with no history passed its five steps in 16.7 minutes
 (model 56 s, sign-off on the RTL 279 s, place 535 s with the whole 5.0
 flow, equivalence 55 s, early 72 s), beside the release run
-`signoff-18`; the aim is 20 minutes.
+`signoff-18`, and in 15.6 minutes alone in a clone of commit 366e69f
+(model 57 s, sign-off on the RTL 241 s, place 498 s, equivalence 57 s,
+early 80 s); the aim is 20 minutes. Most of the place step is the 5.0
+flow to its final layout, which 6.0 reads its pin order from.
 
 Sign-off is the installed `signoff` command, which the project needs. Each
 release has its configuration; 1.0 to 2.0 include the locked limits
