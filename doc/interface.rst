@@ -329,8 +329,9 @@ OVERRIDE_A, OVERRIDE_B
 
 STATUS
   The solve count counts every started solve, degenerate ones included,
-  and wraps. The window fill is F. The two error counts stop at 255. All
-  clear only at core reset.
+  and wraps. The window fill is F. The two error counts stop at 255. A
+  degenerate solve is counted at its hand-off, and not if a freeze cancels
+  it first. All clear only at core reset.
 
 Result registers (0x0020 to 0x0030)
   The solver loads normal, angle, turn flag and matrix of one solve in one

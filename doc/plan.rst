@@ -63,6 +63,8 @@ Clocks, resets and modes
      - 150 ps, 8 ps
      - register port handshake
 
+In functional mode both clocks run without stopping.
+
 Setup is signed off at SS, 0.63 V, 100 C; hold also at FF. The modes are
 ``func`` and ``shift`` (scan shift, both clocks at 10 ns).
 
@@ -178,12 +180,12 @@ Estimator
 ---------
 
 Pilot acceptance
-  A strobe is ``in_pilot`` high in a cycle with ``in_valid`` high. It is
-  accepted when at least 8 cycles have passed since the last accepted
-  strobe (the first strobe after reset is accepted). Otherwise it is
-  ignored and counted in STATUS. Acceptance runs whether or not the
-  estimator is frozen. The lane ``in_pilot_lane`` selects the sample, and
-  ``in_pilot_cat`` the category.
+  A strobe is ``in_pilot`` high in a cycle with ``in_valid`` high. A
+  strobe in cycle t is accepted when t - t_a >= 8, where t_a is the cycle
+  of the last accepted strobe (the first strobe after reset is accepted).
+  Otherwise it is ignored and counted in STATUS. Acceptance runs whether
+  or not the estimator is frozen. The lane ``in_pilot_lane`` selects the
+  sample, and ``in_pilot_cat`` the category.
 
 Sub-block partials
   Only samples with ``in_valid`` high contribute. The partial of sub-block
@@ -198,10 +200,13 @@ Window
   before the update. F then becomes min(F + 1, W).
 
 Restart
-  A new window length, and the release of freeze, restart the window at
-  the next sub-block boundary: sums cleared and F = 0, so the window holds
-  only sub-blocks from the restart on. While frozen the window is held
-  empty.
+  A write in sub-block m that changes the window length, or that clears
+  freeze, restarts the window with sub-block m + 1 as its first
+  sub-block. Sub-block m closes under the old setting: after a length
+  change it enters the old window, and solve m runs and is applied; the
+  sub-block in which freeze clears is frozen and adds nothing. F keeps its
+  value until sub-block m + 1 closes and then becomes 1. While frozen the
+  window is held empty.
 
 Solve start
   When sub-block *k* closes with F >= 4 and the block is not frozen, solve
@@ -293,6 +298,9 @@ categories c = 0 to 3. Every step below is exact integer arithmetic.
    result's coefficients, a and b are negated. Otherwise a wrap of the
    retarder angle from +180 to -180 degrees would step the phase of both
    polarizations by 180 degrees, a cycle slip downstream.
+
+The previous result of steps 7 and 9 is the last non-degenerate solve that
+finished step 9 before a freeze, even one that the freeze then cancelled.
 
 A degenerate solve keeps the previous normal, angle, turn flag and matrix,
 and counts in STATUS. The warm-start normal is still updated in step 4 when
@@ -437,10 +445,10 @@ Modes and special cases
 -----------------------
 
 Window change
-  A write of a new window length restarts the window at the next sub-block
-  boundary. Solves already started complete and are applied. A restarted
-  window yields solves again once it holds 4 sub-blocks; until then the
-  matrix in use stays.
+  A write of a new window length in sub-block m restarts the window at the
+  next sub-block boundary. Solves up to solve m run and are applied. The
+  restarted window yields solves again from solve m + 4, when it holds 4
+  sub-blocks, and until then the matrix in use stays.
 
 Freeze
   Setting freeze holds the solver matrix in use and gates the estimator and
@@ -564,8 +572,8 @@ solver clock then runs in every cycle.
      - after reset until the first solve starts (the window holds 4
        sub-blocks), from the second frozen cycle on, and after freeze
        clears or the window restarts until the restarted window holds 4
-       sub-blocks (solves started before a restart still run to their
-       hand-off)
+       sub-blocks (solves up to that of the sub-block in which the restart
+       write lands still run to their hand-off)
 
 "Frozen" counts the cycles in which the core's freeze bit is set. Freeze
 cancels every solve in the solver, so the solver clock passes at most the
