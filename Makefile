@@ -349,10 +349,10 @@ signoff-5.0: views-5.0 $(E50)/synth/$(DESIGN).v
 
 # Release 6.0 is 5.0 in a tall slot, so its layout check takes the slot's
 # aspect ratio and pin edges; the rest is 5.0's.
-E60_CHECKS := $(E50_CHECKS) SLOT_SETTINGS=eco/6.0/slot.tcl
+E60_CHECKS := $(E50_CHECKS) SRAM_MODELS="$(E60_SRAM_MODELS)" SLOT_SETTINGS=eco/6.0/slot.tcl
 
 signoff-6.0: views-6.0 $(E60_NETLIST)
-	$(call release_signoff,eco/6.0/$(DESIGN)-6.0.toml,$(DESIGN)-6.0,$(E60_FINAL),$(E50)/synth,$(E60_SOURCE),$(E60)/checks,-6.0,$(E60_CHECKS),$(E60_FLOW)/floorplan/$(DESIGN).def)
+	$(call release_signoff,eco/6.0/$(DESIGN)-6.0.toml,$(DESIGN)-6.0,$(E60_FINAL),$(E60)/synth,$(E60_SOURCE),$(E60)/checks,-6.0,$(E60_CHECKS),$(E60_FLOW)/floorplan/$(DESIGN).def)
 
 # POWER BREAKDOWN
 # The power check alone on a release, then its power split by part, unit,

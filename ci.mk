@@ -11,9 +11,8 @@ CI_CORES ?= 8
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 LAST_RELEASE := 6.0
 LAST_CONFIG := eco/6.0/$(DESIGN)-6.0.toml
-# Release 6.0 builds 5.0's RTL, so its design and sources are 5.0's.
-LAST_DESIGN := $(E50)/design.json
-LAST_SOURCE := $(E50_SOURCE)
+LAST_DESIGN := $(E60)/design.json
+LAST_SOURCE := $(E60_SOURCE)
 
 .PHONY: ci ci-model ci-signoff ci-place ci-equivalence ci-early
 
@@ -36,15 +35,16 @@ ci:
 
 # MODEL CHECKS
 # The frozen design's model checks and sample-path bench, then those of
-# the release under work on its patched copy: the window path's equality
-# bench with its fault and survivor runs and the estimator bench of 5.0,
-# which 6.0 builds, and the delay
-# buffer's sample-path and equality benches of 4.0, whose buffer 5.0
-# keeps. pytest ends with 5 when it finds no test, which fails here too.
+# the release under work on its patched copy with its solver bench, then
+# the window path's equality bench with its fault and survivor runs and
+# the estimator bench of 5.0, which 6.0 keeps, and the delay buffer's
+# sample-path and equality benches of 4.0, whose buffer 5.0 keeps. pytest
+# ends with 5 when it finds no test, which fails here too.
 ci-model: $(LAST_DESIGN)
 	python3 -m pytest -q tests/
 	tests/unit/samplepath/run.sh
 	cd $(LAST_SOURCE) && python3 -m pytest -q tests/
+	cd $(LAST_SOURCE) && tests/unit/solver/run.sh
 	@$(MAKE) --no-print-directory -f ci.mk window-equivalence-5.0 window-equivalence-5.0-faults window-equivalence-5.0-mutants unit-estimator-5.0 \
 	  unit-samplepath-4.0 buffer-equivalence-4.0 buffer-equivalence-4.0-faults
 

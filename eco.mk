@@ -251,10 +251,11 @@ interfaces-2.0: $(E20_DB) $(foreach view,slow.spef fast.spef func.sdc shift.sdc,
 # The 1.25 GHz speed grade: its RTL patch on the 2.0 sources, constraints
 # of its own at 800 ps, and a new layout with the 2.0 outline, ports and
 # pins. The bench is 2.0's; its test patch lays the clips case out for
-# the 800 ps period and changes nothing else.
+# the 800 ps period. The solver start patch of 6.0 follows, with a test
+# patch of 3.0's own, since the clips case differs.
 E30 := $(ECO_BUILD)/3.0
 E30_SOURCE := $(E30)/src
-E30_PATCHES := eco/3.0/rtl.patch eco/3.0/tests.patch
+E30_PATCHES := eco/3.0/rtl.patch eco/3.0/tests.patch eco/6.0/rtl.patch eco/3.0/solver_tests.patch
 E30_CONSTRAINTS := eco/3.0/constraints
 E30_SDC_FUNC := $(E30_CONSTRAINTS)/$(DESIGN)_func.sdc
 E30_SDC_SHIFT := $(E30_CONSTRAINTS)/$(DESIGN)_shift.sdc
@@ -262,6 +263,12 @@ $(eval $(call eco_source,$(E30),$(E20)/src.sum,$(addprefix $(E20_SOURCE)/,$(SOUR
 $(eval $(call eco_synthesis,$(E30),$(E30_SDC_FUNC)))
 
 $(E30)/src.sum: $(E20)/design.json
+
+# 2.0 with the solver start patch alone, the golden of the 3.0 proof
+E20S := $(ECO_BUILD)/2.0-start
+$(eval $(call eco_source,$(E20S),$(E20)/src.sum,$(addprefix $(E20_SOURCE)/,$(SOURCE_PATHS)),eco/6.0/rtl.patch))
+
+$(E20S)/src.sum: $(E20)/design.json
 
 # Layout
 # The whole flow runs again in the 3.0 folder, from the floorplan of the
@@ -453,23 +460,30 @@ try-figures-5.0: $(E50_FLOW)/global_route/$(DESIGN).odb
 
 
 # RELEASE 6.0
-# Release 5.0 for a tall slot: 5.0's RTL and synthesized netlist, laid out
-# anew in an outline of 1:1.5 with 5.0's pins turned a quarter clockwise.
+# Release 5.0 for a tall slot: 5.0's sources with the solver start patch
+# and its test patch, synthesized as 5.0 is, and laid out anew in an
+# outline of 1:1.5 with 5.0's pins turned a quarter clockwise.
 # eco/6.0/turn_pins.py turns the pin order of 5.0's final layout, and
 # eco/6.0/floorplan_start.tcl sets the outline and places the macros as
 # the stacked column or the facing pair (E60_PLACE). E60_TRY runs a trial
 # in a folder of its own.
 E60 := $(ECO_BUILD)/6.0
-E60_SOURCE := $(E50_SOURCE)
+E60_SOURCE := $(E60)/src
+E60_PATCHES := eco/6.0/rtl.patch eco/6.0/tests.patch
 E60_CONSTRAINTS := $(E50_CONSTRAINTS)
 E60_SDC_FUNC := $(E50_SDC_FUNC)
 E60_SDC_SHIFT := $(E50_SDC_SHIFT)
 E60_LIB_FILES := $(E50_LIB_FILES)
 E60_FAST_LIB_FILES := $(E50_FAST_LIB_FILES)
 E60_LEF_FILES := $(E50_LEF_FILES)
-E60_SRAM_MODELS := $(E50_SRAM_MODELS)
+E60_SRAM_MODELS := $(E60_SOURCE)/tb/models/fakeram7_256x256.sv $(E60_SOURCE)/tb/models/fakeram_256x128.sv
 E60_ENV := $(E50_ENV)
-E60_NETLIST := $(E50)/synth/$(DESIGN).v
+$(eval $(call eco_source,$(E60),$(E50)/src.sum,$(addprefix $(E50_SOURCE)/,$(SOURCE_PATHS)),$(E60_PATCHES)))
+$(eval $(call eco_synthesis,$(E60),$(E60_SDC_FUNC),$(E60_ENV) SYNTH_EFFORT=high SYNTH_TRIES=4))
+
+$(E60)/src.sum: $(E50)/design.json
+
+E60_NETLIST := $(E60)/synth/$(DESIGN).v
 E60_PLACE ?= pair
 E60_TRY ?=
 E60_FLOW := $(E60)/flow$(if $(E60_TRY),-$(E60_TRY))
@@ -478,8 +492,8 @@ E60_SCRIPTS := eco/1.1/spare_cells.tcl eco/6.0/floorplan_start.tcl eco/5.0/pin_o
 E60_FLOW_ENV := $(E60_ENV) MACRO_PLACE=$(E60_PLACE)
 E60_PIN_SOURCE := $(E50_FINAL)/$(DESIGN).def
 
-$(E60_FLOW)/start/start.sum: $(E50)/synth/inputs.sum $(E60_PIN_SOURCE) FORCE
-	$(call stamp,$(E50)/synth/inputs.sum $(E60_PIN_SOURCE) $(E60_SETTINGS) $(E60_SCRIPTS) $(FLOW_COMMON),$(E60_FLOW_ENV))
+$(E60_FLOW)/start/start.sum: $(E60)/synth/inputs.sum $(E60_PIN_SOURCE) FORCE
+	$(call stamp,$(E60)/synth/inputs.sum $(E60_PIN_SOURCE) $(E60_SETTINGS) $(E60_SCRIPTS) $(FLOW_COMMON),$(E60_FLOW_ENV))
 
 $(E60_FLOW)/start/$(DESIGN).def: $(E60_FLOW)/start/start.sum | $(E60_NETLIST)
 	python3 eco/5.0/pin_order.py $(E60_PIN_SOURCE) $(@D)/pins-5.0.order
@@ -490,8 +504,8 @@ $(E60_FLOW)/start/$(DESIGN).def: $(E60_FLOW)/start/start.sum | $(E60_NETLIST)
 	@grep '^floorplan:' $(@D)/start.log
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(E60_FLOW)/start/inputs.sum: $(E50)/synth/inputs.sum $(E60_FLOW)/start/$(DESIGN).def FORCE
-	$(call stamp,$(E50)/synth/inputs.sum $(E60_FLOW)/start/$(DESIGN).def,)
+$(E60_FLOW)/start/inputs.sum: $(E60)/synth/inputs.sum $(E60_FLOW)/start/$(DESIGN).def FORCE
+	$(call stamp,$(E60)/synth/inputs.sum $(E60_FLOW)/start/$(DESIGN).def,)
 
 $(eval $(call stages,$(E60_FLOW)/start/inputs.sum,$(E60_NETLIST),$(E60_FLOW),$(E60_SETTINGS),-6.0,$(E60_SCRIPTS),$(E60_SDC_FUNC),$(E60_FLOW_ENV)))
 

@@ -226,9 +226,12 @@ categories c = 0 to 3. Every step below is exact integer arithmetic.
    formed at full width and shifted:
    B11 = (c22 + c33) >>> e, B22 = (c11 + c33) >>> e,
    B33 = (c11 + c22) >>> e, B12 = (-c12) >>> e, B13 = (-c13) >>> e,
-   B23 = (-c23) >>> e. Every entry fits 16-bit signed. The smallest
-   eigenvalue of C is the largest of B, so the power iteration converges
-   to the normal.
+   B23 = (-c23) >>> e. Every entry fits 16-bit signed. The normal is the
+   eigenvector of the smallest eigenvalue of C, which is the largest of B.
+   Each product with B grows the part of a vector along the normal
+   against every other part by the ratio of their eigenvalues, so the
+   iteration converges to the normal from any start that has a part
+   along it, when that eigenvalue is distinct.
 
 2. Normalization, used in several steps. For a vector w, let L be the
    position of the highest set bit of ``|w1| OR |w2| OR |w3|``. With s = L - 13,
@@ -236,9 +239,21 @@ categories c = 0 to 3. Every step below is exact integer arithmetic.
    stays zero. The result is 16-bit signed with its largest magnitude in
    [2^13, 2^14].
 
-3. Iterations. Starting from the warm-start normal v, eight times
+3. Iterations. The start v is the warm-start normal with 16 added to one
+   component: n3, n2 and n1 in turn, by the count of solves started since
+   the core reset (the first adds it to n3). From it, eight times
    v = norm(B v), where (B v)_i = sum_j B_ij v_j. If any iterate is zero
    the solve is degenerate.
+
+   A warm start alone can stand at right angles to the normal, for
+   example the reset normal for a signal with s3 = 0 everywhere, and the
+   iteration would never leave it. The normal has a component on at least
+   one axis, so among any three solves in a row one starts with a part
+   along it. Against a warm start at the normal, the added part off the
+   normal (at most 16 against at least 2^13) shrinks by (l2 / l1)^8 in
+   the iterations, where l1 and l2 are the two largest eigenvalues of B:
+   to 1/16 of a unit for clean DP-QPSK (l2 / l1 = 1/2) and to 0.6 of a
+   unit for clean 16-QAM (l2 / l1 = 264/400). Noise raises the ratio.
 
 4. Sign. u = norm(P_0 - P_2) and w = norm(P_1 - P_3). g = v . (u x w). If
    g < 0 the normal is negated, n = -v; otherwise n = v. With a category
@@ -715,7 +730,7 @@ Release 3.0 is the 1.25 GHz grade of 2.0, for 5.0 GBd subcarriers:
 ``core_clk`` at 800 ps, the west inputs at 520 ps (65%) and the east
 outputs at 360 ps (45%) of it, everything else as in 2.0. Every port
 keeps its output in every cycle, so the sample latency stays 655 cycles
-and the matrix latency 140. The only RTL change is in the solver's
+and the matrix latency 140. The RTL change for speed is in the solver's
 CORDIC, which forms the four signed sums of its load step and both
 directions of its second micro-rotation at once and lets the signs choose
 among them, the same function in every cycle. No stage is added, so the
@@ -769,8 +784,8 @@ most 25,200 um2 and its power on the workload to at most 41.0 mW.
 Release 6.0 is 5.0 for a tall slot, 1:1.5 with the long axis south to
 north, for a die plan that stands the sixteen copies in one row with the
 channelizer to their north and the equalizers to their south. It builds
-5.0's RTL and starts from 5.0's synthesized netlist, so its function,
-port names, budgets and latencies are 5.0's. The kit's rows and the
+5.0's RTL with the solver start below, so its port names, budgets and
+latencies are 5.0's. The kit's rows and the
 macros' M4 pins fix the block's orientation, so the block is laid out
 anew rather than turned. The outline is the smallest die within 54
 +-0.5% starting utilization and 1% of 1:1.5, with the core height in
@@ -788,6 +803,17 @@ stand 24 nm off the 48 nm grid so that their M4 pins stay on the tracks.
 The scan chains lie in horizontal stripes with their ports on the east
 edge. The release must hold its final cells to at most 6,500 um2, its die
 to at most 25,200 um2 and its power on the workload to at most 41.0 mW.
+
+Releases 3.0 and 6.0 start each solve's iterations from the warm start
+with 16 added to one component in turn (Solver, step 3). From the warm
+start alone a clean signal whose normal stood at right angles to it was
+never found: after reset, a DP-QPSK stream through a rotation of 90
+degrees about S2 kept the normal at [1, 0, 0] and the identity matrix
+for as long as it ran. Only ``pdm_solver`` changes, with a two-bit count
+of started solves and the sum between the warm-start register and the
+iterate register's load, so no stage, budget or latency changes. Both
+releases are synthesized and laid out anew. Releases 1.0, 1.1, 1.2, 2.0,
+4.0 and 5.0 start from the warm start alone and keep the fault.
 
 Verification plan
 -----------------

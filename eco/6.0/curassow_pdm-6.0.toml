@@ -2,18 +2,18 @@
 # to north, samples in at the north edge and out at the south edge
 name = "curassow_pdm-6.0"
 include = ["signoff/curassow_pdm-6.0.limits.toml", "signoff/curassow_pdm.common.toml", "eco/4.0/modes.toml"]
-design = "build/eco/5.0/design.json"
+design = "build/eco/6.0/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/5.0/synth/curassow_pdm.v"
+synth = "build/eco/6.0/synth/curassow_pdm.v"
 def = "build/eco/6.0/final/curassow_pdm.def"
 gds = "build/eco/6.0/final/curassow_pdm.gds"
 
 # DELAY BUFFER MACRO
 [[macro]]
 name = "fakeram7_256x256"
-model = ["build/eco/5.0/src/tb/models/fakeram7_256x256.sv"]   # from the 4.0 test patch
+model = ["build/eco/6.0/src/tb/models/fakeram7_256x256.sv"]   # from the 4.0 test patch
 
 # PORTS OF RELEASE 5.0
 [frozen]
