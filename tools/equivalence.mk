@@ -149,13 +149,14 @@ equivalence-2.0: $(EQUIVALENCE_RELEASE_INPUTS)/golden_gated.v tools/equivalence_
 	exit $$failed
 
 # RELEASE 3.0 AGAINST 2.0
-# The 3.0 RTL is proved against the 2.0 RTL, the golden from gatesyn's ref
-# and the candidate at its first bit-level stage, as in the 2.0 proof. 3.0
-# forms the CORDIC's sums ahead of their sign decisions, with the same
-# registers and next states, so no point is accepted: all must be proved.
+# The 3.0 RTL is proved against the 2.0 RTL with the solver start patch,
+# the golden from gatesyn's ref and the candidate at its first bit-level
+# stage, as in the 2.0 proof. 3.0 forms the CORDIC's sums ahead of their
+# sign decisions, with the same registers and next states, so no point is
+# accepted: all must be proved.
 EQUIVALENCE_30_DIR ?= $(BUILD)/equivalence-3.0
 EQUIVALENCE_30_INPUTS := $(EQUIVALENCE_30_DIR)/inputs
-EQUIVALENCE_30_GOLDEN ?= $(E20)/design.json
+EQUIVALENCE_30_GOLDEN ?= $(E20S)/design.json
 EQUIVALENCE_30_CANDIDATE ?= $(E30)/design.json
 
 .PHONY: equivalence-3.0
@@ -378,19 +379,19 @@ equivalence-placed-5.0: $(EQUIVALENCE_P50_INPUTS)/reference.v $(EQUIVALENCE_P50_
 	exit $$failed
 
 # RELEASE 6.0 PLACED NETLIST
-# The same proofs on the 6.0 placement in the tall slot, against the 5.0
-# RTL that 6.0 builds. CI runs it on the release under work.
+# The same proofs on the 6.0 placement in the tall slot, against the 6.0
+# RTL. CI runs it on the release under work.
 EQUIVALENCE_P60_DIR ?= $(BUILD)/equivalence-placed-6.0
 EQUIVALENCE_P60_INPUTS := $(EQUIVALENCE_P60_DIR)/inputs
 
 .PHONY: equivalence-placed-6.0
 
-$(EQUIVALENCE_P60_INPUTS)/reference.sum: $(E50)/design.json FORCE
+$(EQUIVALENCE_P60_INPUTS)/reference.sum: $(E60)/design.json FORCE
 	$(call stamp,$< $(call design_files,$<),$(EQUIVALENCE_50_LIB_FILES))
 
 $(EQUIVALENCE_P60_INPUTS)/reference.v: $(EQUIVALENCE_P60_INPUTS)/reference.sum tools/equivalence.mk
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_50_LIB_FILES)) --remove-port scan_out \
-	  --findings $(@D)/reference.findings --threads $(THREADS) -o $@ $(call design_files,$(E50)/design.json) \
+	  --findings $(@D)/reference.findings --threads $(THREADS) -o $@ $(call design_files,$(E60)/design.json) \
 	  > $(EQUIVALENCE_P60_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_P60_DIR)/reference.log; exit 1; }
 
 $(EQUIVALENCE_P60_INPUTS)/single.v: $(E60_FLOW)/place/$(DESIGN).odb tools/equivalence.tcl
@@ -399,10 +400,10 @@ $(EQUIVALENCE_P60_INPUTS)/single.v: $(E60_FLOW)/place/$(DESIGN).odb tools/equiva
 	$(call layout,tools/equivalence.tcl,$(EQUIVALENCE_P60_DIR)/netlist.log) || { tail -20 $(EQUIVALENCE_P60_DIR)/netlist.log; exit 1; }
 	@grep 'register copies' $(EQUIVALENCE_P60_DIR)/netlist.log
 
-$(EQUIVALENCE_P60_INPUTS)/stages/ladder.txt: $(E50)/synth/$(DESIGN).v
+$(EQUIVALENCE_P60_INPUTS)/stages/ladder.txt: $(E60)/synth/$(DESIGN).v
 	@mkdir -p $(EQUIVALENCE_P60_INPUTS)
 	rm -rf $(EQUIVALENCE_P60_INPUTS)/stages
-	cp -r $(E50)/synth/stages $(EQUIVALENCE_P60_INPUTS)/stages
+	cp -r $(E60)/synth/stages $(EQUIVALENCE_P60_INPUTS)/stages
 	@test -f $@ || { echo "equivalence-placed-6.0: synthesis wrote no stages"; exit 1; }
 
 equivalence-placed-6.0: $(EQUIVALENCE_P60_INPUTS)/reference.v $(EQUIVALENCE_P60_INPUTS)/single.v $(EQUIVALENCE_P60_INPUTS)/stages/ladder.txt
