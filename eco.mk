@@ -260,7 +260,10 @@ E30_CONSTRAINTS := eco/3.0/constraints
 E30_SDC_FUNC := $(E30_CONSTRAINTS)/$(DESIGN)_func.sdc
 E30_SDC_SHIFT := $(E30_CONSTRAINTS)/$(DESIGN)_shift.sdc
 $(eval $(call eco_source,$(E30),$(E20)/src.sum,$(addprefix $(E20_SOURCE)/,$(SOURCE_PATHS)),$(E30_PATCHES)))
-$(eval $(call eco_synthesis,$(E30),$(E30_SDC_FUNC)))
+# Synthesis at high effort, four builds from other seeds, of which the
+# best by the estimate stands, as for 5.0: with the solver start, one build
+# started the 2.0 outline at 54.8%, outside 54 +-0.5%.
+$(eval $(call eco_synthesis,$(E30),$(E30_SDC_FUNC),SYNTH_EFFORT=high SYNTH_TRIES=4))
 
 $(E30)/src.sum: $(E20)/design.json
 

@@ -2,6 +2,12 @@
 # Outline, rows, tracks, macros and pins of the release 2.0 layout
 set floorplan_from $::env(FLOW_DIR)/start/curassow_pdm.def
 
+# REGISTER COPIES
+# Synthesis at high effort builds the pilot lane select as one level of 67
+# gates and the bank read select as one of 133, so both are copied as the
+# coefficients are.
+set copy_registers {u_coeff.coef_* u_ingress.capture_lane* u_delay_buffer.read_select*}
+
 # CLOCK TREE
 # Spare clusters as in release 1.1, placed once the scan chains are final
 set tree_additions {eco/1.1/spare_cells.tcl}
