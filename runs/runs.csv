@@ -79,3 +79,17 @@ rev60-1,rev60-pair routed (the first 6.0 layout),fill and eco,12.2,0.0,5.3,0,0,1
 rev60-1,the same (make signoff-6.0 SIGNOFF_ARGS=--record): electrical failed on one downsized write data net at 323 ps against 320 and the own layout check on 29.5% SLVT against 28%,sign-off,19.3,0.0,5.2,0,0,,,39.795
 rev60-2,rev60-1 with downsized nets held to 300 ps and SLVT cells back to LVT down to 26%,fill and eco,12.3,0.0,5.4,0,0,13449,,
 signoff-18,release run of 19da1f5: the 6.0 layout (rev60-2),sign-off,18.3,0.0,5.2,0,0,,43571,39.716
+rev60-3,rtl 7f87978 (solver start) synthesized anew at high effort from four builds: 5584.1 um2 of cells at the 6.0 floorplan,placement,26.4,0.0,20.9,,,13327,,
+rev60-3,rtl 7f87978 (solver start) synthesized anew at high effort from four builds: 5584.1 um2 of cells at the 6.0 floorplan,clock tree and repair,16.5,0.0,5.0,,,13489,,
+rev60-3,rtl 7f87978 (solver start) synthesized anew at high effort from four builds: 5584.1 um2 of cells at the 6.0 floorplan,global route and repair,12.7,0.0,5.7,2,,13500,,
+rev60-3,rtl 7f87978 (solver start) synthesized anew at high effort from four builds: 5584.1 um2 of cells at the 6.0 floorplan,fill and eco,15.0,0.0,6.1,0,0,13469,,
+rev60-3,the same (make signoff-6.0 SIGNOFF_ARGS=--record),sign-off,19.9,0.0,6.0,0,0,,43365,39.699
+rev30-5,rtl 7f87978 on 3.0 from one synthesis build with the 3.0 flow,fill and eco,14.9,0.0,12.3,,,15646,,
+rev30-5,the same (make signoff-3.0 SIGNOFF_ARGS=--record): the own layout check failed on 54.8% at the floorplan against 54 +-0.5%,sign-off,,,,,,,,
+rev30-6,rtl 7f87978 on 3.0 synthesized at high effort from four builds with the 3.0 flow,fill and eco,14.0,0.0,11.7,,,15491,,
+rev30-6,the same (make signoff-3.0 SIGNOFF_ARGS=--record): the own layout check failed on the lane and bank selects with 67 and 133 sinks in one flop,sign-off,18.4,0.0,7.3,0,0,,44890,48.546
+rev30-7,rev30-6 with both selects copied by the flow (commit 9d7af4f),placement,14.5,0.0,12.7,,,15200,,
+rev30-7,rev30-6 with both selects copied by the flow (commit 9d7af4f),clock tree and repair,14.4,0.0,10.0,,,15415,,
+rev30-7,rev30-6 with both selects copied by the flow (commit 9d7af4f),global route and repair,9.1,0.0,8.4,1800,,15446,,
+rev30-7,rev30-6 with both selects copied by the flow (commit 9d7af4f),fill and eco,13.2,0.0,12.3,0,0,15482,,
+rev30-7,the same (make signoff-3.0 SIGNOFF_ARGS=--record),sign-off,17.1,0.0,9.5,0,0,,44945,48.519

@@ -71,19 +71,19 @@ curassow_pdm-3.0,bench_cycles,4010
 curassow_pdm-3.0,bench_matrix_latency_cycles,140
 curassow_pdm-3.0,bench_sample_latency_cycles,655
 curassow_pdm-3.0,bench_throughput_samples_per_cycle,4
-curassow_pdm-3.0,cell_area_um2,6708.04
+curassow_pdm-3.0,cell_area_um2,6606.34
 curassow_pdm-3.0,core_area_um2,26467.9
 curassow_pdm-3.0,die_area_um2,27923.6
 curassow_pdm-3.0,excepted_endpoints,1508
 curassow_pdm-3.0,exceptions,12
-curassow_pdm-3.0,hold_slack_ns,0.008862
+curassow_pdm-3.0,hold_slack_ns,0.009519
 curassow_pdm-3.0,max_delays_ns,15.8
 curassow_pdm-3.0,period_ns,0.8
-curassow_pdm-3.0,power_mw,48.6116
-curassow_pdm-3.0,setup_slack_ns,0.016675
-curassow_pdm-3.0,synth_cells,40952
-curassow_pdm-3.0,timed_endpoints,26888
-curassow_pdm-3.0,wire_length_um,296973
+curassow_pdm-3.0,power_mw,48.5194
+curassow_pdm-3.0,setup_slack_ns,0.017132
+curassow_pdm-3.0,synth_cells,39887
+curassow_pdm-3.0,timed_endpoints,26920
+curassow_pdm-3.0,wire_length_um,290225
 curassow_pdm-4.0,bench_cycles,3997
 curassow_pdm-4.0,bench_matrix_latency_cycles,140
 curassow_pdm-4.0,bench_sample_latency_cycles,655
@@ -122,16 +122,16 @@ curassow_pdm-6.0,bench_cycles,3997
 curassow_pdm-6.0,bench_matrix_latency_cycles,140
 curassow_pdm-6.0,bench_sample_latency_cycles,655
 curassow_pdm-6.0,bench_throughput_samples_per_cycle,4
-curassow_pdm-6.0,cell_area_um2,6373.14
+curassow_pdm-6.0,cell_area_um2,6392.83
 curassow_pdm-6.0,core_area_um2,23136.7
 curassow_pdm-6.0,die_area_um2,24499.1
 curassow_pdm-6.0,excepted_endpoints,1508
 curassow_pdm-6.0,exceptions,12
-curassow_pdm-6.0,hold_slack_ns,0.005198
+curassow_pdm-6.0,hold_slack_ns,0.006021
 curassow_pdm-6.0,max_delays_ns,15.889
 curassow_pdm-6.0,period_ns,0.889
-curassow_pdm-6.0,power_mw,39.7158
-curassow_pdm-6.0,setup_slack_ns,0.018347
-curassow_pdm-6.0,synth_cells,39695
-curassow_pdm-6.0,timed_endpoints,26010
-curassow_pdm-6.0,wire_length_um,268595
+curassow_pdm-6.0,power_mw,39.6989
+curassow_pdm-6.0,setup_slack_ns,0.019865
+curassow_pdm-6.0,synth_cells,39648
+curassow_pdm-6.0,timed_endpoints,26006
+curassow_pdm-6.0,wire_length_um,271860
