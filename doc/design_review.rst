@@ -581,3 +581,33 @@ the 19.92 um between the stacked delay macros are clear of both halos.
 The reviewer's request for a drop limit below 3% was not taken, since the
 requirements give this block 3% per rail; the integration notes give the
 drop that 6.0 leaves to the die's grid.
+
+Solver start
+------------
+
+A clean signal run on the 6.0 RTL after its sign-off found one more
+fault in the plan's solver, which the model shared. Releases 3.0 and 6.0
+take the fix; 1.0, 1.1, 1.2, 2.0, 4.0 and 5.0 keep the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - After a core reset, noise-free DP-QPSK through a rotation of 90
+       degrees about S2 has s3 = 0 in every Stokes vector, so c13 = c23 =
+       0 and the iteration from the reset normal [8192, 0, 0] never grows
+       n2 or n3. The normal stays on S1 and the identity is applied for as
+       long as the stream runs; with 0.1 LSB of noise the normal wanders
+       in the S1-S2 plane instead.
+     - serious
+     - Each solve starts from the warm start with 16 added to n3, n2 and
+       n1 in turn (Solver, step 3), so among any three solves in a row
+       one starts with a part along the normal. The stream is
+       demultiplexed from the first output sub-block.
+     - bench ``swap`` (its second segment, with result and STATUS reads);
+       model check ``test_normal_across_the_reset_normal_is_found``;
+       solver unit bench, in CI

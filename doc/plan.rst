@@ -790,9 +790,9 @@ macros' M4 pins fix the block's orientation, so the block is laid out
 anew rather than turned. The outline is the smallest die within 54
 +-0.5% starting utilization and 1% of 1:1.5, with the core height in
 steps of 2.16 um along the long axis and the width in steps of eight
-sites. On 5.0's 5,588.8 um2 of cells and 6,990.5 um2 of macros that is a
-core of 123.12 x 187.92 um and a die of 127.44 x 192.24 um (24,499 um2,
-54.37% at the start), 5.0's die turned. The ports turn with the block, a
+sites. On 6.0's 5,584.1 um2 of synthesized cells and 6,990.5 um2 of
+macros that is a core of 123.12 x 187.92 um and a die of 127.44 x 192.24
+um (24,499 um2, 54.35% at the start), 5.0's die turned. The ports turn with the block, a
 quarter clockwise: ``in_*`` on the north edge, ``out_*`` on the south
 edge, ``reg_*``, ``cfg_clk`` and ``cfg_rst_n`` on the west edge, and
 ``core_clk``, ``core_rst_n`` and ``scan_*`` on the east edge, each edge in

@@ -711,3 +711,50 @@ are 5.0's.
   check-floorplan-6.0-faults`` fails unless it fails on a pin on the wrong
   edge, two pins swapped and a delay macro flipped to MX flush north; it
   does.
+
+Solver start of releases 3.0 and 6.0
+------------------------------------
+
+Releases 3.0 and 6.0 start each solve from the warm start with 16 added
+to one component in turn. Their test patches (``eco/3.0/solver_tests.patch``
+and ``eco/6.0/tests.patch``) carry the model's change, one model check,
+a second segment of the swap case and every case generated again. The
+figures below were taken on the patched copies at commit 7f87978.
+
+- **Model check** ``test_normal_across_the_reset_normal_is_found``: after
+  reset, noise-free DP-QPSK of +-55 per part through a rotation of 90
+  degrees about S2, with pilots every 8 cycles. Every lane sample of
+  output sub-blocks 0 to 39 must equal the sent pair, or its negation for
+  the whole run, within 1 per part, and from solve 6 on the normal must
+  be [0, 0, +-n] within 1 and the matrix +-(181, -181j) within 1. The
+  model without the added part fails it on all 10,240 lane samples.
+- **Swap case, second segment.** After the swap stream has left the
+  block, a core reset starts 40 sub-blocks of the same clean stream, with
+  result reads at sub-blocks 6, 12, 24 and 38 and STATUS reads at 2, 9
+  and 20. It runs in the swap case because the bench holds at most twelve
+  runs. The earlier RTL fails it with 5,125 errors: the segment's outputs
+  equal its inputs and the result read at sub-block 6 is the normal
+  [10084, 0, 0] with the identity. A wrong STATUS value fails it too.
+- **Cases generated again.** Every case's solves change (normals by less
+  than 0.8 degrees, matrix parts by 2 LSB at most). The outputs of
+  ``clip_reads``, ``clips``, ``freeze``, ``fullscale``, ``gaps``,
+  ``override``, ``readback``, ``reset_core`` and ``window`` change, and
+  those of ``workload``, ``retarder`` and the swap stream do not. On the
+  earlier RTL 11 of 6.0's twelve runs fail and all twelve of 3.0's.
+- **Solver unit bench** (``tests/unit/solver/run.sh``, in CI on 6.0):
+  4,000 solves (3,378 results, 430 degenerate, 192 cancelled by freeze)
+  with no mismatch on the free and the gated clock. The earlier RTL fails
+  every solve on both.
+
+The mutation check draws anew on the changed RTL. Its new survivors on
+both releases are the kinds numbered 104 and 106 above (the Jones stage's
+cancel term stuck off, and the lost reset of the solver's result pulses),
+now 107 and 110 on 6.0 and 105 and 107 on 3.0, and 6.0's window-path
+survivors are 11, 16 and 109, which the window equality bench catches
+(``runs/solver-start.rst``).
+
+Not checked: the unit bench never resets the solver, so the count's
+reset is seen only through the core resets of the top-level cases
+(``reset_core``, ``swap``, ``clips``). The model check leaves solves 3 to
+5 unchecked (solve 3 is 26 degrees off, as the start predicts). The bench
+ran with one seed in the simulator outside the sign-off command.

@@ -6,7 +6,7 @@ warm-start normal with 16 added to n3, n2 and n1 in turn (Solver, step 3,
 of the specification). This note gives the fault, the change, the runs
 that show the old design failing and the new one passing, and the new
 layouts against the signed-off ones. Figures come from the working build
-at commits 7f87978 (6.0) and 3ce6b4d (3.0) and from the record runs named
+at commits 7f87978 (6.0) and 9d7af4f (3.0) and from the record runs named
 in ``runs.csv``, unless a row names the release run.
 
 Fault
@@ -85,7 +85,7 @@ macro places are those of the signed-off layout.
 3.0 was synthesized anew in one build first, as before. Its cells started
 the 2.0 outline at 54.8% against 54 +-0.5%, and the own layout check
 failed. 3.0 now takes 5.0's synthesis at high effort from four builds,
-which starts the outline at 54.3%. That netlist builds the pilot lane
+which starts the outline at 54.2%. That netlist builds the pilot lane
 select as one level of 67 gates and the bank read select as one of 133,
 and the first layout with it failed the own check on copies of 67 and 133
 sinks, so the 3.0 flow now copies both as the coefficients are (3 and 5
@@ -109,27 +109,27 @@ flops of at most 27 sinks).
      - 54.4%
      - 54.3%
      - 54.5%
-     - 54.3%
+     - 54.2%
    * - setup, hold (ps)
      - +18.3, +5.2
      - +19.9, +6.0
      - +16.7, +8.9
-     - @30SETUP@
+     - +17.1, +9.5
    * - cell area (um2)
      - 6,373.1
      - 6,392.8
      - 6,708.0
-     - @30CELLS@
+     - 6,606.3
    * - power on the workload (mW)
      - 39.716
      - 39.699
      - 48.612
-     - @30POWER@
+     - 48.519
    * - static drop VDD, VSS
      - 1.11%, 1.10%
      - 1.12%, 1.34%
      - 1.68%, 1.65%
-     - @30IR@
+     - 1.94%, 1.88%
    * - SLVT share
      - 26.0%
      - 26.0%
@@ -139,7 +139,21 @@ flops of at most 27 sinks).
      - 268,595
      - 271,860
      - 296,973
-     - @30WIRE@
+     - 290,225
+
+The mutation check draws anew on the changed RTL. On 6.0 it leaves 11,
+16, 107, 109 and 110 (28 of 30, 17 of 20 in control), on 3.0 2, 19, 27,
+105 and 107 (27 of 30, 18 of 20). 6.0's 11, 16 and 109 are the window
+path's three, which ``make window-equivalence-5.0-mutants`` catches. 6.0's
+107 and 3.0's 105 are the Jones stage's cancel term stuck off, and 6.0's
+110 and 3.0's 107 the lost reset of the solver's result pulses: the kinds
+numbered 104 and 106 in the verification notes, which reach no port. A
+run by hand on scratch copies of both releases found every result pulse,
+result and warm-start write of the twelve bench runs equal with and
+without each of the two, and the solver unit bench passes both; a copy
+whose freeze does not clear the Jones stage's active flag fails the
+freeze run with 1,465 errors. 3.0's 2, 19 and 27 are those of its
+earlier draw.
 
 Not run or not closed
 ---------------------
