@@ -247,15 +247,15 @@ Power
      - Release 2.0, 889 ps
      - Release 1.2 (``signoff-11``)
    * - power on the workload, TT, one copy
-     - 48.6 mW
+     - 48.5 mW
      - 44.3 mW
      - 57.1 mW
    * - sixteen copies
-     - 778 mW
+     - 776 mW
      - 709 mW
      - 914 mW
    * - energy of the workload
-     - 155.9 nJ in 3,208 ns
+     - 155.7 nJ in 3,208 ns
      - 157.5 nJ in 3,553 ns
      - 203.1 nJ
    * - SRAM power assumed for the drop
@@ -263,11 +263,11 @@ Power
      - the same
      - the same
    * - static drop inside the block, worst rail
-     - 1.68% (VDD), 1.65% (VSS)
+     - 1.94% (VDD), 1.88% (VSS)
      - 1.75% (VSS), 1.58% (VDD)
      - 1.73% (VSS), 1.68% (VDD)
    * - share of the die-level 3% per rail
-     - 56%, leaving 1.32% for the chip grid and bumps
+     - 65%, leaving 1.06% for the chip grid and bumps
      - 58%, leaving 1.25% for the chip grid and bumps
      - 58%
 
@@ -460,10 +460,14 @@ Release 3.0, the 1.25 GHz grade
 -------------------------------
 
 Release 3.0 is release 2.0 at 800 ps, for 5.0 GBd subcarriers at four
-samples a cycle. It takes the slot of 2.0: the die, rows, macro places,
+samples a cycle, with the solver start of the specification (Solver,
+step 3). It takes the slot of 2.0: the die, rows, macro places,
 pins and port order are read from the 2.0 layout, and cells, clock tree
 and wires are new. ``core_clk`` runs at 800 ps and ``cfg_clk`` at 5 ns;
-scan shift stays at 100 MHz in both domains.
+scan shift stays at 100 MHz in both domains. The 3.0 figures come from
+``make interfaces-3.0`` on the layout of commit 9d7af4f and, for power
+and drop, from the release run ``signoff-19``, which rebuilt its views
+equal to their checksums.
 
 .. list-table:: Insertion delay from the clock pin, func mode (``make interfaces-3.0``)
    :header-rows: 1
@@ -475,48 +479,48 @@ scan shift stays at 100 MHz in both domains.
      - Mean (ps)
      - Skew (ps)
    * - ``core_clk``, SS
-     - 6,080 registers
-     - 160.7
-     - 185.5
-     - 171.5
-     - 24.8
+     - 6,088 registers
+     - 164.5
+     - 188.7
+     - 177.0
+     - 24.2
    * - ``core_clk``, SS
      - 6 SRAM clock pins
-     - 124.9
-     - 133.4
-     - 128.9
-     - 8.6
+     - 124.6
+     - 139.6
+     - 132.2
+     - 15.0
    * - ``core_clk``, FF
-     - 6,080 registers
-     - 103.6
-     - 121.0
-     - 110.7
-     - 17.4
+     - 6,088 registers
+     - 104.6
+     - 123.0
+     - 113.4
+     - 18.5
    * - ``core_clk``, FF
      - 6 SRAM clock pins
-     - 74.6
-     - 85.2
-     - 79.2
-     - 10.6
+     - 77.6
+     - 86.0
+     - 81.3
+     - 8.4
    * - ``cfg_clk``, SS
      - 73 registers
-     - 45.9
-     - 46.8
-     - 46.3
-     - 1.0
+     - 53.3
+     - 54.4
+     - 53.9
+     - 1.1
    * - ``cfg_clk``, FF
      - 73 registers
-     - 29.5
-     - 30.5
-     - 29.9
-     - 1.0
+     - 33.5
+     - 34.8
+     - 34.2
+     - 1.3
 
 - A parent balances its flops against the ``core_clk`` pin plus the mean
-  above: 172 ps at SS and 111 ps at FF, about 9 ps earlier than 2.0.
-- The estimator's registers arrive about 14 ps after the free ones, on
+  above: 177 ps at SS and 113 ps at FF, about 4 ps earlier than 2.0.
+- The estimator's registers are clocked later than the free ones on
   purpose (``runs/timing-3.0.rst``, Clock tree). The window SRAMs lead
-  the register mean by 40.7 and 46.7 ps at SS, and their reads into the
-  window adders keep +35.9 and +36.0 ps of setup.
+  the register mean by 47.1 and 52.4 ps at SS, and their reads into the
+  window adders keep +26.0 and +14.8 ps of setup.
 
 .. list-table:: Port budgets and worst slack of the port paths, 3.0 (``make interfaces-3.0``)
    :header-rows: 1
@@ -529,32 +533,32 @@ scan shift stays at 100 MHz in both domains.
      - shift hold, FF (ps)
    * - sample input
      - input delay 520 ps (65%)
-     - +35.2
-     - +25.8
-     - +5,755.2
-     - +25.8
+     - +29.9
+     - +22.8
+     - +5,749.9
+     - +22.8
    * - sample output
      - output delay 360 ps (45%)
-     - +207.4
-     - +45.0
-     - +5,767.4
-     - +45.0
+     - +214.6
+     - +39.9
+     - +5,774.6
+     - +39.9
    * - register port inputs
      - 2.5 ns against ``cfg_clk``
-     - +1,998.4
-     - +11.8
-     - +5,263.3
-     - +11.1
+     - +1,937.9
+     - +12.1
+     - +5,271.4
+     - +9.6
    * - register port outputs
      - 2.5 ns against ``cfg_clk``
-     - +2,169.7
-     - +53.1
-     - +5,669.7
-     - +53.1
+     - +2,139.3
+     - +53.5
+     - +5,639.3
+     - +53.5
 
 The west input bus keeps 280 ps of the 800 ps period inside the block.
-Its worst path uses 244.8 ps of it, 8.5 ps more than in 2.0. At the
-1.125 GHz budget of 578 ps the same path would miss by 22.8 ps, since the
+Its worst path uses 250.1 ps of it, 13.8 ps more than in 2.0. At the
+1.125 GHz budget of 578 ps the same path would miss by 28.1 ps, since the
 input delay moves the slack one for one. The crossing's wire from timing
 recovery does not shrink with the clock, so a parent that needs more than
 520 ps for it must register the bus or take the slower grade.
@@ -910,13 +914,14 @@ Release 6.0, the block in a tall slot
 
 Release 6.0 is release 5.0 for a tall slot, for a die plan that stands
 the sixteen copies side by side in one row with the channelizer to their
-north and the equalizers to their south. The netlist, the function, the
-port names, the budgets, the clocks and both latencies (655 and 140
-cycles) are those of 5.0. The block cannot be 5.0 turned in the parent,
+north and the equalizers to their south. The function, the port names,
+the budgets, the clocks and both latencies (655 and 140 cycles) are those
+of 5.0, with the solver start of the specification (Solver, step 3), and
+the netlist is synthesized anew. The block cannot be 5.0 turned in the parent,
 since the kit's rows and routing directions are fixed and the SRAM
 macros' pins must face east or west, so it is laid out anew. The figures
-below come from ``make interfaces-6.0`` on the layout of commit 19da1f5,
-whose views the release run ``signoff-18`` rebuilt equal to their
+below come from ``make interfaces-6.0`` on the layout of commit 9d7af4f,
+whose views the release run ``signoff-19`` rebuilt equal to their
 checksums.
 
 The block is a rectangle of 127.44 x 192.24 um (24,499 um^2, width over
@@ -982,34 +987,34 @@ DEF and LEF.
      - shift hold, FF
    * - ``in_*`` (north)
      - input delay 578 ps
-     - +69.5
-     - +15.8
-     - +15.8
+     - +69.1
+     - +15.7
+     - +15.7
    * - ``out_*`` (south)
      - output delay 400 ps
-     - +112.9
-     - +52.5
-     - +52.5
+     - +46.7
+     - +54.6
+     - +54.6
    * - ``reg_*`` in, ``cfg_rst_n``
      - 2.5 ns
-     - +1,862.1
-     - +6.4
-     - +6.4
+     - +1,831.8
+     - +6.3
+     - +6.3
    * - ``reg_*`` out
      - 2.5 ns
-     - +2,109.2
-     - +69.0
-     - +69.0
+     - +2,110.2
+     - +69.2
+     - +69.2
    * - ``scan_in*``
      - 40% of the period
-     - +224.1 (func)
-     - +14.7
-     - +14.7
+     - +279.5 (func)
+     - +19.0
+     - +19.0
    * - ``scan_out*``
      - 40% of the period
-     - +199.2 (func)
-     - +34.6
-     - +34.6
+     - +212.6 (func)
+     - +50.8
+     - +50.8
 
 .. list-table:: Insertion delay from the clock pin, func mode, 6.0 (``make interfaces-6.0``)
    :header-rows: 1
@@ -1021,45 +1026,46 @@ DEF and LEF.
      - Mean (ps)
      - Skew (ps)
    * - ``core_clk``, SS
-     - 6,017 registers
-     - 182.0
-     - 194.9
-     - 188.6
-     - 12.9
+     - 6,016 registers
+     - 174.1
+     - 186.0
+     - 180.1
+     - 11.9
    * - ``core_clk``, SS
      - 3 SRAM clock pins
-     - 121.0
-     - 131.7
-     - 127.3
-     - 10.7
+     - 119.1
+     - 123.9
+     - 121.5
+     - 4.8
    * - ``core_clk``, FF
-     - 6,017 registers
-     - 119.2
-     - 130.2
-     - 125.4
-     - 11.0
+     - 6,016 registers
+     - 117.3
+     - 126.3
+     - 121.0
+     - 9.0
    * - ``cfg_clk``, SS
      - 73 registers
-     - 46.8
-     - 47.8
-     - 47.3
-     - 1.0
+     - 46.9
+     - 48.0
+     - 47.5
+     - 1.2
    * - ``cfg_clk``, FF
      - 73 registers
      - 30.0
-     - 30.9
+     - 31.0
      - 30.5
-     - 0.9
+     - 1.0
 
 - A parent balances its flops against the ``core_clk`` pin plus the mean
-  above: 189 ps at SS and 125 ps at FF, 5 and 4 ps later than 5.0.
-- The window macro leads the register mean by 67.6 ps at SS and 46.2 ps at
-  FF. Its read setup at SS is +52.8 ps and its input hold at FF +31.7 ps
+  above: 180 ps at SS and 121 ps at FF, 4 ps earlier than 5.0 at SS and
+  the same at FF.
+- The window macro leads the register mean by 58.7 ps at SS and 40.4 ps at
+  FF. Its read setup at SS is +58.8 ps and its input hold at FF +21.2 ps
   (5.0: +44.3 and +41.7 ps).
-- The sample inputs keep 69.5 ps of setup at the 578 ps budget (5.0:
+- The sample inputs keep 69.1 ps of setup at the 578 ps budget (5.0:
   43.8), since the ingress band lies right under the north pins.
 
-.. list-table:: Power and drop of 6.0 (``signoff-18``)
+.. list-table:: Power and drop of 6.0 (``signoff-19``)
    :header-rows: 1
 
    * - Figure
@@ -1075,14 +1081,14 @@ DEF and LEF.
      - 2.5 mW the 256x128, 5.0 mW each 256x256
      - the same
    * - static drop inside the block, worst rail
-     - 1.11% (VDD), 1.10% (VSS)
+     - 1.34% (VSS), 1.12% (VDD)
      - 1.95% (VSS), 1.50% (VDD)
    * - share of the die-level 3% per rail
-     - 37%, leaving 1.89% for the chip grid and bumps
+     - 45%, leaving 1.66% for the chip grid and bumps
      - 65%, leaving 1.05%
 
 The drop is solved with the block's M9 straps as ideal sources, as for
 the earlier releases, and the chip grid's own drop adds to it. 6.0 keeps
 5.0's grid layers and pitches on the new outline. Its worst point is a
-clock buffer in the delay channel near the pair's south end, where 5.0's
+clock buffer in the delay channel at the pair's south end, where 5.0's
 was between the window macro and the west delay macro at the north edge.

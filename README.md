@@ -18,9 +18,13 @@ with its area recovered: the moment and pilot windows share one 256 x 128
 macro, the standard cells are brought down from a breakdown of 4.0's, and
 the block stands in a slot 12.3% smaller, with 4.0's ports on the same
 edges in the same order, its budgets and its latencies. Release 6.0 is 5.0
-for a tall slot: the same netlist, laid out anew in an outline of 1:1.5
-with its long axis south to north, samples in at the north edge and out
-at the south edge, its ports turned a quarter clockwise with the block.
+for a tall slot, laid out anew in an outline of 1:1.5 with its long axis
+south to north, samples in at the north edge and out at the south edge,
+its ports turned a quarter clockwise with the block. Releases 3.0 and 6.0
+start each solve's power iteration from the warm start with a small part
+added along one axis in turn, so that a clean signal whose normal stands
+at right angles to the warm start is found; releases 1.0, 1.1, 1.2, 2.0,
+4.0 and 5.0 keep that fault (design review, Solver start).
 
 ![Floorplan by unit](runs/curassow_pdm_floorplan.png)
 
@@ -34,7 +38,7 @@ strip, the register file and clip count below it, the derotator with the
 coefficient copies across the south edge beside the sample output pins,
 and the 22 spare-cell clusters in red, none of them used. It is generated
 by `flow/unit_picture.py` (`make unit-picture`) from the DEF of the 6.0
-build at commit 19da1f5, whose views the release run `signoff-18` rebuilt
+build at commit 9d7af4f, whose views the release run `signoff-19` rebuilt
 equal to their checksums. 5.0's picture is `runs/curassow_pdm-5.0.png`
 and 4.0's `runs/curassow_pdm-4.0.png`; the 1.0 to 3.0 layouts keep four
 delay-buffer macros in two facing pairs.
@@ -47,10 +51,10 @@ delay-buffer macros in two facing pairs.
 | 1.1 | 8bf2efd | `signoff-9` (`runs/signoff-9.rst`), clean checkout, `--release` | clip count (CLIP_COUNT, CLIP_CONTROL) as a functional ECO on the 1.0 layout; 22 spare clusters; shift-mode hold repaired by its own session | the same, with the rtl check's random cycles on 708 points |
 | 1.2 | 1f698b5 | `signoff-11` (`runs/signoff-11.rst`), clean checkout, `--release`, all three configurations | READ_CLEAR (CLIP_CONTROL bit 1) as a metal-only ECO on the 1.1 layout, on 18 spare gates and one spare flop; the releases kept as ECOs: the tree holds the frozen 1.0 design, 1.1 and 1.2 are folders in `eco/` with their own sign-off configurations | the same; the weaknesses of the read-and-clear tests listed below |
 | 2.0 | c22a72e | `signoff-12` (`runs/signoff-12.rst`), clean checkout, `--release`, all four configurations | low-power revision: each SRAM's clock gated by the SRAM's own enable (`eco/2.0/rtl.patch`), laid out anew in the 1.2 outline with its ports, pins and pin order; 44.3 mW on the workload against 57.1 (`runs/power.rst`) | survivors 19, 26, 104, 106 (those of 1.2); the unused SRAM output after an edge without enable rests on simulation, not on the equivalence proof; the sample path unit bench runs on an adapted copy |
-| 3.0 | 79f7119 | `signoff-14` (`runs/signoff-14.rst`), clean checkout, `--release`, all five configurations | 1.25 GHz grade: `core_clk` at 800 ps with the sample ports at 520 and 360 ps, the CORDIC's sums formed ahead of its sign decisions (`eco/3.0/rtl.patch`, `runs/timing-3.0.rst`), laid out anew in the 2.0 slot, SLVT cells with slack swapped to LVT after routing; 48.6 mW against the goal of 57.1; the locked bench's clips case laid out for 800 ps by its test patch (`eco/3.0/tests.patch`, `runs/clips-3.0.rst`), which it failed in `signoff-13` (layout of 21e8a5a, unchanged) | survivors 2, 19, 27, 104, 106 (mutant 2 changes no signal); the clips case holds its guards by construction at 800 and 889 ps only; west inputs -22.8 ps at the 1.125 GHz input delay; rtl check's random cycles; DRC on drawn windows; items not run below |
+| 3.0 | 76f951d (first signed off at 79f7119 in `signoff-14`) | `signoff-19` (`runs/signoff-19.rst`), clean checkout, `--release`, all eight configurations | 1.25 GHz grade: `core_clk` at 800 ps with the sample ports at 520 and 360 ps, the CORDIC's sums formed ahead of its sign decisions (`eco/3.0/rtl.patch`, `runs/timing-3.0.rst`), laid out anew in the 2.0 slot, SLVT cells with slack swapped to LVT after routing; the locked bench's clips case laid out for 800 ps by its test patch (`eco/3.0/tests.patch`, `runs/clips-3.0.rst`). Since 76f951d the solver start (`eco/6.0/rtl.patch`, `eco/3.0/solver_tests.patch`, `runs/solver-start.rst`), synthesized at high effort from four builds with the lane and bank selects copied, laid out anew: 48.519 mW against the goal of 57.1 | survivors 2, 19, 27, 105, 107 (mutant 2 changes no signal; 105 and 107 are the kinds that reach no port); the clips case holds its guards by construction at 800 and 889 ps only; west inputs -28.1 ps at the 1.125 GHz input delay; rtl check's random cycles; DRC on drawn windows; items not run below |
 | 4.0 | 6bcff44 | `signoff-16` (`runs/signoff-16.rst`), clean checkout, `--release`, all six configurations | delay buffer in two `fakeram7_256x256` macros of row pairs (`eco/4.0/rtl.patch`), a facing pair in the 2.0 slot with 2.0's pins, budgets and latencies (`runs/floorplan-4.0.rst`); the buffer's macros take 0.97 clock events a cycle against 1.94; 40.730 mW on the workload against the goal of 42.3 and 2.0's 44.321 (`runs/power-4.0.rst`). Layout of commit 554b3ce, unchanged since `signoff-15`, where the specification's 4.0 limits still gave power for a macro that 4.0 does not contain | the buffer's equality with 2.0's rests on its unit bench, not a proof; survivors 26, 104, 106; window macros lead by 24.1 and 32.3 ps, with less read margin against the SRAM views than 2.0; rtl check's random cycles; DRC on drawn windows |
 | 5.0 | 8ee984a | `signoff-17` (`runs/signoff-17.rst`), clean checkout, `--release`, all seven configurations | area recovery: the moment and pilot windows in one `fakeram_256x128` with a 207-bit hold register and one access a cycle (`eco/5.0/rtl.patch`); the cells cut from 4.0's breakdown (`runs/area-4.0.rst`) by four synthesis builds, smaller port buffers, the kit's hold cells, a 4 ps hold margin and one drive size less after routing where slack allows; the smallest die within the 54% and 1.5:1 bounds, 192.24 x 127.44 um (`runs/floorplan-5.0.rst`). Cells 6,402.8 um2 (4.0: 6,605.9), die 24,499 um2 (27,924), 39.861 mW (40.730). Layout of commit 3725a99 | the window path's equality with 4.0's rests on its unit bench, not a proof, and only for freezes that the register port can make; survivors 11, 16, 106, 108, 109 (the window bench catches 11, 16 and 108); window read setup +44.3 ps (4.0: +72.1); hold +6.2 ps; one coefficient copy at 32 sinks; rtl check's random cycles; DRC on drawn windows |
-| 6.0 | 19da1f5 | `signoff-18` (`runs/signoff-18.rst`), clean checkout, `--release`, all eight configurations | tall slot: 5.0's netlist in an outline of 127.44 x 192.24 um (1:1.5, 24,499 um2), its pins turned a quarter clockwise (`in_*` north, `out_*` south, register port west, clock, reset and scan east), the delay pair facing flush east and the window macro in R180 in the northwest, chosen over the stacked column at global route (`runs/floorplan-6.0.rst`); downsized nets held to 300 ps and SLVT back to 26%. Cells 6,373.1 um2 (5.0: 6,402.8), 39.716 mW (39.861) | departs from the requirements' edges and long axis as a derivative; the window path's equality with 4.0's rests on its unit bench; survivors 11, 16, 106, 108, 109 of the locked bench (the window bench catches 11, 16 and 108); hold +5.2 ps; the floorplan check does not test the scan stripes; rtl check's random cycles; DRC on drawn windows |
+| 6.0 | 76f951d (first signed off at 19da1f5 in `signoff-18`) | `signoff-19` (`runs/signoff-19.rst`), clean checkout, `--release`, all eight configurations | tall slot: 5.0 in an outline of 127.44 x 192.24 um (1:1.5, 24,499 um2), its pins turned a quarter clockwise (`in_*` north, `out_*` south, register port west, clock, reset and scan east), the delay pair facing flush east and the window macro in R180 in the northwest, chosen over the stacked column at global route (`runs/floorplan-6.0.rst`); downsized nets held to 300 ps and SLVT back to 26%. Since 76f951d the solver start (`eco/6.0/rtl.patch`, `eco/6.0/tests.patch`, `runs/solver-start.rst`), synthesized anew and laid out by the same flow. Cells 6,392.8 um2 (5.0: 6,402.8), 39.699 mW (39.861) | departs from the requirements' edges and long axis as a derivative; the window path's equality with 4.0's rests on its unit bench; survivors 11, 16, 107, 109, 110 of the locked bench (the window bench catches 11, 16 and 109; 107 and 110 are the kinds that reach no port); hold +6.0 ps; the floorplan check does not test the scan stripes; rtl check's random cycles; DRC on drawn windows |
 
 Every release rebuilds from the tree: `make release-1.0` to
 `make release-6.0` build the frozen design, the two ECOs and the 2.0, 3.0,
@@ -65,8 +69,8 @@ reader can check.
 
 ## Targets
 
-The rows of release 6.0 come from `signoff-18` (`runs/signoff-18.rst`),
-a `make signoff` from a clean checkout of commit 19da1f5 with an empty
+The rows of release 6.0 come from `signoff-19` (`runs/signoff-19.rst`),
+a `make signoff` from a clean checkout of commit 76f951d with an empty
 build folder, with its own checks and interface figures, beside 5.0's.
 The rows of release 5.0 come from `signoff-17` (`runs/signoff-17.rst`),
 a `make signoff` from a clean checkout of commit 8ee984a with an empty
@@ -78,9 +82,7 @@ that of `signoff-15`, with equal views. Every other figure comes from `signoff-1
 with `--release` on each configuration) from a clean checkout of commit
 c22a72e with an empty build folder (`runs/signoff-12.rst`), and is
 that of release 2.0 unless the row says otherwise. The rows marked 3.0
-come from `signoff-14`, the same from a clean checkout of commit 79f7119
-(`runs/signoff-14.rst`), whose 3.0 layout is that of `signoff-13`
-(commit 21e8a5a) with equal views, and stand beside the rows that the
+come from `signoff-19` as well, and stand beside the rows that the
 800 ps period changes. The source column names the check or script of that run.
 
 | Item | Target | Measured | Source |
@@ -89,22 +91,22 @@ come from `signoff-14`, the same from a clean checkout of commit 79f7119
 | Sub-block end to new matrix at the derotator | at most 160 cycles | 140 at all 37 boundaries of the workload that the testbench can decide (of 49; at the others a sample fits both matrices), RTL and final netlist; 3.0 the same at 800 ps | bench; own latency check |
 | Throughput | 4 samples per cycle | 4.000 | bench |
 | core_clk at SS, 0.63 V, 100 C; hold also at FF | 889 ps | setup +19.5 ps, hold +12.0 ps, both modes, all corners | slack |
-| core_clk, 3.0 | 800 ps | setup +16.7 ps, hold +8.9 ps, both modes, all corners; no failing endpoint | slack |
+| core_clk, 3.0 | 800 ps | setup +17.1 ps, hold +9.5 ps, both modes, all corners; no failing endpoint | slack |
 | Sample input, west edge | 578 ps input delay | setup +74.7 ps (func, SS), hold +19.4 ps (func and shift, FF); shift setup +5,763.7 ps | `make interfaces-2.0` |
-| Sample input, 3.0 | 520 ps input delay (65%) | setup +35.2 ps (func, SS), -22.8 ps at the 1.125 GHz budget of 578 ps; hold +25.8 ps (func and shift, FF) | `make interfaces-3.0` |
+| Sample input, 3.0 | 520 ps input delay (65%) | setup +29.9 ps (func, SS), -28.1 ps at the 1.125 GHz budget of 578 ps; hold +22.8 ps (func and shift, FF) | `make interfaces-3.0` |
 | Sample output, east edge | 400 ps output delay | setup +276.1 ps (func, SS), hold +44.1 ps (func and shift, FF); shift setup +5,787.1 ps | `make interfaces-2.0` |
-| Sample output, 3.0 | 360 ps output delay (45%) | setup +207.4 ps (func, SS), hold +45.0 ps (func and shift, FF) | `make interfaces-3.0` |
+| Sample output, 3.0 | 360 ps output delay (45%) | setup +214.6 ps (func, SS), hold +39.9 ps (func and shift, FF) | `make interfaces-3.0` |
 | Register port, south edge | 2.5 ns in and out | inputs: setup +2,023.2 ps, hold +14.2 ps (func), +12.4 ps (shift); outputs: setup +2,178.3 ps, hold +53.9 ps | `make interfaces-2.0` |
-| Outline | 1.5:1, 54% starting utilization | die 205.20 x 136.08 um (1.508:1, 27,924 um2, at most 28,100), core 200.88 x 131.76 um; 54.2% at the 1.0 floorplan, 54.5% at the 2.0 floorplan with the 1.2 RTL's cells, 58.0% final; 3.0: 54.5% at its floorplan, 58.3% final | goals; own layout check |
+| Outline | 1.5:1, 54% starting utilization | die 205.20 x 136.08 um (1.508:1, 27,924 um2, at most 28,100), core 200.88 x 131.76 um; 54.2% at the 1.0 floorplan, 54.5% at the 2.0 floorplan with the 1.2 RTL's cells, 58.0% final; 3.0: 54.2% at its floorplan, 57.9% final | goals; own layout check |
 | Power, release 2.0 | at most 51.4 mW on the workload, 10% below 1.2 | 44.321 mW (1.2: 57.149 mW); 709 mW for sixteen copies | power; goals |
-| Power, 3.0 | at most 57.1 mW on the workload at 1.25 GHz, 1.2's figure | 48.612 mW; 778 mW for sixteen copies | power; goals |
+| Power, 3.0 | at most 57.1 mW on the workload at 1.25 GHz, 1.2's figure | 48.519 mW; 776 mW for sixteen copies | power; goals |
 | Slot of release 1.2, release 2.0 | the outline, ports, pins and pin order of 1.2 | 0 changes each | frozen |
 | Slot of release 2.0, 3.0 | the outline, ports, pins and pin order of 2.0 | 0 changes each | frozen |
 | Layers | M1 to M7 signal, M8 and M9 power | met | routing |
-| Static IR drop | 3% per rail | 1.75% worst rail (VSS), 1.58% VDD; 3.0: 1.68% (VDD), 1.65% VSS | ir |
-| Vt mix | SLVT at most 28% of cells | 16.4%; 3.0: 26.0%, after 4,634 cells went back to LVT at the end of the flow (36.0% before) | own layout check |
-| Coefficient and lane-select copies | at most 32 sinks each | 29 at most (302 flops for 40 coefficient registers); lane selects 5 and 9; 3.0: 29 at most (298 flops) | own layout check |
-| Size | about 52,000 cells | 40,897 synthesized, 45,423 placed (with 484 spare and tie cells); 3.0: 40,952 and 46,174 | size; placement |
+| Static IR drop | 3% per rail | 1.75% worst rail (VSS), 1.58% VDD; 3.0: 1.94% (VDD), 1.88% VSS | ir |
+| Vt mix | SLVT at most 28% of cells | 16.4%; 3.0: 26.0%, after 3,073 cells went back to LVT at the end of the flow | own layout check |
+| Coefficient and lane-select copies | at most 32 sinks each | 29 at most (302 flops for 40 coefficient registers); lane selects 5 and 9; 3.0: 29 at most (292 flops), lane selects 23 and bank selects 28 (3 and 5 flops) | own layout check |
+| Size | about 52,000 cells | 40,897 synthesized, 45,423 placed (with 484 spare and tie cells); 3.0: 39,887 and 44,945 | size; placement |
 | Clip count ECO, 1.1 | 1.0 cells keep place, master and connections | 0 moved, 0 resized; 1,008 added, 140 removed (the old read multiplexer), 1,286 nets rerouted; new logic +97.5 ps (count) and +100.2 ps (read) setup | `signoff-9`, frozen; `runs/eco-1.1.rst` |
 | Read-and-clear ECO, 1.2 | metal layers only, on spares: no cell added, removed, resized or moved; base layers kept | 0, 0, 0 and 0; base layers, placement, pins, pin order, outline, ports and clock tree unchanged but for the one spare flop's clock pin; 44 nets rerouted; 18 spare gates and 1 spare flop used, 421 of 440 spares left; new logic setup +28.0 ps (read term into the count), +385.5 ps (READ_CLEAR write), +63.9 ps (read data bit 1), hold +42.0, +58.4 and +78.8 ps | frozen; goals; `make eco-masks-1.2`; `runs/eco-1.2.rst` |
 | Release 4.0 at 889 ps | as 2.0 | setup +18.0 ps, hold +9.4 ps, both modes, all corners | slack |
@@ -124,15 +126,16 @@ come from `signoff-14`, the same from a clean checkout of commit 79f7119
 | Ports, 5.0 | 4.0's budgets, edges and order | input setup +43.8 ps, hold +17.8 ps; output setup +177.0 ps, hold +49.9 ps; register port in setup +1,952.0 ps, hold +7.7 ps; out setup +2,095.3 ps, hold +67.7 ps; 0 changes of ports and pin order against 4.0, no pin over a macro | `make interfaces-5.0`; frozen; floorplan check |
 | Vt, copies, size, 5.0 | as 4.0 | SLVT 25.0%; copies of 32 sinks at most (one, `coef_a[13]`, at 32); 39,695 cells synthesized, 43,932 placed; three macros | own layout check; size |
 | Scan, 5.0 | 16 core chains of at most 440 flops | 376 or 377 flops each with the hold register, 73 on the `cfg_clk` chain, all shifted through | own scan check |
-| Release 6.0 at 889 ps | as 5.0 | setup +18.3 ps, hold +5.2 ps, both modes, all corners (5.0: +18.7 and +6.2) | slack |
-| Slot, 6.0 | 1:1.5, long axis south to north, 54 +-0.5% at the start, at most 25,200 um2 | 127.44 x 192.24 um (0.6629:1, 24,499 um2), core 123.12 x 187.92 um; 54.4% at its floorplan, 57.8% final | goals; own layout check; floorplan check |
+| Release 6.0 at 889 ps | as 5.0 | setup +19.9 ps, hold +6.0 ps, both modes, all corners (5.0: +18.7 and +6.2) | slack |
+| Slot, 6.0 | 1:1.5, long axis south to north, 54 +-0.5% at the start, at most 25,200 um2 | 127.44 x 192.24 um (0.6629:1, 24,499 um2), core 123.12 x 187.92 um; 54.3% at its floorplan, 57.8% final | goals; own layout check; floorplan check |
 | Pins, 6.0 | 5.0's ports turned a quarter clockwise, each edge in 5.0's order turned | `in_*` north, `out_*` south, `reg_*`, `cfg_clk`, `cfg_rst_n` west, `core_clk`, `core_rst_n`, `scan_*` east; 0 pins out of edge or rank against 5.0's final layout under the turn, no pin over a macro; ports unchanged against 5.0 | floorplan check; own layout check; frozen (ports) |
-| Cell area, 6.0 | at most 6,500 um2 | 6,373.1 um2 (5.0: 6,402.8) from 5.0's 5,588.8 um2 synthesized | goals; `make area-breakdown-6.0` |
-| Power, 6.0 | at most 41.0 mW on the workload | 39.716 mW (5.0: 39.861); 635 mW for sixteen copies | power; goals |
-| Static IR drop, 6.0 | 3% per rail | 1.11% VDD (7.8 mV), 1.10% VSS (7.7 mV), both at a clock buffer in the delay channel near its south end | ir |
-| Ports, 6.0 | 5.0's budgets, turned edges | input (north) setup +69.5 ps, hold +15.8 ps; output (south) setup +112.9 ps, hold +52.5 ps; register port in setup +1,862.1 ps, hold +6.4 ps; out setup +2,109.2 ps, hold +69.0 ps | `make interfaces-6.0` |
-| Latencies, Vt, copies, size, 6.0 | as 5.0 | 655 and 140 on the bench, the RTL and the final netlist; SLVT 26.0%; copies of 31 sinks at most; 39,695 cells synthesized, 43,571 placed; three macros | bench; own latency and layout checks; size |
-| Scan, 6.0 | 16 core chains of at most 440 flops, ports on the east edge | 376 or 377 flops each in horizontal stripes, 73 on the `cfg_clk` chain, all shifted through | own scan check |
+| Cell area, 6.0 | at most 6,500 um2 | 6,392.8 um2 (5.0: 6,402.8) from 5,584.1 um2 synthesized | goals; `make area-breakdown-6.0` |
+| Power, 6.0 | at most 41.0 mW on the workload | 39.699 mW (5.0: 39.861); 635 mW for sixteen copies | power; goals |
+| Static IR drop, 6.0 | 3% per rail | 1.12% VDD (7.9 mV), 1.34% VSS (9.4 mV), both at a clock buffer in the delay channel at its south end | ir |
+| Ports, 6.0 | 5.0's budgets, turned edges | input (north) setup +69.1 ps, hold +15.7 ps; output (south) setup +46.7 ps, hold +54.6 ps; register port in setup +1,831.8 ps, hold +6.3 ps; out setup +2,110.2 ps, hold +69.2 ps | `make interfaces-6.0` |
+| Latencies, Vt, copies, size, 6.0 | as 5.0 | 655 and 140 on the bench, the RTL and the final netlist; SLVT 26.0%; copies of 31 sinks at most; 39,648 cells synthesized, 43,365 placed; three macros | bench; own latency and layout checks; size |
+| Solver start, 3.0 and 6.0 | the normal found from any warm start (Solver, step 3) | clean DP-QPSK whose normal stands at right angles to the reset normal demultiplexed from the first output sub-block; the earlier RTL passes it through unchanged | bench `+case=swap` (second segment); model check; solver unit bench |
+| Scan, 6.0 | 16 core chains of at most 440 flops, ports on the east edge | 376 flops each in horizontal stripes, 73 on the `cfg_clk` chain, all shifted through | own scan check |
 
 Size: the plan's 52,000 cells are corrected to the measured figures at
 `ESTIMATOR_LANES` = 2. The estimate counted the derotator's 64 registered
@@ -143,7 +146,30 @@ size.
 
 ## Status
 
-**Signed off, release 6.0.** `signoff-18`, a `make signoff` from a
+**Signed off, releases 6.0 and 3.0 with the solver start.** `signoff-19`,
+a `make signoff` from a clean checkout of commit 76f951d with an empty
+build folder and an empty home, ended with exit status 0 and SIGNOFF PASS
+at the release bars for all eight configurations: 1.0 (29 checks), and
+1.1, 1.2, 2.0, 3.0, 4.0, 5.0 and 6.0 (30 each). Every own script passed on
+all eight, and the views of all eight equal their checksums
+(`runs/signoff-19.rst`). Both releases start each
+solve's iterations from the warm start with 16 added to n3, n2 and n1 in
+turn (`eco/6.0/rtl.patch`), and their test patches carry the model, a
+model check and a second segment of the swap case in which clean DP-QPSK
+at right angles to the reset normal is demultiplexed from the first
+output sub-block; the earlier RTL and model fail both
+(`runs/solver-start.rst`). 6.0 is synthesized anew and laid out by its
+flow in the same slot: 6,392.8 um2 of cells against 6,500, 39.699 mW
+against 41.0, drop 1.34% (VSS) and 1.12% (VDD), setup +19.9 ps and hold
++6.0 ps. 3.0 is synthesized at high effort from four builds, since one
+build started the 2.0 outline at 54.8%, with its lane and bank selects
+copied by the flow: 48.519 mW against 57.1, setup +17.1 ps and hold
++9.5 ps at 800 ps, drop 1.94%. The 3.0 RTL is proved equal to 2.0's with
+the same patch (`make equivalence-3.0`, 1,289 points), and the 6.0
+placement to its RTL (CI). Releases 1.0, 1.1, 1.2, 2.0, 4.0 and 5.0 keep
+the fault, and their views are unchanged.
+
+**Release 6.0 as first signed off.** `signoff-18`, a `make signoff` from a
 clean checkout of commit 19da1f5 with an empty build folder and an empty
 home, ended with exit status 0 and SIGNOFF PASS at the release bars for
 all eight configurations: 1.0 (29 checks), and 1.1, 1.2, 2.0, 3.0, 4.0,
@@ -218,7 +244,7 @@ layout lacks, could not run the power and drop checks and the power goal.
 The limits were corrected to the two macros that 4.0 holds; nothing else
 changed.
 
-**Signed off, release 3.0.** `signoff-14`, a `make signoff` from a clean
+**Release 3.0 as first signed off.** `signoff-14`, a `make signoff` from a clean
 checkout of commit 79f7119 with an empty build folder, ended SIGNOFF PASS
 at the release bars for all five configurations: 1.0 (29 checks pass),
 1.1, 1.2 and 2.0 (30 each) and 3.0 (30 pass). For 3.0 the locked bench runs
@@ -280,21 +306,33 @@ Listed weaknesses and items not run:
   5.0 is held by the project's floorplan check (in CI), not by sign-off.
   That check does not test that the scan chains lie in horizontal
   stripes; the own scan check shifts every chain through.
-- Release 6.0 keeps +5.2 ps of hold at the worst end (5.0: +6.2) and its
-  register port inputs +6.4 ps; the flow pads hold to 4 ps at the fast
-  corner.
+- Releases 1.0, 1.1, 1.2, 2.0, 4.0 and 5.0 keep the solver fault that
+  3.0 and 6.0 mend: a clean signal whose normal stands at right angles to
+  the warm start is never demultiplexed. Their views are those of their
+  release runs.
+- The solver unit bench never resets the solver, so the start count's
+  reset is seen only through the core resets of the top-level cases. The
+  clean stream at right angles to the reset normal runs as a second
+  segment of the swap case, since the bench holds at most twelve runs.
+- Release 6.0 keeps +6.0 ps of hold at the worst end (5.0: +6.2) and its
+  register port inputs +6.3 ps; the flow pads hold to 4 ps at the fast
+  corner. Its sample outputs keep +46.7 ps of setup at the 400 ps budget.
 - Release 6.0's congestion was judged by the router's tightest area and
   its share of the die above capacity, and by the pictures; the router
   gives no per-gcell map in batch, so no map at the pin edges was read.
   The stacked column was taken to global route only.
-- The mutant survivors of the locked bench on 5.0 and 6.0 are 11, 16,
-  106, 108 and 109. The window equality bench catches 11, 16 and 108
+- The mutant survivors of the locked bench on 5.0 are 11, 16, 106, 108
+  and 109, and on 6.0, whose draw the solver start moved, 11, 16, 107,
+  109 and 110, the same kinds. The window equality bench catches 5.0's
+  11, 16 and 108, which are 6.0's 11, 16 and 109
   (`make window-equivalence-5.0-mutants`, in CI): 16, the moment hold
   register's clock inverted, changes the register between the rising
   edges of the core clock, which the bench's hold register check sees.
   That check's test before the rising edge has not been seen to fail on
   its own, and it does not check a register that holds unknown values.
-  106 and 109 stay uncaught.
+  5.0's 106 and 109 and 6.0's 107 and 110 stay uncaught; 6.0's two are
+  the Jones stage's cancel term and the solver's pulse reset, which reach
+  no port (`runs/solver-start.rst`).
 - Release 5.0's window macro reads keep +44.3 ps of setup at SS (4.0's
   window macros +72.1 and +89.2 ps) with the macro clock 59.2 ps ahead of
   the register mean; its inputs keep +41.7 ps of hold at FF.
@@ -333,8 +371,8 @@ Listed weaknesses and items not run:
   SRAM derates), which its constraints source from a folder that
   synthesis did not read; its layout read them. 4.0's synthesis reads
   them.
-- Release 3.0: the mutant survivors are 2.0's four (19, 27, 104, 106 in
-  3.0's draw) and mutant 2, `negate_yx` stuck at 0 in the test of the
+- Release 3.0: the mutant survivors are 2.0's four (19, 27, 105, 107 in
+  the draw of the solver start, 104 and 106 before) and mutant 2, `negate_yx` stuck at 0 in the test of the
   CORDIC's `2'b00` arm, which in the netlist that the check simulates is
   consulted only where the mutated test gives the same answer; that it
   changes no signal is an argument in `doc/verification.rst`, not a
@@ -344,20 +382,21 @@ Listed weaknesses and items not run:
   889 ps, the two periods it runs at, and not between them: a bench run
   at 833 or 850 ps fails it at nearly every `cfg_clk` phase, with no
   fault in the block (`runs/clips-3.0.rst`).
-- The 3.0 RTL differs from 2.0's only in the CORDIC, which the
-  equivalence with 2.0 proves at all 1,289 points with registers free,
-  not paired one to one.
-- Release 3.0 starts at 54.5% utilization in its floorplan against the
-  54% that sized the outline, as 2.0 did: the clip count of 1.1 and the
-  SRAM clock gates of 2.0 added the cells, and 3.0's CORDIC adds 4 um2
-  of synthesized area. It ends at 58.3%.
-- Release 3.0's west inputs keep +35.2 ps at the locked 520 ps; at the
-  1.125 GHz budget of 578 ps they would miss by 22.8 ps, so a parent
+- The 3.0 RTL differs from 2.0's with the solver start patch only in the
+  CORDIC, which the equivalence with that RTL proves at all 1,289 points
+  with registers free, not paired one to one.
+- Release 3.0 starts at 54.2% utilization in its floorplan against the
+  54% that sized the outline, with its netlist from four synthesis builds
+  at high effort; one build started it at 54.8%, outside 54 +-0.5%. It
+  ends at 57.9%.
+- Release 3.0's west inputs keep +29.9 ps at the locked 520 ps; at the
+  1.125 GHz budget of 578 ps they would miss by 28.1 ps, so a parent
   whose crossing needs more than 520 ps must register the bus.
-- Release 3.0's window SRAMs lead the register mean by 40.7 and 46.7 ps
-  at SS against the aim of 60, and the estimator's registers arrive about
-  14 ps after the free ones; both are kept, with the paths that they help
-  and cost, in `runs/timing-3.0.rst`.
+- Release 3.0's window SRAMs lead the register mean by 47.1 and 52.4 ps
+  at SS against the aim of 60, and their reads keep +26.0 and +14.8 ps of
+  setup; the estimator's registers are clocked after the free ones on
+  purpose (`runs/timing-3.0.rst`, whose figures are those of the layout
+  first signed off). Its drop is 1.94% on VDD against 3%.
 - Mutants: in 2.0, 28 of 30 over all modules and 18 of 20 in control
   logic are caught (1.2: 27 and 18). The survivors are the same mutations
   as in 1.2 (bank 3 write enable stuck at 1, a constant bit of the pilot
@@ -443,7 +482,7 @@ trial placement in a folder of its own), runs it for 5.0 in
 `build/eco/5.0/flow` from its own outline and pins (`make cts-5.0`;
 `E50_TRY` and `E50_WINDOW=north|south` run a trial in a folder of its
 own, and `make try-figures-5.0` gives a try's figures at global route),
-runs it for 6.0 in `build/eco/6.0/flow` from 5.0's netlist in the tall
+runs it for 6.0 in `build/eco/6.0/flow` from its own netlist in the tall
 slot (`make cts-6.0`; `E60_TRY` and `E60_PLACE=pair|column` run a trial
 in a folder of its own, and `make try-figures-6.0` gives its figures),
 and writes each release's hand-off views into `build/`,
@@ -496,8 +535,8 @@ The test command, which CI runs, is:
     make -f ci.mk ci
 
 It works on the release under work, 6.0: the model checks and the
-sample path bench of the frozen design and of the 5.0 copy that 6.0
-builds, the window equality bench with its two bad window units and its
+sample path bench of the frozen design, the model checks and the solver
+unit bench of the 6.0 copy, the window equality bench with its two bad window units and its
 three survivors of the locked bench, the estimator bench of 5.0, and
 4.0's sample path and delay buffer benches; the sign-off command on that
 RTL with the 6.0 configuration (lock, design, bench, coverage and
@@ -507,12 +546,11 @@ floorplan and scan checks; equivalence of the 6.0 placed netlist with its
 RTL and of the 5.0 RTL with the 4.0 RTL; and the early sign-off on the
 placed layout. The rebuild of every release against its checksums runs
 in `make signoff`, not in CI. CI (`.ci/run`, empty home) in a clone of
-commit 19da1f5 with no history passed its five steps in 16.7 minutes
-(model 56 s, sign-off on the RTL 279 s, place 535 s with the whole 5.0
-flow, equivalence 55 s, early 72 s), beside the release run
-`signoff-18`, and in 15.6 minutes alone in a clone of commit 366e69f
-(model 57 s, sign-off on the RTL 241 s, place 498 s, equivalence 57 s,
-early 80 s); the aim is 20 minutes. Most of the place step is the 5.0
+commit 76f951d with no history passed its five steps in 19.8 minutes
+(model 106 s with the solver unit bench, sign-off on the RTL 256 s, place
+687 s with the whole 5.0 flow, equivalence 59 s, early 82 s) beside the
+release run `signoff-19`, and in 18.0 minutes in a clone of commit
+2dd1cce beside a record run; the aim is 20 minutes. Most of the place step is the 5.0
 flow to its final layout, which 6.0 reads its pin order from.
 
 Sign-off is the installed `signoff` command, which the project needs. Each
@@ -555,5 +593,9 @@ generated files. Release 4.0 changes the 2.0 RTL once
 wrapper; its test patch only adds the new macro's model. Release 5.0
 changes the 4.0 RTL once (`eco/5.0/rtl.patch`, commit e28d2b9) in the
 window control, moment and pilot units, the window macro's wrapper and
-their wiring; it has no test patch. Release 6.0 builds 5.0's RTL
-unchanged.
+their wiring; it has no test patch. Release 6.0 changes the 5.0 RTL once
+(`eco/6.0/rtl.patch`, commit 7f87978) in the solver's start, for the
+fault in the design review's Solver start, and release 3.0 takes the same
+patch after its own; their test patches (`eco/6.0/tests.patch`,
+`eco/3.0/solver_tests.patch`) carry the model's change, its model check,
+the swap case's second segment and every case generated again.
