@@ -114,6 +114,25 @@ proc registers_named {patterns} {
   return $found
 }
 
+# The port and the buffer of that port whose output reaches a register's
+# data pin through buffers alone, or nothing when logic drives the pin.
+proc port_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  set buffer NULL
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list $net $buffer] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]] || [$cell findITerm A] eq "NULL"} break
+    set buffer $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  return {}
+}
+
 proc report_register_paths {title} {
   global copy_registers
   set pins [lmap inst [registers_named $copy_registers] { get_pins "[$inst getName]/QN" }]
@@ -155,8 +174,14 @@ puts "copy: [expr {$before - [llength [$block getInsts]]}] chain buffers removed
 # the original stays on it, and the original moves there. Sinks that were
 # inverted get an inverter of their own group, since the scan flops have
 # QN alone. The old buffers and inverters go, and repair buffers anew.
+# Where a release sets copy_port_buffers and a port feeds the register
+# through its port buffer, each copy takes its data from a buffer of its
+# own on the port net, placed at the port buffer, and the port net is
+# kept from the repairs, so that no path from the port drives or pads
+# more than one flop: each copy's hold buffers go behind its own buffer.
 set inverter [$db findMaster INVx2_ASAP7_75t_R]
 set copies 0
+set port_buffers 0
 set registers 0
 set serial 0
 foreach inst [registers_named $copy_registers] {
@@ -169,6 +194,11 @@ foreach inst [registers_named $copy_registers] {
   }
   incr registers
 
+  set source {}
+  if {[info exists copy_port_buffers] && $copy_port_buffers} {
+    set source [port_source $inst]
+  }
+  lassign $source port_net port_buffer
   set groups [split_by_place $sinks $copy_sink_limit]
   lassign [center_of $inst] home_x home_y
   set home 0
@@ -199,6 +229,16 @@ foreach inst [registers_named $copy_registers] {
       }
       set net [odb::dbNet_create $block "register_copy${serial}"]
       [$flop findITerm QN] connect $net
+      if {[llength $source] && $port_buffer ne "NULL"} {
+        set data_net [odb::dbNet_create $block "register_copy${serial}_d"]
+        set buffer [odb::dbInst_create $block [$port_buffer getMaster] "register_copy${serial}_port"]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $data_net
+        place_at $buffer [center_of $port_buffer]
+        [$flop findITerm D] disconnect
+        [$flop findITerm D] connect $data_net
+        incr port_buffers
+      }
     }
     place_at $flop [centroid $group]
 
@@ -217,6 +257,9 @@ foreach inst [registers_named $copy_registers] {
     }
     lappend sizes [llength $group]
   }
+  if {[llength $source] && $port_buffer ne "NULL"} {
+    $port_net setDoNotTouch 1
+  }
 
   foreach cell [lreverse $tree] {
     set tree_net [[$cell findITerm Y] getNet]
@@ -227,6 +270,7 @@ foreach inst [registers_named $copy_registers] {
 }
 global_connect
 puts "copy: $copies copies of $registers registers"
+if {$port_buffers} { puts "copy: $port_buffers copies take their data from port buffers of their own" }
 
 # LEGALIZE
 detailed_placement

@@ -7,6 +7,10 @@ set floorplan_from $::env(FLOW_DIR)/start/curassow_pdm.def
 # gates and the bank read select as one of 133, so both are copied as the
 # coefficients are.
 set copy_registers {u_coeff.coef_* u_ingress.capture_lane* u_delay_buffer.read_select*}
+# The lane select samples in_pilot_lane at the port, so each of its copies
+# takes the port through a port buffer of its own: the port paths then
+# load and pad one flop each, as the other sample inputs do.
+set copy_port_buffers 1
 
 # CLOCK TREE
 # Spare clusters as in release 1.1, placed once the scan chains are final
