@@ -191,21 +191,30 @@ check-views:
 # INTERFACE FIGURES
 # Port slack, clock insertion and the window macros' figures from the
 # routed database with the views' parasitics and constraints, one corner
-# and mode a session.
+# and mode a session. SAMPLE_IN_DELAY (ps) times the sample inputs in
+# func mode at another budget, from a copy of the func constraints with
+# that one figure changed, into a folder named after it.
 # $(call interface_figures,ROUTED_DB,FINAL_DIR,INTERFACE_DIR[,ENV])
 define interface_figures
-mkdir -p $(3)
+mkdir -p $(3)$(if $(SAMPLE_IN_DELAY),-$(SAMPLE_IN_DELAY))
 for mode in func shift; do \
+  sdc=$(2)/$(DESIGN).$$mode.sdc; \
+  if [ -n "$(SAMPLE_IN_DELAY)" ] && [ $$mode = func ]; then \
+    sed 's/^set sample_in_delay .*/set sample_in_delay $(SAMPLE_IN_DELAY)/' $$sdc > $(3)-$(SAMPLE_IN_DELAY)/func.sdc; \
+    test "$$(grep -c '^set sample_in_delay' $$sdc)" = 1 && grep -qx 'set sample_in_delay $(SAMPLE_IN_DELAY)' $(3)-$(SAMPLE_IN_DELAY)/func.sdc \
+      || { echo "interfaces: $$sdc sets no single sample input delay"; exit 1; }; \
+    sdc=$(3)-$(SAMPLE_IN_DELAY)/func.sdc; \
+  fi; \
   for corner in slow fast; do \
-    $(4) IN_DB=$(1) SDC=$(2)/$(DESIGN).$$mode.sdc SPEF=$(2)/$(DESIGN).$$corner.spef \
-    MODE=$$mode CORNER=$$corner PART=$(3)/$$mode.$$corner.txt \
-    $(call layout,scripts/report_interfaces.tcl,$(3)/$$mode.$$corner.log) \
-      || { tail -20 $(3)/$$mode.$$corner.log; exit 1; }; \
+    $(4) IN_DB=$(1) SDC=$$sdc SPEF=$(2)/$(DESIGN).$$corner.spef \
+    MODE=$$mode CORNER=$$corner PART=$(3)$(if $(SAMPLE_IN_DELAY),-$(SAMPLE_IN_DELAY))/$$mode.$$corner.txt \
+    $(call layout,scripts/report_interfaces.tcl,$(3)$(if $(SAMPLE_IN_DELAY),-$(SAMPLE_IN_DELAY))/$$mode.$$corner.log) \
+      || { tail -20 $(3)$(if $(SAMPLE_IN_DELAY),-$(SAMPLE_IN_DELAY))/$$mode.$$corner.log; exit 1; }; \
   done; \
 done
-PARTS=$(3) TABLE=$(3)/interfaces.txt IN_DB=$(1) VIEWS_DIR=$(2) \
-  tclsh scripts/report_interfaces.tcl
-cat $(3)/interfaces.txt
+PARTS=$(3)$(if $(SAMPLE_IN_DELAY),-$(SAMPLE_IN_DELAY)) TABLE=$(3)$(if $(SAMPLE_IN_DELAY),-$(SAMPLE_IN_DELAY))/interfaces.txt \
+  IN_DB=$(1) VIEWS_DIR=$(2) SAMPLE_IN_DELAY=$(SAMPLE_IN_DELAY) tclsh scripts/report_interfaces.tcl
+cat $(3)$(if $(SAMPLE_IN_DELAY),-$(SAMPLE_IN_DELAY))/interfaces.txt
 endef
 
 INTERFACE_DIR := $(FLOW_DIR)/interfaces

@@ -23,7 +23,11 @@ if {![info exists ::env(CORNER)]} {
   set table [open $::env(TABLE) w]
   set lines {}
   lappend lines "Interface figures of the routed layout, in ps"
-  lappend lines "Database $::env(IN_DB), SPEF and SDC from $::env(VIEWS_DIR)" ""
+  lappend lines "Database $::env(IN_DB), SPEF and SDC from $::env(VIEWS_DIR)"
+  if {[info exists ::env(SAMPLE_IN_DELAY)] && $::env(SAMPLE_IN_DELAY) ne ""} {
+    lappend lines "func mode with the sample inputs at $::env(SAMPLE_IN_DELAY) ps, a copy of the func SDC with that figure alone changed"
+  }
+  lappend lines ""
   lappend lines "Worst slack of the port paths (none: no constrained path)"
   lappend lines [format "%-18s %-18s %14s %14s %14s %14s" Interface Ports "func setup SS" "func hold FF" "shift setup SS" "shift hold FF"]
   foreach {key side pattern label ports} $interfaces {
@@ -106,6 +110,11 @@ foreach {key side pattern label ports} $interfaces {
   set slack [worst_slack $side $group]
   puts $part [list slack $key $slack]
   puts "report_interfaces: $mode $corner $key $check [llength $group] ports, worst slack $slack"
+  # The log lists the worst sample input ends and gives the worst path.
+  if {$key eq "sample_in" && $slack ne "none"} {
+    report_checks $side $group -path_delay $check -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
+    report_checks $side $group -path_delay $check -fields {fanout cap slew} -digits 1
+  }
 }
 
 # CLOCKS
