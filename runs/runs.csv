@@ -93,3 +93,10 @@ rev30-7,rev30-6 with both selects copied by the flow (commit 9d7af4f),clock tree
 rev30-7,rev30-6 with both selects copied by the flow (commit 9d7af4f),global route and repair,9.1,0.0,8.4,1800,,15446,,
 rev30-7,rev30-6 with both selects copied by the flow (commit 9d7af4f),fill and eco,13.2,0.0,12.3,0,0,15482,,
 rev30-7,the same (make signoff-3.0 SIGNOFF_ARGS=--record),sign-off,17.1,0.0,9.5,0,0,,44945,48.519
+rev30-8,rev30-7 with each lane-select copy on a port buffer of its own (working tree before 6110fdf; hold buffers still allowed on the port net),clock tree and repair,14.2,0.0,10.0,,,15433,,
+rev30-8,rev30-7 with each lane-select copy on a port buffer of its own (working tree before 6110fdf; hold buffers still allowed on the port net),global route and repair,8.8,0.0,9.5,,,15453,,
+rev30-8,rev30-7 with each lane-select copy on a port buffer of its own (working tree before 6110fdf; hold buffers still allowed on the port net),fill and eco,9.5,0.0,12.0,0,0,15491,,
+rev30-9,rev30-8 with the port net kept from the repairs (commit 6110fdf),clock tree and repair,14.2,0.0,10.0,,,15433,,
+rev30-9,rev30-8 with the port net kept from the repairs (commit 6110fdf),global route and repair,10.4,0.0,10.1,1644,,15461,,
+rev30-9,rev30-8 with the port net kept from the repairs (commit 6110fdf),fill and eco,12.0,0.0,11.9,0,0,15500,,
+rev30-9,the same (make signoff-3.0 SIGNOFF_ARGS=--record),sign-off,15.2,0.0,8.1,0,0,,44849,48.509

@@ -71,19 +71,19 @@ curassow_pdm-3.0,bench_cycles,4010
 curassow_pdm-3.0,bench_matrix_latency_cycles,140
 curassow_pdm-3.0,bench_sample_latency_cycles,655
 curassow_pdm-3.0,bench_throughput_samples_per_cycle,4
-curassow_pdm-3.0,cell_area_um2,6606.34
+curassow_pdm-3.0,cell_area_um2,6624.53
 curassow_pdm-3.0,core_area_um2,26467.9
 curassow_pdm-3.0,die_area_um2,27923.6
 curassow_pdm-3.0,excepted_endpoints,1508
 curassow_pdm-3.0,exceptions,12
-curassow_pdm-3.0,hold_slack_ns,0.009519
+curassow_pdm-3.0,hold_slack_ns,0.008109
 curassow_pdm-3.0,max_delays_ns,15.8
 curassow_pdm-3.0,period_ns,0.8
-curassow_pdm-3.0,power_mw,48.5194
-curassow_pdm-3.0,setup_slack_ns,0.017132
+curassow_pdm-3.0,power_mw,48.5091
+curassow_pdm-3.0,setup_slack_ns,0.015223
 curassow_pdm-3.0,synth_cells,39887
 curassow_pdm-3.0,timed_endpoints,26920
-curassow_pdm-3.0,wire_length_um,290225
+curassow_pdm-3.0,wire_length_um,289665
 curassow_pdm-4.0,bench_cycles,3997
 curassow_pdm-4.0,bench_matrix_latency_cycles,140
 curassow_pdm-4.0,bench_sample_latency_cycles,655
