@@ -351,12 +351,18 @@ Release 2.0 reading
        and at 4,853 of 5,000 at 850 ps.
      - ``signoff-13`` (the failure); ``runs/clips-3.0.rst`` and the 3.0
        bench, gate simulation, coverage and mutants in ``signoff-14``
-   * - The west inputs of 3.0 have -22.8 ps at the 1.125 GHz input delay of
-       578 ps (+35.2 ps at the locked 520 ps).
+   * - The west inputs of 3.0 are timed at the locked 520 ps, not at the
+       1.125 GHz input delay of 578 ps that a parent whose bus crosses
+       the channelizer unregistered needs. The layout of 6110fdf keeps
+       +70.3 ps at 520 ps and +12.3 ps at 578 ps, with hold +11.8 ps at
+       FF; the margin at 578 ps moves with the hold buffers that each
+       layout's repairs leave.
      - major
-     - The parent keeps the crossing within 520 ps for this grade; it
-       stays in ``doc/integration.rst``.
-     - ``signoff-13``, interface figures of 3.0
+     - The parent keeps the crossing within 520 ps for this grade, or
+       uses this layout's margin knowing that no flow target holds it;
+       it stays in ``doc/integration.rst``.
+     - ``make interfaces-3.0`` and ``make interfaces-3.0
+       SAMPLE_IN_DELAY=578``; ``runs/west-inputs-3.0.rst``
    * - The window macros lead the register mean by 40.7 and 46.7 ps
        against the aim of 60, since each window gate hangs below the
        estimator gate.
@@ -396,6 +402,17 @@ Release 3.0 reading
        reach it if the argument holds; no equivalence proof of the mutant
        was run.
      - mutants of 3.0 in ``signoff-14``; ``doc/verification.rst``
+   * - The lane-select copies sampled ``in_pilot_lane`` on the data net
+       of the original: each port buffer drove three flops, and the hold
+       repairs padded single copies on the port path, which made the lane
+       paths the worst west inputs.
+     - major
+     - Each copy takes the port through a buffer of its own at the port
+       buffer, and the port net is kept from the repairs, so each path
+       from the port drives and pads one flop (``copy_port_buffers`` in
+       the 3.0 flow settings).
+     - ``runs/west-inputs-3.0.rst``; the own layout check (copies of at
+       most 32 sinks); interface figures of 3.0
 
 Release 4.0 plan review
 -----------------------

@@ -255,7 +255,7 @@ Power
      - 709 mW
      - 914 mW
    * - energy of the workload
-     - 155.7 nJ in 3,208 ns
+     - 155.6 nJ in 3,208 ns
      - 157.5 nJ in 3,553 ns
      - 203.1 nJ
    * - SRAM power assumed for the drop
@@ -263,11 +263,11 @@ Power
      - the same
      - the same
    * - static drop inside the block, worst rail
-     - 1.94% (VDD), 1.88% (VSS)
+     - 1.88% (VSS), 1.70% (VDD)
      - 1.75% (VSS), 1.58% (VDD)
      - 1.73% (VSS), 1.68% (VDD)
    * - share of the die-level 3% per rail
-     - 65%, leaving 1.06% for the chip grid and bumps
+     - 63%, leaving 1.12% for the chip grid and bumps
      - 58%, leaving 1.25% for the chip grid and bumps
      - 58%
 
@@ -465,8 +465,8 @@ step 3). It takes the slot of 2.0: the die, rows, macro places,
 pins and port order are read from the 2.0 layout, and cells, clock tree
 and wires are new. ``core_clk`` runs at 800 ps and ``cfg_clk`` at 5 ns;
 scan shift stays at 100 MHz in both domains. The 3.0 figures come from
-``make interfaces-3.0`` on the layout of commit 9d7af4f and, for power
-and drop, from the release run ``signoff-19``, which rebuilt its views
+``make interfaces-3.0`` on the layout of commit 6110fdf and, for power
+and drop, from the release run ``signoff-20``, which rebuilt its views
 equal to their checksums.
 
 .. list-table:: Insertion delay from the clock pin, func mode (``make interfaces-3.0``)
@@ -480,47 +480,48 @@ equal to their checksums.
      - Skew (ps)
    * - ``core_clk``, SS
      - 6,088 registers
-     - 164.5
-     - 188.7
-     - 177.0
-     - 24.2
+     - 166.2
+     - 199.2
+     - 180.0
+     - 32.9
    * - ``core_clk``, SS
      - 6 SRAM clock pins
-     - 124.6
-     - 139.6
-     - 132.2
-     - 15.0
+     - 123.0
+     - 131.5
+     - 125.7
+     - 8.6
    * - ``core_clk``, FF
      - 6,088 registers
-     - 104.6
-     - 123.0
-     - 113.4
-     - 18.5
+     - 110.6
+     - 134.2
+     - 118.8
+     - 23.6
    * - ``core_clk``, FF
      - 6 SRAM clock pins
-     - 77.6
-     - 86.0
-     - 81.3
-     - 8.4
+     - 70.4
+     - 89.6
+     - 76.6
+     - 19.3
    * - ``cfg_clk``, SS
      - 73 registers
-     - 53.3
-     - 54.4
-     - 53.9
-     - 1.1
+     - 47.0
+     - 47.8
+     - 47.4
+     - 0.8
    * - ``cfg_clk``, FF
      - 73 registers
-     - 33.5
-     - 34.8
-     - 34.2
-     - 1.3
+     - 30.2
+     - 31.1
+     - 30.6
+     - 0.9
 
 - A parent balances its flops against the ``core_clk`` pin plus the mean
-  above: 177 ps at SS and 113 ps at FF, about 4 ps earlier than 2.0.
+  above: 180 ps at SS and 119 ps at FF, 1 ps earlier than 2.0 at SS and
+  2 ps at FF.
 - The estimator's registers are clocked later than the free ones on
   purpose (``runs/timing-3.0.rst``, Clock tree). The window SRAMs lead
-  the register mean by 47.1 and 52.4 ps at SS, and their reads into the
-  window adders keep +26.0 and +14.8 ps of setup.
+  the register mean by 48.5 and 52.8 ps at SS, and their reads into the
+  window adders keep +25.2 and +14.3 ps of setup.
 
 .. list-table:: Port budgets and worst slack of the port paths, 3.0 (``make interfaces-3.0``)
    :header-rows: 1
@@ -533,35 +534,43 @@ equal to their checksums.
      - shift hold, FF (ps)
    * - sample input
      - input delay 520 ps (65%)
-     - +29.9
-     - +22.8
-     - +5,749.9
-     - +22.8
+     - +70.3
+     - +11.8
+     - +5,790.3
+     - +11.8
    * - sample output
      - output delay 360 ps (45%)
-     - +214.6
-     - +39.9
-     - +5,774.6
-     - +39.9
+     - +191.2
+     - +54.2
+     - +5,751.2
+     - +54.2
    * - register port inputs
      - 2.5 ns against ``cfg_clk``
-     - +1,937.9
-     - +12.1
-     - +5,271.4
-     - +9.6
+     - +1,940.1
+     - +11.9
+     - +5,276.9
+     - +9.7
    * - register port outputs
      - 2.5 ns against ``cfg_clk``
-     - +2,139.3
-     - +53.5
-     - +5,639.3
-     - +53.5
+     - +2,142.5
+     - +55.2
+     - +5,642.5
+     - +55.2
 
 The west input bus keeps 280 ps of the 800 ps period inside the block.
-Its worst path uses 250.1 ps of it, 13.8 ps more than in 2.0. At the
-1.125 GHz budget of 578 ps the same path would miss by 28.1 ps, since the
-input delay moves the slack one for one. The crossing's wire from timing
+Its worst path uses 209.7 ps of it, 26.6 ps less than in 2.0. At the
+1.125 GHz budget of 578 ps the same path keeps +12.3 ps, since the input
+delay moves the slack one for one (``make interfaces-3.0
+SAMPLE_IN_DELAY=578``). The flow times the bus at 520 ps only, and the
+margin at 578 ps is this layout's: it moves with the hold buffers that
+the repairs leave on the data captures, two on each of the worst here
+(hold +11.8 ps at FF), and stood at -28.1 ps in the layout before
+(``runs/west-inputs-3.0.rst``). Each ``in_pilot_lane`` bit drives three
+port buffers, one for each copy of the lane select, so the parent's
+driver sees three buffer inputs there. The crossing's wire from timing
 recovery does not shrink with the clock, so a parent that needs more than
-520 ps for it must register the bus or take the slower grade.
+520 ps for it registers the bus, takes the slower grade, or checks the
+figure of the layout it takes.
 
 Release 4.0, two 256 x 256 delay macros
 ---------------------------------------

@@ -625,7 +625,9 @@ it the output holds, so no port changes in any cycle.
 - The coefficient registers and the lane-select registers (pilot lane
   select, bank-read select) are single registers in the RTL. Copies of at
   most 32 sinks each come from placement-driven register copying and must
-  pass equivalence.
+  pass equivalence. In release 3.0 each copy of the pilot lane select,
+  which samples ``in_pilot_lane``, takes the port through a port buffer of
+  its own, so that each path from the port drives one flop.
 
 Floorplan
 ---------

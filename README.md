@@ -51,7 +51,7 @@ delay-buffer macros in two facing pairs.
 | 1.1 | 8bf2efd | `signoff-9` (`runs/signoff-9.rst`), clean checkout, `--release` | clip count (CLIP_COUNT, CLIP_CONTROL) as a functional ECO on the 1.0 layout; 22 spare clusters; shift-mode hold repaired by its own session | the same, with the rtl check's random cycles on 708 points |
 | 1.2 | 1f698b5 | `signoff-11` (`runs/signoff-11.rst`), clean checkout, `--release`, all three configurations | READ_CLEAR (CLIP_CONTROL bit 1) as a metal-only ECO on the 1.1 layout, on 18 spare gates and one spare flop; the releases kept as ECOs: the tree holds the frozen 1.0 design, 1.1 and 1.2 are folders in `eco/` with their own sign-off configurations | the same; the weaknesses of the read-and-clear tests listed below |
 | 2.0 | c22a72e | `signoff-12` (`runs/signoff-12.rst`), clean checkout, `--release`, all four configurations | low-power revision: each SRAM's clock gated by the SRAM's own enable (`eco/2.0/rtl.patch`), laid out anew in the 1.2 outline with its ports, pins and pin order; 44.3 mW on the workload against 57.1 (`runs/power.rst`) | survivors 19, 26, 104, 106 (those of 1.2); the unused SRAM output after an edge without enable rests on simulation, not on the equivalence proof; the sample path unit bench runs on an adapted copy |
-| 3.0 | 76f951d (first signed off at 79f7119 in `signoff-14`) | `signoff-19` (`runs/signoff-19.rst`), clean checkout, `--release`, all eight configurations | 1.25 GHz grade: `core_clk` at 800 ps with the sample ports at 520 and 360 ps, the CORDIC's sums formed ahead of its sign decisions (`eco/3.0/rtl.patch`, `runs/timing-3.0.rst`), laid out anew in the 2.0 slot, SLVT cells with slack swapped to LVT after routing; the locked bench's clips case laid out for 800 ps by its test patch (`eco/3.0/tests.patch`, `runs/clips-3.0.rst`). Since 76f951d the solver start (`eco/6.0/rtl.patch`, `eco/3.0/solver_tests.patch`, `runs/solver-start.rst`), synthesized at high effort from four builds with the lane and bank selects copied, laid out anew: 48.519 mW against the goal of 57.1 | survivors 2, 19, 27, 105, 107 (mutant 2 changes no signal; 105 and 107 are the kinds that reach no port); the clips case holds its guards by construction at 800 and 889 ps only; west inputs -28.1 ps at the 1.125 GHz input delay; rtl check's random cycles; DRC on drawn windows; items not run below |
+| 3.0 | 7519911 (first signed off at 79f7119 in `signoff-14`) | `signoff-20` (`runs/signoff-20.rst`), clean checkout, `--release`, all eight configurations | 1.25 GHz grade: `core_clk` at 800 ps with the sample ports at 520 and 360 ps, the CORDIC's sums formed ahead of its sign decisions (`eco/3.0/rtl.patch`, `runs/timing-3.0.rst`), laid out anew in the 2.0 slot, SLVT cells with slack swapped to LVT after routing; the locked bench's clips case laid out for 800 ps by its test patch (`eco/3.0/tests.patch`, `runs/clips-3.0.rst`). Since 76f951d the solver start (`eco/6.0/rtl.patch`, `eco/3.0/solver_tests.patch`, `runs/solver-start.rst`), synthesized at high effort from four builds with the lane and bank selects copied. Since 7519911 each lane-select copy takes `in_pilot_lane` through a port buffer of its own (`copy_port_buffers`, `runs/west-inputs-3.0.rst`), laid out anew: 48.509 mW against the goal of 57.1 | survivors 2, 19, 27, 105, 107 (mutant 2 changes no signal; 105 and 107 are the kinds that reach no port); the clips case holds its guards by construction at 800 and 889 ps only; west inputs timed at 520 ps only (+12.3 ps at 578 ps is this layout's margin); rtl check's random cycles; DRC on drawn windows; items not run below |
 | 4.0 | 6bcff44 | `signoff-16` (`runs/signoff-16.rst`), clean checkout, `--release`, all six configurations | delay buffer in two `fakeram7_256x256` macros of row pairs (`eco/4.0/rtl.patch`), a facing pair in the 2.0 slot with 2.0's pins, budgets and latencies (`runs/floorplan-4.0.rst`); the buffer's macros take 0.97 clock events a cycle against 1.94; 40.730 mW on the workload against the goal of 42.3 and 2.0's 44.321 (`runs/power-4.0.rst`). Layout of commit 554b3ce, unchanged since `signoff-15`, where the specification's 4.0 limits still gave power for a macro that 4.0 does not contain | the buffer's equality with 2.0's rests on its unit bench, not a proof; survivors 26, 104, 106; window macros lead by 24.1 and 32.3 ps, with less read margin against the SRAM views than 2.0; rtl check's random cycles; DRC on drawn windows |
 | 5.0 | 8ee984a | `signoff-17` (`runs/signoff-17.rst`), clean checkout, `--release`, all seven configurations | area recovery: the moment and pilot windows in one `fakeram_256x128` with a 207-bit hold register and one access a cycle (`eco/5.0/rtl.patch`); the cells cut from 4.0's breakdown (`runs/area-4.0.rst`) by four synthesis builds, smaller port buffers, the kit's hold cells, a 4 ps hold margin and one drive size less after routing where slack allows; the smallest die within the 54% and 1.5:1 bounds, 192.24 x 127.44 um (`runs/floorplan-5.0.rst`). Cells 6,402.8 um2 (4.0: 6,605.9), die 24,499 um2 (27,924), 39.861 mW (40.730). Layout of commit 3725a99 | the window path's equality with 4.0's rests on its unit bench, not a proof, and only for freezes that the register port can make; survivors 11, 16, 106, 108, 109 (the window bench catches 11, 16 and 108); window read setup +44.3 ps (4.0: +72.1); hold +6.2 ps; one coefficient copy at 32 sinks; rtl check's random cycles; DRC on drawn windows |
 | 6.0 | 76f951d (first signed off at 19da1f5 in `signoff-18`) | `signoff-19` (`runs/signoff-19.rst`), clean checkout, `--release`, all eight configurations | tall slot: 5.0 in an outline of 127.44 x 192.24 um (1:1.5, 24,499 um2), its pins turned a quarter clockwise (`in_*` north, `out_*` south, register port west, clock, reset and scan east), the delay pair facing flush east and the window macro in R180 in the northwest, chosen over the stacked column at global route (`runs/floorplan-6.0.rst`); downsized nets held to 300 ps and SLVT back to 26%. Since 76f951d the solver start (`eco/6.0/rtl.patch`, `eco/6.0/tests.patch`, `runs/solver-start.rst`), synthesized anew and laid out by the same flow. Cells 6,392.8 um2 (5.0: 6,402.8), 39.699 mW (39.861) | departs from the requirements' edges and long axis as a derivative; the window path's equality with 4.0's rests on its unit bench; survivors 11, 16, 107, 109, 110 of the locked bench (the window bench catches 11, 16 and 109; 107 and 110 are the kinds that reach no port); hold +6.0 ps; the floorplan check does not test the scan stripes; rtl check's random cycles; DRC on drawn windows |
@@ -82,8 +82,9 @@ that of `signoff-15`, with equal views. Every other figure comes from `signoff-1
 with `--release` on each configuration) from a clean checkout of commit
 c22a72e with an empty build folder (`runs/signoff-12.rst`), and is
 that of release 2.0 unless the row says otherwise. The rows marked 3.0
-come from `signoff-19` as well, and stand beside the rows that the
-800 ps period changes. The source column names the check or script of that run.
+come from `signoff-20` (`runs/signoff-20.rst`), a `make signoff` from a
+clean checkout of commit 7519911 with an empty build folder, and stand
+beside the rows that the 800 ps period changes. The source column names the check or script of that run.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -91,22 +92,22 @@ come from `signoff-19` as well, and stand beside the rows that the
 | Sub-block end to new matrix at the derotator | at most 160 cycles | 140 at all 37 boundaries of the workload that the testbench can decide (of 49; at the others a sample fits both matrices), RTL and final netlist; 3.0 the same at 800 ps | bench; own latency check |
 | Throughput | 4 samples per cycle | 4.000 | bench |
 | core_clk at SS, 0.63 V, 100 C; hold also at FF | 889 ps | setup +19.5 ps, hold +12.0 ps, both modes, all corners | slack |
-| core_clk, 3.0 | 800 ps | setup +17.1 ps, hold +9.5 ps, both modes, all corners; no failing endpoint | slack |
+| core_clk, 3.0 | 800 ps | setup +15.2 ps, hold +8.1 ps, both modes, all corners; no failing endpoint | slack |
 | Sample input, west edge | 578 ps input delay | setup +74.7 ps (func, SS), hold +19.4 ps (func and shift, FF); shift setup +5,763.7 ps | `make interfaces-2.0` |
-| Sample input, 3.0 | 520 ps input delay (65%) | setup +29.9 ps (func, SS), -28.1 ps at the 1.125 GHz budget of 578 ps; hold +22.8 ps (func and shift, FF) | `make interfaces-3.0` |
+| Sample input, 3.0 | 520 ps input delay (65%) | setup +70.3 ps (func, SS), +12.3 ps at the 1.125 GHz budget of 578 ps, which the flow does not aim at; hold +11.8 ps (func and shift, FF); every lane-select copy on a port buffer of its own | `make interfaces-3.0`, `make interfaces-3.0 SAMPLE_IN_DELAY=578` |
 | Sample output, east edge | 400 ps output delay | setup +276.1 ps (func, SS), hold +44.1 ps (func and shift, FF); shift setup +5,787.1 ps | `make interfaces-2.0` |
-| Sample output, 3.0 | 360 ps output delay (45%) | setup +214.6 ps (func, SS), hold +39.9 ps (func and shift, FF) | `make interfaces-3.0` |
+| Sample output, 3.0 | 360 ps output delay (45%) | setup +191.2 ps (func, SS), hold +54.2 ps (func and shift, FF) | `make interfaces-3.0` |
 | Register port, south edge | 2.5 ns in and out | inputs: setup +2,023.2 ps, hold +14.2 ps (func), +12.4 ps (shift); outputs: setup +2,178.3 ps, hold +53.9 ps | `make interfaces-2.0` |
-| Outline | 1.5:1, 54% starting utilization | die 205.20 x 136.08 um (1.508:1, 27,924 um2, at most 28,100), core 200.88 x 131.76 um; 54.2% at the 1.0 floorplan, 54.5% at the 2.0 floorplan with the 1.2 RTL's cells, 58.0% final; 3.0: 54.2% at its floorplan, 57.9% final | goals; own layout check |
+| Outline | 1.5:1, 54% starting utilization | die 205.20 x 136.08 um (1.508:1, 27,924 um2, at most 28,100), core 200.88 x 131.76 um; 54.2% at the 1.0 floorplan, 54.5% at the 2.0 floorplan with the 1.2 RTL's cells, 58.0% final; 3.0: 54.2% at its floorplan, 58.0% final | goals; own layout check |
 | Power, release 2.0 | at most 51.4 mW on the workload, 10% below 1.2 | 44.321 mW (1.2: 57.149 mW); 709 mW for sixteen copies | power; goals |
-| Power, 3.0 | at most 57.1 mW on the workload at 1.25 GHz, 1.2's figure | 48.519 mW; 776 mW for sixteen copies | power; goals |
+| Power, 3.0 | at most 57.1 mW on the workload at 1.25 GHz, 1.2's figure | 48.509 mW; 776 mW for sixteen copies | power; goals |
 | Slot of release 1.2, release 2.0 | the outline, ports, pins and pin order of 1.2 | 0 changes each | frozen |
 | Slot of release 2.0, 3.0 | the outline, ports, pins and pin order of 2.0 | 0 changes each | frozen |
 | Layers | M1 to M7 signal, M8 and M9 power | met | routing |
-| Static IR drop | 3% per rail | 1.75% worst rail (VSS), 1.58% VDD; 3.0: 1.94% (VDD), 1.88% VSS | ir |
-| Vt mix | SLVT at most 28% of cells | 16.4%; 3.0: 26.0%, after 3,073 cells went back to LVT at the end of the flow | own layout check |
+| Static IR drop | 3% per rail | 1.75% worst rail (VSS), 1.58% VDD; 3.0: 1.88% (VSS), 1.70% VDD | ir |
+| Vt mix | SLVT at most 28% of cells | 16.4%; 3.0: 26.0%, after 5,460 cells went back to LVT at the end of the flow | own layout check |
 | Coefficient and lane-select copies | at most 32 sinks each | 29 at most (302 flops for 40 coefficient registers); lane selects 5 and 9; 3.0: 29 at most (292 flops), lane selects 23 and bank selects 28 (3 and 5 flops) | own layout check |
-| Size | about 52,000 cells | 40,897 synthesized, 45,423 placed (with 484 spare and tie cells); 3.0: 39,887 and 44,945 | size; placement |
+| Size | about 52,000 cells | 40,897 synthesized, 45,423 placed (with 484 spare and tie cells); 3.0: 39,887 and 44,849 | size; placement |
 | Clip count ECO, 1.1 | 1.0 cells keep place, master and connections | 0 moved, 0 resized; 1,008 added, 140 removed (the old read multiplexer), 1,286 nets rerouted; new logic +97.5 ps (count) and +100.2 ps (read) setup | `signoff-9`, frozen; `runs/eco-1.1.rst` |
 | Read-and-clear ECO, 1.2 | metal layers only, on spares: no cell added, removed, resized or moved; base layers kept | 0, 0, 0 and 0; base layers, placement, pins, pin order, outline, ports and clock tree unchanged but for the one spare flop's clock pin; 44 nets rerouted; 18 spare gates and 1 spare flop used, 421 of 440 spares left; new logic setup +28.0 ps (read term into the count), +385.5 ps (READ_CLEAR write), +63.9 ps (read data bit 1), hold +42.0, +58.4 and +78.8 ps | frozen; goals; `make eco-masks-1.2`; `runs/eco-1.2.rst` |
 | Release 4.0 at 889 ps | as 2.0 | setup +18.0 ps, hold +9.4 ps, both modes, all corners | slack |
@@ -146,6 +147,22 @@ size.
 
 ## Status
 
+**Signed off, release 3.0 with its lane-select copies on port buffers of
+their own.** `signoff-20`, a `make signoff` from a clean checkout of
+commit 7519911 with an empty build folder and an empty home, ended with
+exit status 0 and SIGNOFF PASS at the release bars for all eight
+configurations: 1.0 (29 checks), and 1.1, 1.2, 2.0, 3.0, 4.0, 5.0 and
+6.0 (30 each). Every own script passed on all eight, and the views of all
+eight equal their checksums (`runs/signoff-20.rst`). Each copy of 3.0's
+pilot lane select takes `in_pilot_lane` through a port buffer of its
+own, with the port net kept from the repairs, so each path from the port
+drives and pads one flop (`runs/west-inputs-3.0.rst`). 3.0's west inputs
+keep +70.3 ps at 520 ps and +12.3 ps at the 1.125 GHz budget of 578 ps,
+hold +11.8 ps; setup +15.2 ps and hold +8.1 ps at 800 ps, 48.509 mW,
+drop 1.88% (VSS). The flow change is taken by 3.0 alone; the other seven
+rebuilt equal to their checksums. No ECO script or metal change of 3.0
+drops out: 3.0 was laid out anew before as well.
+
 **Signed off, releases 6.0 and 3.0 with the solver start.** `signoff-19`,
 a `make signoff` from a clean checkout of commit 76f951d with an empty
 build folder and an empty home, ended with exit status 0 and SIGNOFF PASS
@@ -163,8 +180,7 @@ flow in the same slot: 6,392.8 um2 of cells against 6,500, 39.699 mW
 against 41.0, drop 1.34% (VSS) and 1.12% (VDD), setup +19.9 ps and hold
 +6.0 ps. 3.0 is synthesized at high effort from four builds, since one
 build started the 2.0 outline at 54.8%, with its lane and bank selects
-copied by the flow: 48.519 mW against 57.1, setup +17.1 ps and hold
-+9.5 ps at 800 ps, drop 1.94%. The 3.0 RTL is proved equal to 2.0's with
+copied by the flow; that layout gave way to the one above. The 3.0 RTL is proved equal to 2.0's with
 the same patch (`make equivalence-3.0`, 1,289 points), and the 6.0
 placement to its RTL (CI). Releases 1.0, 1.1, 1.2, 2.0, 4.0 and 5.0 keep
 the fault, and their views are unchanged.
@@ -389,14 +405,23 @@ Listed weaknesses and items not run:
   54% that sized the outline, with its netlist from four synthesis builds
   at high effort; one build started it at 54.8%, outside 54 +-0.5%. It
   ends at 57.9%.
-- Release 3.0's west inputs keep +29.9 ps at the locked 520 ps; at the
-  1.125 GHz budget of 578 ps they would miss by 28.1 ps, so a parent
-  whose crossing needs more than 520 ps must register the bus.
-- Release 3.0's window SRAMs lead the register mean by 47.1 and 52.4 ps
-  at SS against the aim of 60, and their reads keep +26.0 and +14.8 ps of
+- Release 3.0's west inputs are timed at the locked 520 ps, where they
+  keep +70.3 ps. At the 1.125 GHz budget of 578 ps this layout keeps
+  +12.3 ps, but no flow target holds that: the figure moves with the hold
+  buffers that each layout's repairs leave on the data captures (-28.1 ps
+  in the layout before, `runs/west-inputs-3.0.rst`). A parent whose
+  crossing needs more than 520 ps registers the bus or checks the figure
+  of the layout it takes.
+- Releases 5.0 and 6.0 copy the lane select without port buffers of
+  their own: the port buffer of each `in_pilot_lane` bit drives three
+  flops, and in 6.0 one copy carries a hold buffer of its own on the port
+  path. Their worst lane paths keep +58.0 ps (5.0) and +69.1 ps (6.0) at
+  their 578 ps input delay (`runs/west-inputs-3.0.rst`, Other releases).
+- Release 3.0's window SRAMs lead the register mean by 48.5 and 52.8 ps
+  at SS against the aim of 60, and their reads keep +25.2 and +14.3 ps of
   setup; the estimator's registers are clocked after the free ones on
   purpose (`runs/timing-3.0.rst`, whose figures are those of the layout
-  first signed off). Its drop is 1.94% on VDD against 3%.
+  first signed off). Its drop is 1.88% on VSS against 3%.
 - Mutants: in 2.0, 28 of 30 over all modules and 18 of 20 in control
   logic are caught (1.2: 27 and 18). The survivors are the same mutations
   as in 1.2 (bank 3 write enable stuck at 1, a constant bit of the pilot
@@ -497,7 +522,11 @@ which the release checksums were taken with.
 release bars, the project's own checks on that release's layout and
 source copy, the check of its hand-off views and its interface figures,
 and ends with the rebuild check of every release (`make release-checks`);
-`make signoff-1.0` to `signoff-6.0` run one of them. `make
+`make signoff-1.0` to `signoff-6.0` run one of them. `make interfaces`
+and `make interfaces-1.1` to `interfaces-6.0` give a layout's interface
+figures; with `SAMPLE_IN_DELAY=578` they time the sample inputs in func
+mode at that budget from a copy of the func constraints, into a folder
+of its own (`interfaces-578`). `make
 check-floorplan-6.0` runs the 6.0 floorplan check on a floorplan and a
 placed DEF, and `make check-floorplan-6.0-faults` runs it on three bad
 floorplans. `make area-breakdown-6.0` (and `-5.0`, `-4.0`) splits a release's final cells by kind
