@@ -564,8 +564,8 @@ delay moves the slack one for one (``make interfaces-3.0
 SAMPLE_IN_DELAY=578``). The flow times the bus at 520 ps only, and the
 margin at 578 ps is this layout's: it moves with the hold buffers that
 the repairs leave on the data captures, two on each of the worst here
-(hold +11.8 ps at FF), and stood at -28.1 ps in the layout before
-(``runs/west-inputs-3.0.rst``). Each ``in_pilot_lane`` bit drives three
+(hold +11.8 ps at FF; ``runs/west-inputs-3.0.rst`` gives the
+interface reports). Each ``in_pilot_lane`` bit drives three
 port buffers, one for each copy of the lane select, so the parent's
 driver sees three buffer inputs there. The crossing's wire from timing
 recovery does not shrink with the clock, so a parent that needs more than

@@ -408,8 +408,8 @@ Listed weaknesses and items not run:
 - Release 3.0's west inputs are timed at the locked 520 ps, where they
   keep +70.3 ps. At the 1.125 GHz budget of 578 ps this layout keeps
   +12.3 ps, but no flow target holds that: the figure moves with the hold
-  buffers that each layout's repairs leave on the data captures (-28.1 ps
-  in the layout before, `runs/west-inputs-3.0.rst`). A parent whose
+  buffers that each layout's repairs leave on the data captures
+  (`runs/west-inputs-3.0.rst`). A parent whose
   crossing needs more than 520 ps registers the bus or checks the figure
   of the layout it takes.
 - Releases 5.0 and 6.0 copy the lane select without port buffers of
