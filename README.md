@@ -161,7 +161,10 @@ keep +70.3 ps at 520 ps and +12.3 ps at the 1.125 GHz budget of 578 ps,
 hold +11.8 ps; setup +15.2 ps and hold +8.1 ps at 800 ps, 48.509 mW,
 drop 1.88% (VSS). The flow change is taken by 3.0 alone; the other seven
 rebuilt equal to their checksums. No ECO script or metal change of 3.0
-drops out: 3.0 was laid out anew before as well.
+drops out: 3.0 was laid out anew before as well. `signoff-21`, the same
+run from a clean checkout of commit eeb293f (documents only after
+7519911) on a 15-core 2.0 GHz machine, gave the same result with every
+view equal to its checksums (`runs/signoff-21.rst`).
 
 **Signed off, releases 6.0 and 3.0 with the solver start.** `signoff-19`,
 a `make signoff` from a clean checkout of commit 76f951d with an empty
@@ -404,7 +407,7 @@ Listed weaknesses and items not run:
 - Release 3.0 starts at 54.2% utilization in its floorplan against the
   54% that sized the outline, with its netlist from four synthesis builds
   at high effort; one build started it at 54.8%, outside 54 +-0.5%. It
-  ends at 57.9%.
+  ends at 58.0%.
 - Release 3.0's west inputs are timed at the locked 520 ps, where they
   keep +70.3 ps. At the 1.125 GHz budget of 578 ps this layout keeps
   +12.3 ps, but no flow target holds that: the figure moves with the hold
@@ -458,6 +461,9 @@ Listed weaknesses and items not run:
   `+case=clips` and `+case=clip_reads` under the bench's limit of twelve
   runs; the full-scale inputs still run, with every output compared,
   under `+registers`, and the cfg reset run is part of `clip_reads`.
+- CI misses its aim of 20 minutes on this machine: 40.1 minutes beside
+  the release run `signoff-21`, most of it the 5.0 flow that 6.0 takes its
+  pin order from (see Use). CI alone was not timed on this machine.
 - Not run: scan capture, dynamic drop, current density (the kit has no
   limits), and timing with a parent or with the sixteen copies together.
 - SRAM paths and the SRAM power rest on typical-only macro views with a
@@ -575,11 +581,12 @@ floorplan and scan checks; equivalence of the 6.0 placed netlist with its
 RTL and of the 5.0 RTL with the 4.0 RTL; and the early sign-off on the
 placed layout. The rebuild of every release against its checksums runs
 in `make signoff`, not in CI. CI (`.ci/run`, empty home) in a clone of
-commit 76f951d with no history passed its five steps in 19.8 minutes
-(model 106 s with the solver unit bench, sign-off on the RTL 256 s, place
-687 s with the whole 5.0 flow, equivalence 59 s, early 82 s) beside the
-release run `signoff-19`, and in 18.0 minutes in a clone of commit
-2dd1cce beside a record run; the aim is 20 minutes. Most of the place step is the 5.0
+commit eeb293f with no history passed its five steps in 40.1 minutes
+(model 230 s with the solver unit bench, sign-off on the RTL 315 s, place
+1,565 s with the whole 5.0 flow, equivalence 113 s, early 172 s) beside
+the release run `signoff-21` on this 15-core 2.0 GHz machine, against the aim of 20
+minutes; in a clone of commit 76f951d on the machine before it took 19.8
+minutes beside the release run `signoff-19`. Most of the place step is the 5.0
 flow to its final layout, which 6.0 reads its pin order from.
 
 Sign-off is the installed `signoff` command, which the project needs. Each
