@@ -463,7 +463,9 @@ Listed weaknesses and items not run:
   under `+registers`, and the cfg reset run is part of `clip_reads`.
 - CI misses its aim of 20 minutes on this machine: 40.1 minutes beside
   the release run `signoff-21`, most of it the 5.0 flow that 6.0 takes its
-  pin order from (see Use). CI alone was not timed on this machine.
+  pin order from (see Use). Alone, in a clone of commit 3d2ea16, it took
+  45.6 minutes (place 1,872 s), so the time is this machine's and not the
+  release run's load.
 - Not run: scan capture, dynamic drop, current density (the kit has no
   limits), and timing with a parent or with the sixteen copies together.
 - SRAM paths and the SRAM power rest on typical-only macro views with a
